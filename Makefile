@@ -1,0 +1,35 @@
+# rxeq build, test and sign-off
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+LEVELS := rxeq_channel rxeq_top
+
+.PHONY: all cases bench xcheck mutants early ci signoff clean help
+all: rxeq_top-place
+
+help:
+	@echo "make ci        checks that CI runs (about 20 minutes)"
+	@echo "make bench     both testbenches on the RTL"
+	@echo "make signoff   every level from a clean checkout to sign-off"
+
+# Reference model cases
+cases:
+	$(PYTHON) -m model.make_cases
+
+# Testbenches, coverage and mutants through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/rxeq_channel.toml --only lock,design,bench --out build/ci/bench_channel
+	$(SIGNOFF) run signoff/rxeq_top.toml --only lock,design,bench --out build/ci/bench_top
+
+mutants:
+	$(SIGNOFF) run signoff/rxeq_channel.toml -j $(JOBS) --only mutants --out build/ci/mutants_channel
+	$(SIGNOFF) run signoff/rxeq_top.toml -j $(JOBS) --only mutants --out build/ci/mutants_top
+
+# Four-state check of control outputs after reset
+xcheck:
+	bash scripts/xcheck.sh
+
+include flow/flow.mk

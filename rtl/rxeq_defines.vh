@@ -1,0 +1,2 @@
+// Design-wide settings
+`define RXEQ_FIR_TAPS 12

@@ -1,0 +1,31 @@
+include = "signoff/rxeq_channel.limits.toml"
+design = "designs/rxeq_channel.json"
+
+[files]
+synth = "build/rxeq_channel/synth.v"
+odb = "build/rxeq_channel/final.odb"
+gds = "build/rxeq_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_channel.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops before it acts"
