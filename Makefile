@@ -33,3 +33,7 @@ xcheck:
 	bash scripts/xcheck.sh
 
 include flow/flow.mk
+
+# Landing checks
+ci:
+	bash scripts/ci.sh

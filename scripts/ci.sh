@@ -34,9 +34,10 @@ step bench_channel signoff_step bench_channel signoff run signoff/rxeq_channel.t
 step bench_top signoff_step bench_top signoff run signoff/rxeq_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/so_top
 step xcheck make xcheck
 step flow_channel make ci-flow
-step early_channel signoff_step early_channel signoff run signoff/rxeq_channel.toml -j 8 --early build/rxeq_channel/3_place_gp.odb --out build/ci/early_channel
+step early_channel signoff_step early_channel signoff run signoff/rxeq_channel.toml -j 8 --early build/rxeq_channel/global_place.odb --out build/ci/early_channel
+step synth_top make rxeq_top-synth
 step early_top signoff_step early_top signoff run signoff/rxeq_top.toml -j 8 --early build/rxeq_top/synth.v --out build/ci/early_top
-step floorplan_check make check-floorplan
+step floorplan_check make rxeq_channel-check-floorplan
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -29,3 +29,15 @@ scheme = "reset"
 from = ["rst_smp_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by two flops before it acts"
+
+# Port budgets, shares of the top's cycles (constraints/rxeq_channel.common.sdc)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "adc_*"
+input_ns = [0.0, 0.55]

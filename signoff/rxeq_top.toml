@@ -30,7 +30,7 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "rxeq_channel"
 lef = "build/rxeq_channel/views/rxeq_channel.lef"
 gds = "build/rxeq_channel/final.gds"
-lib = { slow = "build/rxeq_channel/views/rxeq_channel_slow.lib", fast = "build/rxeq_channel/views/rxeq_channel_fast.lib" }
+lib = { slow = "build/rxeq_channel/views/rxeq_channel_slow.lib", typical = "build/rxeq_channel/views/rxeq_channel_typical.lib", fast = "build/rxeq_channel/views/rxeq_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,117 @@
+# Implementation flow: make LEVEL-STAGE for rxeq_channel and rxeq_top
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+
+LEVELS   := rxeq_channel rxeq_top
+STAGES   := synth floorplan pdn place
+BUILD    := build
+OPENROAD := openroad -exit -no_splash
+YOSYS    := yosys
+
+RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
+SETUP_FILES := flow/setup.tcl constraints/grade.sdc
+VIEWS       := $(BUILD)/rxeq_channel/views
+VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(VIEWS)/rxeq_channel_slow.lib $(VIEWS)/rxeq_channel_typical.lib $(VIEWS)/rxeq_channel_fast.lib
+
+sdc_files = $(wildcard constraints/$(1).*.sdc)
+
+# A stage reruns only when the content of its inputs changes. Each stage has
+# a signature file, rewritten only when the checksums of its inputs differ.
+define signature
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STA's "not found" warnings fail the stage, as do unconstrained endpoints
+# once the chains are stitched
+define check_log
+	@if grep -E 'STA-03(49|51|54|61|63|66)\]' $(1); then \
+	    echo "$(1): a constraint or query matches nothing"; exit 1; fi
+	@if grep -E '^\[ERROR|^Error' $(1); then exit 1; fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth.sig: $(RTL_FILES) flow/synth.tcl flow/cell_report.py FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(YOSYS) -c flow/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1)
+	python3 flow/cell_report.py $(BUILD)/$(1)/synth.json > $(BUILD)/$(1)/reports/synth_cells.txt
+
+$(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $(SETUP_FILES) flow/$(1)/floorplan.tcl \
+    flow/scan_replace.tcl $(call sdc_files,$(1)) $(if $(filter rxeq_top,$(1)),$(VIEW_FILES)) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.odb $(SETUP_FILES) flow/$(1)/pdn.tcl FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl \
+    $(call sdc_files,$(1)) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/$(1)/floorplan.tcl > $(BUILD)/$(1)/logs/floorplan.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/floorplan.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/floorplan.log)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/$(1)/pdn.tcl > $(BUILD)/$(1)/logs/pdn.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/pdn.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/pdn.log)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/place.tcl > $(BUILD)/$(1)/logs/place.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/place.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+
+$(1)-check-floorplan: $(BUILD)/$(1)/place.odb
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 || (cat $(BUILD)/$(1)/logs/check_floorplan.log; exit 1)
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/logs/check_floorplan.log
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-floorplan
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Channel views for the top, from the placed channel, one corner a session
+$(BUILD)/rxeq_channel/views.sig: $(BUILD)/rxeq_channel/place.odb $(SETUP_FILES) flow/views.tcl \
+    $(call sdc_files,rxeq_channel) FORCE
+	$(signature)
+
+$(VIEW_FILES) &: $(BUILD)/rxeq_channel/views.sig
+	@mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+	    CORNER=$$corner LEVEL=rxeq_channel RESULTS=$(BUILD)/rxeq_channel $(OPENROAD) flow/views.tcl \
+	        > $(BUILD)/rxeq_channel/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/rxeq_channel/logs/views_$$corner.log; exit 1; }; \
+	done
+
+channel-views: $(VIEW_FILES)
+
+# The grade is generated from the kit; the committed copy must match
+grade:
+	python3 flow/make_grade.py -o constraints/grade.sdc
+
+grade-check:
+	@mkdir -p $(BUILD)/flowdev
+	python3 flow/make_grade.py -o $(BUILD)/flowdev/grade.sdc
+	@cmp constraints/grade.sdc $(BUILD)/flowdev/grade.sdc \
+	    || { echo "constraints/grade.sdc differs from the kit: run make grade"; exit 1; }
+
+# CI: the channel through placement, held to the floorplan and scan targets
+ci-flow: grade-check rxeq_channel-place rxeq_channel-check-floorplan
+
+FORCE:
+
+.PHONY: channel-views grade grade-check ci-flow FORCE

@@ -1,0 +1,133 @@
+# Scan chains by location, after global placement. Flops of a chain snake
+# through 10 um bands from south to north. SDFH has only QN, so the chains
+# invert at every stage.
+set block [ord::get_db_block]
+
+# Flops in snake order
+proc snake {flops} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / 10000}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set ordered [lsort -integer -index 1 $keyed]
+    return [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
+}
+
+# Driver of a net, as an instance terminal, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The port that clocks a flop, through buffers and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set gate [$driver getInst]
+        set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$gate findITerm $input] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# The net that a chain starts from: the scan_in port, past its buffer
+proc chain_source {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Drive a scan_out port from a chain's last net, in place of the RTL's tie
+proc chain_sink {port net} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set driver [net_driver [$bterm getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect $net
+    } else {
+        $bterm disconnect
+        $bterm connect $net
+    }
+}
+
+# One chain from a source net through the flops; returns the last net
+proc stitch {source flops} {
+    set block [ord::get_db_block]
+    # No chain may end on a synchronizer's first stage
+    if {[llength $flops] > 1 && [string match *stage1* [[lindex $flops end] getName]]} {
+        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    }
+    set previous $source
+    foreach inst $flops {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
+# Split a list into parts of nearly equal length
+proc split_even {items parts} {
+    set result {}
+    set count [llength $items]
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $count / $parts}]
+        set last [expr {($part + 1) * $count / $parts - 1}]
+        lappend result [lrange $items $first $last]
+    }
+    return $result
+}
+
+set scan_flops [lmap inst [$block getInsts] {
+    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+
+if {$level eq "rxeq_channel"} {
+    set chain 0
+    foreach flops [split_even [snake $scan_flops] 2] {
+        chain_sink "scan_out\[$chain\]" [stitch [chain_source "scan_in\[$chain\]"] $flops]
+        incr chain
+    }
+} else {
+    # Chains 0 to 7 pass channel k/2's chain k%2 and then a share of the
+    # top's clk_smp flops. Chain 8 holds the clk_cfg flops.
+    set sample_flops {}
+    set config_flops {}
+    foreach inst $scan_flops {
+        if {[clock_root $inst] eq "clk_cfg"} {
+            lappend config_flops $inst
+        } else {
+            lappend sample_flops $inst
+        }
+    }
+    set chain 0
+    foreach flops [split_even [snake $sample_flops] 8] {
+        set channel [$block findInst "channel[expr {$chain / 2}]"]
+        set pin_index [expr {$chain % 2}]
+        set channel_in [$channel findITerm "scan_in\[$pin_index\]"]
+        $channel_in disconnect
+        $channel_in connect [chain_source "scan_in\[$chain\]"]
+        set channel_out [odb::dbNet_create $block "scan_channel_$chain"]
+        [$channel findITerm "scan_out\[$pin_index\]"] connect $channel_out
+        chain_sink "scan_out\[$chain\]" [stitch $channel_out $flops]
+        incr chain
+    }
+    chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] [snake $config_flops]]
+}
+utl::info FLW 3 "Scan chains stitched over [llength $scan_flops] flops"

@@ -1,0 +1,98 @@
+# Libraries, corners and parasitics shared by every OpenROAD stage
+set level   $::env(LEVEL)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set macros   {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64}
+
+set_thread_count 8
+suppress_message STA 1212
+
+proc read_physical_views {} {
+    global platform macros level
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    if {$level eq "rxeq_top"} {
+        read_lef build/rxeq_channel/views/rxeq_channel.lef
+    }
+}
+
+# Slow and fast corners, or the one named in CORNER; the macros have a
+# typical view only
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach tag {LVT RVT SLVT} {
+        foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+            lassign [split $group _] name date
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${name}_${tag}_${process}_nldm_$date.lib.gz
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${tag}_${process}_nldm_220123.lib
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    if {$level eq "rxeq_top"} {
+        read_liberty -corner $corner build/rxeq_channel/views/rxeq_channel_$corner.lib
+    }
+}
+
+proc set_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    # M8 and M9 have no resistance in the kit's setup, which stops the drop analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-01
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
+}
+
+# Repair settings and the mission-mode constraints, once the design is linked
+proc read_constraints {} {
+    global level
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+    set_parasitics
+    read_sdc constraints/$level.func.sdc
+}
+
+# Timing, size and Vt summary of the current database
+proc report_stage {stage} {
+    global reports
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    set vt_count [dict create L 0 R 0 SL 0]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + [$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            dict incr vt_count $vt
+        }
+    }
+    set file [open $reports/$stage.summary w]
+    puts $file "stage $stage"
+    puts $file "cells [format %d $cells]"
+    puts $file "cell_area_um2 [format %.1f $area]"
+    set core [$block getCoreArea]
+    puts $file "utilization [format %.1f%% [expr {100.0 * $used / ([$core dx] * [$core dy] / 1e6)}]]"
+    foreach vt {L R SL} {
+        puts $file "vt_$vt [dict get $vt_count $vt] [format %.1f%% [expr {100.0 * [dict get $vt_count $vt] / max($cells, 1)}]]"
+    }
+    puts $file "wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $file "tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    close $file
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+        -corner slow -format full_clock_expanded > $reports/$stage.setup.rpt
+}

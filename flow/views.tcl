@@ -1,0 +1,16 @@
+# Abstract and timing model of the placed channel for the top, one corner a session
+source flow/setup.tcl
+read_db $results/place.odb
+
+# write_timing_model would count the port driving cell into every arc
+set ::rxeq_views 1
+read_constraints
+estimate_parasitics -placement
+
+set corner $::env(CORNER)
+set views $results/views
+file mkdir $views
+write_timing_model -library_name rxeq_channel_$corner $views/rxeq_channel_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/rxeq_channel.lef
+}

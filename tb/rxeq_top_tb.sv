@@ -1,0 +1,1950 @@
+// Self-checking testbench of rxeq_top
+`timescale 1ns/1ps
+`include "rxeq_tb_pkg.svh"
+
+module rxeq_top_tb;
+    import rxeq_tb_pkg::*;
+
+    // pd_* shows a pair after the edge that takes it plus this many edges
+    localparam int PD_DELAY = 7;
+    localparam int RING = 64;
+    localparam int SMP_RESET_CYCLES = 32;
+    localparam int CFG_RESET_CYCLES = 16;
+    localparam int EVENT_MARGIN = 16;
+    localparam int LMS_CYCLES_LIMIT = 576;
+
+
+    real period_ns = 1.0;
+    string test_name = "workload";
+    int seed = 1;
+
+    logic        clk_smp = 0;
+    logic        clk_cfg = 0;
+    logic        rst_smp_n = 0;
+    logic        rst_cfg_n = 0;
+    logic [3:0]  adc_valid = 0;
+    logic [3:0]  adc_shot = 0;
+    logic [79:0] adc_data = 0;
+    logic        cfg_valid = 0;
+    logic [31:0] cfg_data = 0;
+    logic        cfg_rsp_ready = 0;
+    logic        scan_en = 0;
+    logic        scan_mode = 0;
+    logic [8:0]  scan_in = 0;
+
+    wire [3:0]   pd_valid;
+    wire [3:0]   pd_shot;
+    wire [95:0]  pd_data;
+    wire         cfg_ready;
+    wire         cfg_rsp_valid;
+    wire [31:0]  cfg_rsp_data;
+    wire [8:0]   scan_out;
+
+    rxeq_top dut (
+        .clk_smp       (clk_smp),
+        .clk_cfg       (clk_cfg),
+        .rst_smp_n     (rst_smp_n),
+        .rst_cfg_n     (rst_cfg_n),
+        .adc_valid     (adc_valid),
+        .adc_shot      (adc_shot),
+        .adc_data      (adc_data),
+        .pd_valid      (pd_valid),
+        .pd_shot       (pd_shot),
+        .pd_data       (pd_data),
+        .cfg_valid     (cfg_valid),
+        .cfg_ready     (cfg_ready),
+        .cfg_data      (cfg_data),
+        .cfg_rsp_valid (cfg_rsp_valid),
+        .cfg_rsp_ready (cfg_rsp_ready),
+        .cfg_rsp_data  (cfg_rsp_data),
+        .scan_en       (scan_en),
+        .scan_mode     (scan_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // Clocks. clk_cfg runs 0.3% slow, so its phase drifts across clk_smp,
+    // and its rising edges fall on odd picoseconds, so they never coincide
+    // with a clk_smp edge or with a pin change made at one.
+    int cfg_half_ps;
+    int cfg_shift_ps = 0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk_smp = ~clk_smp;
+    end
+
+    initial begin
+        cfg_half_ps = int'(period_ns * 1003.0);
+        #0.137;
+        forever begin
+            clk_cfg = 1;
+            #(cfg_half_ps / 1000.0);
+            clk_cfg = 0;
+            #((cfg_half_ps + cfg_shift_ps) / 1000.0);
+            cfg_shift_ps = 0;
+        end
+    end
+
+    initial begin
+        #(100000.0 * period_ns);
+        $display("BENCH FAIL watchdog at %0t", $time);
+        $finish;
+    end
+
+    int errors = 0;
+    int lms_cycles_seen = 0;
+    int lms_figure = 0;
+    int replies_at_release = 0;
+
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= 20)
+            $display("MISMATCH %s (%0t)", text, $time);
+        if (errors == 20) begin
+            $display("BENCH FAIL %0d mismatches", errors);
+            $finish;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Sample side: ADC sources, channel models and the pd_* checker
+
+    channel_model channel[4];
+    link_requests requests = new;
+    int taps = MAX_TAPS;
+
+    bit [21:0] adc_queue[4][$];
+    bit        stream_on[4];
+    int        gap_percent[4];
+    int        shot_period[4];
+    bit        shot_hold[4];
+    bit        valid_hold[4];
+    int        pairs_since_shot[4];
+    int        last_valid_edge[4];
+    int        last_event_edge[4];
+
+    bit        expect_pd[RING][4];
+    pair_out_t expect_pd_value[RING][4];
+    bit        expect_optional[RING];
+
+    int edge_count = 0;
+    bit smp_sync_first = 0;
+    bit smp_sync_second = 0;
+    bit smp_pin_before = 0;
+    bit smp_running = 0;
+    bit pd_checking = 0;
+
+    // throughput and latency
+    longint pd_samples = 0;
+    bit measuring = 0;
+    longint window_samples = 0;
+    int window_cycles = 0;
+    int enable_edge[4];
+    int first_valid_edge[4];
+    bit recording = 0;
+    bit [25:0] outputs_seen[4][$];
+
+    function automatic bit [21:0] next_pair(int c);
+        bit shot;
+        if (adc_queue[c].size())
+            return adc_queue[c].pop_front();
+        if (!stream_on[c] || valid_hold[c])
+            return 22'd0;
+        if (gap_percent[c] && $urandom_range(0, 99) < gap_percent[c])
+            return 22'd0;
+        shot = !shot_hold[c] && shot_period[c] && pairs_since_shot[c] >= shot_period[c];
+        pairs_since_shot[c] = shot ? 0 : pairs_since_shot[c] + 1;
+        return {1'b1, shot, 10'($urandom), 10'($urandom)};
+    endfunction
+
+    function automatic void drive_adc();
+        for (int c = 0; c < 4; c++) begin
+            bit [21:0] pair;
+            pair = next_pair(c);
+            adc_valid[c] = pair[21];
+            adc_shot[c] = pair[21] ? pair[20] : 1'($urandom_range(0, 7) == 0);
+            adc_data[20 * c +: 20] = pair[21] ? pair[19:0] : 20'($urandom);
+        end
+    endfunction
+
+    // Top registers and stores as the decoder sees them
+    bit [255:0] coef_store[256];
+    bit         coef_known[256];
+    bit [63:0]  shape_store[256];
+    bit         shape_known[256];
+    bit         smp_reset_seen = 1;
+    bit         packet_error = 0;
+    bit         lms_done = 0;
+    int         lms_ctrl = 0;
+    bit         lms_uncertain = 0;
+    bit         lms_running = 0;
+    int         lms_entry;
+    bit [255:0] lms_snapshot;
+    bit         lms_snapshot_known;
+
+    function automatic void top_reset();
+        smp_reset_seen = 1;
+        packet_error = 0;
+        lms_done = 0;
+        lms_ctrl = 0;
+        if (lms_running) begin
+            coef_store[lms_entry] = lms_snapshot;
+            coef_known[lms_entry] = lms_snapshot_known;
+        end
+        lms_running = 0;
+        lms_uncertain = 0;
+    endfunction
+
+    bit [31:0] pending_words[$];
+    int        pending_lengths[$];
+    bit        pending_capture[$];
+
+    function automatic void smp_model_edge();
+        int next_edge;
+        bit clear_edge;
+        next_edge = edge_count + 1;
+        clear_edge = !smp_sync_second;
+
+        if (!rst_smp_n && smp_pin_before) begin
+            expect_optional[next_edge % RING] = 1;
+            expect_optional[(next_edge + 1) % RING] = 1;
+        end
+        smp_pin_before = rst_smp_n;
+        smp_sync_second = smp_sync_first;
+        smp_sync_first = rst_smp_n;
+        smp_running = !clear_edge;
+
+        if (clear_edge) begin
+            pd_checking = 1;
+            for (int c = 0; c < 4; c++)
+                channel[c].reset();
+            top_reset();
+            for (int e = next_edge; e < next_edge + RING; e++) begin
+                for (int c = 0; c < 4; c++)
+                    expect_pd[e % RING][c] = 0;
+                if (e > next_edge + 1)
+                    expect_optional[e % RING] = 0;
+            end
+            return;
+        end
+
+        for (int c = 0; c < 4; c++) begin
+            pair_out_t result;
+            bit enabled_before;
+            enabled_before = channel[c].output_enabled;
+            result = channel[c].pair(adc_valid[c], adc_shot[c], adc_data[20 * c +: 20]);
+            if (adc_valid[c]) begin
+                expect_pd[(next_edge + PD_DELAY) % RING][c] = 1;
+                expect_pd_value[(next_edge + PD_DELAY) % RING][c] = result;
+                last_valid_edge[c] = next_edge;
+                if (adc_shot[c])
+                    last_event_edge[c] = next_edge;
+            end
+            if (channel[c].output_enabled && !enabled_before) begin
+                enable_edge[c] = next_edge;
+                first_valid_edge[c] = 0;
+            end
+            if (channel[c].last_event)
+                last_event_edge[c] = next_edge;
+            channel[c].last_event = 0;
+        end
+
+        // the decoder carries out one committed packet a cycle
+        if (pending_lengths.size()) begin
+            bit [31:0] words[$];
+            int length;
+            bit capture;
+            length = pending_lengths.pop_front();
+            capture = pending_capture.pop_front();
+            repeat (length)
+                words.push_back(pending_words.pop_front());
+            apply_packet(words, capture);
+        end
+    endfunction
+
+    function automatic void check_pd(int edge_number);
+        int slot;
+        slot = edge_number % RING;
+        for (int c = 0; c < 4 && pd_checking; c++) begin
+            if (expect_pd[slot][c] && expect_pd_value[slot][c].valid) begin
+                if (pd_valid[c] !== 1'b1) begin
+                    if (!expect_optional[slot])
+                        fail($sformatf("pd_valid[%0d] low, valid pair expected at edge %0d", c, edge_number));
+                end
+                else if (pd_shot[c] !== expect_pd_value[slot][c].shot
+                         || pd_data[24 * c +: 24] !== expect_pd_value[slot][c].data)
+                    fail($sformatf("pd channel %0d shot %0b data %06h, expected shot %0b data %06h at edge %0d", c,
+                                   pd_shot[c], pd_data[24 * c +: 24], expect_pd_value[slot][c].shot,
+                                   expect_pd_value[slot][c].data, edge_number));
+            end
+            else if (pd_valid[c] !== 1'b0)
+                fail($sformatf("pd_valid[%0d] high, no valid output expected at edge %0d", c, edge_number));
+            if (pd_valid[c] !== 1'b1 && pd_shot[c] !== 1'b0)
+                fail($sformatf("pd_shot[%0d] high on an invalid slot at edge %0d", c, edge_number));
+
+            if (pd_valid[c] === 1'b1) begin
+                pd_samples += 2;
+                if (measuring)
+                    window_samples += 2;
+                if (first_valid_edge[c] == 0)
+                    first_valid_edge[c] = edge_number;
+                if (recording)
+                    outputs_seen[c].push_back({1'b1, pd_shot[c], pd_data[24 * c +: 24]});
+            end
+            expect_pd[slot][c] = 0;
+        end
+        expect_optional[slot] = 0;
+        if (measuring)
+            window_cycles++;
+    endfunction
+
+    event smp_cycle;
+
+    // Gate-level runs fill uninitialized variables at random, so every table starts cleared
+    initial begin
+        for (int c = 0; c < 4; c++) begin
+            channel[c] = new(MAX_TAPS);
+            stream_on[c] = 0;
+            gap_percent[c] = 0;
+            shot_period[c] = 0;
+            shot_hold[c] = 0;
+            valid_hold[c] = 0;
+            pairs_since_shot[c] = 0;
+            last_valid_edge[c] = 0;
+            last_event_edge[c] = 0;
+            enable_edge[c] = 0;
+            first_valid_edge[c] = 0;
+        end
+        for (int slot = 0; slot < RING; slot++) begin
+            expect_optional[slot] = 0;
+            for (int c = 0; c < 4; c++)
+                expect_pd[slot][c] = 0;
+        end
+        for (int i = 0; i < 256; i++) begin
+            coef_known[i] = 0;
+            shape_known[i] = 0;
+        end
+        @(negedge clk_smp);
+        forever begin
+            #(period_ns / 8.0);
+            drive_adc();
+            smp_model_edge();
+            @(posedge clk_smp);
+            edge_count++;
+            @(negedge clk_smp);
+            check_pd(edge_count);
+            -> smp_cycle;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Decoder model: packet rules, registers, stores and the LMS pass
+
+    bit [31:0] expected_reply[$];
+    bit [31:0] expected_mask[$];
+    bit        expected_capture[$];
+    bit [31:0] expected_header[$];
+    bit [31:0] captured[$];
+    bit [31:0] current_header;
+
+    function automatic void expect_word(bit [31:0] value, bit [31:0] mask, bit capture);
+        expected_header.push_back(current_header);
+        expected_reply.push_back(value);
+        expected_mask.push_back(capture ? 32'd0 : mask);
+        expected_capture.push_back(capture);
+    endfunction
+
+    // 0 top, 1 store, 2 shapes, 3 + c channel c, -1 outside the map
+    function automatic int target_of(int address);
+        if (address < 'h100)
+            return 0;
+        if (address >= COEF_BASE && address < COEF_BASE + 'h800)
+            return 1;
+        if (address >= SHAPE_BASE && address < SHAPE_BASE + 'h200)
+            return 2;
+        if (address >= CHANNEL_BASE && address < CHANNEL_BASE + 'h800)
+            return 3 + (address - CHANNEL_BASE) / 'h200;
+        return -1;
+    endfunction
+
+    function automatic bit packet_legal(bit [31:0] header);
+        int opcode;
+        int length;
+        int address;
+        int target;
+        opcode = header[31:28];
+        length = header[27:24];
+        address = header[15:0];
+        if (header[23:16] != 0 || opcode < 1 || opcode > 3)
+            return 0;
+        if (opcode == OP_TAPS)
+            return length == (taps + 1) / 2 && (address & ~'h13) == 0;
+        target = target_of(address);
+        if (length == 0 || length > 8 || target < 0 || target_of(address + length - 1) != target)
+            return 0;
+        if (opcode == OP_READ)
+            return 1;
+        if (target == 1)
+            return length == 8 && address % 8 == 0;
+        if (target == 2)
+            return length % 2 == 0 && address % 2 == 0;
+        if (target >= 3)
+            return address % 2 == 0 && ((address - CHANNEL_BASE) % 'h200) / 2 >= 'h20
+                   && ((address - CHANNEL_BASE) % 'h200) / 2 + length - 1 <= 'hff;
+        return 1;
+    endfunction
+
+    function automatic void read_word(int address, output bit [31:0] value, output bit [31:0] mask);
+        int target;
+        target = target_of(address);
+        value = 0;
+        mask = 32'hffffffff;
+        if (target == 0) begin
+            case (address)
+                TOP_ID: value = 32'h52510000 + taps;
+                TOP_STATUS: begin
+                    value = {28'd0, lms_done, 1'b0, packet_error, smp_reset_seen};
+                    if (lms_uncertain)
+                        mask = ~32'hc;
+                end
+                TOP_LMS_CTRL: value = lms_ctrl;
+                TOP_LMS_CYCLES: mask = 0;
+                default: value = 0;
+            endcase
+        end
+        else if (target == 1) begin
+            int entry;
+            entry = (address - COEF_BASE) / 8;
+            value = coef_store[entry][32 * ((address - COEF_BASE) % 8) +: 32];
+            if (!coef_known[entry] || (lms_uncertain && entry == lms_entry))
+                mask = 0;
+        end
+        else if (target == 2) begin
+            int word;
+            word = (address - SHAPE_BASE) / 2;
+            value = shape_store[word][32 * ((address - SHAPE_BASE) % 2) +: 32];
+            if (!shape_known[word])
+                mask = 0;
+        end
+        else begin
+            int offset;
+            bit [63:0] register_value;
+            bit known;
+            offset = (address - CHANNEL_BASE) % 'h200;
+            register_value = channel[target - 3].read(offset / 2, known);
+            value = register_value[32 * (offset % 2) +: 32];
+            if (!known)
+                mask = 0;
+        end
+    endfunction
+
+    function automatic void send_tap_set(int c, int values[MAX_TAPS], bit arm);
+        channel[c].write(ADDR_SWAP_CTRL, 2);
+        for (int j = 0; j < taps; j++)
+            channel[c].write(ADDR_SHADOW_TAP + j, values[j] & 16'hfff);
+        if (arm)
+            channel[c].write(ADDR_SWAP_CTRL, 1);
+    endfunction
+
+    function automatic void start_pass(bit [31:0] value);
+        int c;
+        int entry;
+        int shape;
+        int mu;
+        longint x[128];
+        longint d[128];
+        longint w[MAX_TAPS];
+        int values[MAX_TAPS];
+        bit [255:0] result;
+        c = value[1:0];
+        entry = 64 * c + value[7:2];
+        shape = value[10:8];
+        mu = value[16:12];
+        lms_ctrl = value & 32'h1ffff;
+        lms_entry = entry;
+        lms_snapshot = coef_store[entry];
+        lms_snapshot_known = coef_known[entry];
+        lms_running = 1;
+        lms_uncertain = 1;
+
+        channel[c].write(ADDR_REF_LOCK, 1);
+        if (!coef_known[entry] || !channel[c].bank_known[channel[c].readable_bank])
+            $fatal(1, "testbench starts an LMS pass on unknown weights or averages");
+        for (int i = 0; i < 128; i++) begin
+            x[i] = sext(channel[c].average(i), 12);
+            if (!shape_known[32 * shape + i / 4])
+                $fatal(1, "testbench starts an LMS pass on an unwritten shape");
+            d[i] = sext(shape_store[32 * shape + i / 4][16 * (i % 4) +: 16], 16);
+        end
+        for (int j = 0; j < MAX_TAPS; j++)
+            w[j] = (j < taps) ? sext(coef_store[entry][20 * j +: 20], 20) : 0;
+        lms_pass(taps, mu, x, d, w);
+
+        result = coef_store[entry];
+        for (int j = 0; j < taps; j++) begin
+            result[20 * j +: 20] = w[j][19:0];
+            values[j] = weight_to_tap(w[j]);
+        end
+        for (int j = taps; j < MAX_TAPS; j++)
+            values[j] = 0;
+        coef_store[entry] = result;
+        send_tap_set(c, values, value[11]);
+        channel[c].write(ADDR_REF_LOCK, 0);
+        lms_done = 1;
+    endfunction
+
+    function automatic void write_word(int address, bit [31:0] value);
+        int target;
+        target = target_of(address);
+        if (target == 0) begin
+            if (address == TOP_STATUS) begin
+                if (value[0])
+                    smp_reset_seen = 0;
+                if (value[1])
+                    packet_error = 0;
+                if (value[3])
+                    lms_done = 0;
+            end
+            else if (address == TOP_LMS_CTRL)
+                start_pass(value);
+        end
+        else if (target >= 3) begin
+            int offset;
+            offset = (address - CHANNEL_BASE) % 'h200;
+            channel[target - 3].write(offset / 2, value[15:0]);
+        end
+    endfunction
+
+    function automatic void apply_packet(bit [31:0] words[$], bit capture);
+        int opcode;
+        int length;
+        int address;
+        opcode = words[0][31:28];
+        length = words[0][27:24];
+        address = words[0][15:0];
+        current_header = words[0];
+
+        if (!packet_legal(words[0])) begin
+            packet_error = 1;
+            if (opcode == OP_READ)
+                repeat (length)
+                    expect_word(0, 32'hffffffff, capture);
+            return;
+        end
+
+        if (opcode == OP_READ) begin
+            for (int i = 0; i < length; i++) begin
+                bit [31:0] value;
+                bit [31:0] mask;
+                read_word(address + i, value, mask);
+                expect_word(value, mask, capture);
+            end
+        end
+        else if (opcode == OP_TAPS) begin
+            int values[MAX_TAPS];
+            for (int j = 0; j < MAX_TAPS; j++)
+                values[j] = (j < taps) ? int'(sext(words[1 + j / 2][16 * (j % 2) +: 12], 12)) : 0;
+            send_tap_set(address & 3, values, address[4]);
+        end
+        else if (target_of(address) == 1) begin
+            int entry;
+            entry = (address - COEF_BASE) / 8;
+            if (!(lms_uncertain && entry == lms_entry)) begin
+                for (int w = 0; w < 8; w++)
+                    coef_store[entry][32 * w +: 32] = words[1 + w];
+                coef_known[entry] = 1;
+            end
+        end
+        else if (target_of(address) == 2) begin
+            for (int i = 0; i < length; i += 2) begin
+                shape_store[(address - SHAPE_BASE) / 2 + i / 2] = {words[2 + i], words[1 + i]};
+                shape_known[(address - SHAPE_BASE) / 2 + i / 2] = 1;
+            end
+        end
+        else
+            for (int i = 0; i < length; i++)
+                write_word(target_of(address) >= 3 ? address + 2 * i : address + i, words[1 + i]);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Host: request driver, reply checker and the reset edge checks
+
+    bit [31:0] packet_words[$];
+    bit        packet_capture_flag;
+    int        valid_stall = 0;
+    int        ready_stall = 0;
+    int        replies_received = 0;
+    int        cfg_edges = 0;
+    int        cfg_reset_edges = 0;
+    int        cfg_release_edges = 100;
+    int        smp_reset_edges_cfg = 0;
+    int        smp_release_edges_cfg = 100;
+    bit        host_in_reset = 1;
+
+    function automatic void host_flush();
+        requests.queue.delete();
+        packet_words.delete();
+        pending_words.delete();
+        pending_lengths.delete();
+        pending_capture.delete();
+        expected_reply.delete();
+        expected_mask.delete();
+        expected_capture.delete();
+        expected_header.delete();
+    endfunction
+
+    function automatic void receive(bit [31:0] word);
+        replies_received++;
+        if (!expected_reply.size()) begin
+            fail($sformatf("reply word %08h with no read outstanding", word));
+            return;
+        end
+        if ((word & expected_mask[0]) !== (expected_reply[0] & expected_mask[0]))
+            fail($sformatf("reply word %08h, expected %08h (mask %08h), read %08h", word, expected_reply[0],
+                           expected_mask[0], expected_header[0]));
+        if (expected_capture[0])
+            captured.push_back(word);
+        void'(expected_reply.pop_front());
+        void'(expected_header.pop_front());
+        void'(expected_mask.pop_front());
+        void'(expected_capture.pop_front());
+    endfunction
+
+    function automatic void host_drive();
+        host_in_reset = !rst_cfg_n;
+        if (host_in_reset) begin
+            host_flush();
+            cfg_valid = 0;
+            cfg_data = $urandom;
+            cfg_rsp_ready = 0;
+            return;
+        end
+
+        cfg_valid = requests.queue.size() && $urandom_range(0, 99) >= valid_stall;
+        cfg_data = cfg_valid ? requests.queue[0][31:0] : $urandom;
+        cfg_rsp_ready = $urandom_range(0, 99) >= ready_stall;
+
+        // transfers at the coming edge
+        if (cfg_valid && cfg_ready === 1'b1) begin
+            bit [33:0] entry;
+            entry = requests.queue.pop_front();
+            if (!packet_words.size())
+                packet_capture_flag = entry[33];
+            packet_words.push_back(entry[31:0]);
+            if (entry[32]) begin
+                foreach (packet_words[i])
+                    pending_words.push_back(packet_words[i]);
+                pending_lengths.push_back(packet_words.size());
+                pending_capture.push_back(packet_capture_flag);
+                packet_words.delete();
+            end
+        end
+        if (cfg_rsp_valid === 1'b1 && cfg_rsp_ready)
+            receive(cfg_rsp_data);
+    endfunction
+
+    // Edge counts after each reset pin moves, as seen at the link ports
+    function automatic void host_edge();
+        cfg_edges++;
+        if (!rst_cfg_n) begin
+            cfg_reset_edges++;
+            cfg_release_edges = 0;
+        end
+        else begin
+            if (cfg_reset_edges)
+                cfg_release_edges = 0;
+            cfg_reset_edges = 0;
+            cfg_release_edges++;
+        end
+        if (!rst_smp_n) begin
+            smp_reset_edges_cfg++;
+            smp_release_edges_cfg = 0;
+        end
+        else begin
+            if (smp_reset_edges_cfg)
+                smp_release_edges_cfg = 0;
+            smp_reset_edges_cfg = 0;
+            smp_release_edges_cfg++;
+        end
+    endfunction
+
+    function automatic void host_check();
+        if (cfg_reset_edges >= 3 && (cfg_ready !== 1'b0 || cfg_rsp_valid !== 1'b0))
+            fail($sformatf("cfg_ready %b cfg_rsp_valid %b at clk_cfg edge %0d of rst_cfg_n", cfg_ready, cfg_rsp_valid,
+                           cfg_reset_edges));
+        if (cfg_release_edges >= 1 && cfg_release_edges <= 2 && cfg_ready !== 1'b0)
+            fail($sformatf("cfg_ready high at clk_cfg edge %0d after rst_cfg_n rose", cfg_release_edges));
+        if (smp_reset_edges_cfg >= 4 && cfg_ready !== 1'b0)
+            fail($sformatf("cfg_ready high at clk_cfg edge %0d of rst_smp_n", smp_reset_edges_cfg));
+        if (smp_release_edges_cfg >= 1 && smp_release_edges_cfg <= 2 && cfg_ready !== 1'b0)
+            fail($sformatf("cfg_ready high at clk_cfg edge %0d after rst_smp_n rose", smp_release_edges_cfg));
+    endfunction
+
+    event cfg_cycle;
+
+    initial begin
+        @(negedge clk_cfg);
+        forever begin
+            #(cfg_half_ps / 4000.0);
+            host_drive();
+            @(posedge clk_cfg);
+            host_edge();
+            @(negedge clk_cfg);
+            host_check();
+            -> cfg_cycle;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Test helpers
+
+    task automatic run(int cycles);
+        repeat (cycles)
+            @(smp_cycle);
+    endtask
+
+    task automatic run_cfg(int cycles);
+        repeat (cycles)
+            @(cfg_cycle);
+    endtask
+
+    // Wait until every request is carried out and every reply is back
+    task automatic wait_replies_body();
+        while (requests.queue.size() || packet_words.size() || pending_lengths.size() || expected_reply.size())
+            @(cfg_cycle);
+    endtask
+
+    task automatic sync_body();
+        requests.read(TOP_ID, 1);
+        wait_replies_body();
+    endtask
+
+    function automatic bit channel_quiet(int c, bit idle);
+        if (channel[c].shot_open || edge_count - last_event_edge[c] <= EVENT_MARGIN)
+            return 0;
+        if (adc_queue[c].size())
+            return 0;
+        return !idle || edge_count - last_valid_edge[c] > 8;
+    endfunction
+
+    // Shots (and with idle, valid pairs) stop on a channel until release
+    task automatic hold_channel_body(int c, bit idle = 0);
+        shot_hold[c] = 1;
+        valid_hold[c] = idle;
+        while (!channel_quiet(c, idle))
+            @(smp_cycle);
+    endtask
+
+    task automatic release_channel(int c);
+        shot_hold[c] = 0;
+        valid_hold[c] = 0;
+    endtask
+
+    task automatic hold_all_body(bit idle = 0);
+        for (int c = 0; c < 4; c++)
+            hold_channel_body(c, idle);
+    endtask
+
+    task automatic release_all();
+        for (int c = 0; c < 4; c++)
+            release_channel(c);
+    endtask
+
+    task automatic stream_all(int period, int gaps = 0);
+        for (int c = 0; c < 4; c++) begin
+            stream_on[c] = 1;
+            shot_period[c] = period;
+            gap_percent[c] = gaps;
+        end
+    endtask
+
+    task automatic stop_streams();
+        for (int c = 0; c < 4; c++)
+            stream_on[c] = 0;
+        run(20);
+    endtask
+
+    // Resets driven from the falling clk_smp edge
+    task automatic reset_smp_body(int cycles = SMP_RESET_CYCLES);
+        @(smp_cycle);
+        rst_smp_n = 0;
+        run(cycles);
+        rst_smp_n = 1;
+    endtask
+
+    // The length counts rising clk_cfg edges with the pin low
+    task automatic reset_cfg_body(int cycles = CFG_RESET_CYCLES);
+        rst_cfg_n = 0;
+        while (cfg_reset_edges < cycles)
+            @(cfg_cycle);
+        @(smp_cycle);
+        rst_cfg_n = 1;
+    endtask
+
+    // Both pins rise together once each has its minimum length
+    task automatic reset_both_body(int cycles = SMP_RESET_CYCLES);
+        @(smp_cycle);
+        rst_smp_n = 0;
+        rst_cfg_n = 0;
+        run(cycles);
+        while (cfg_reset_edges < CFG_RESET_CYCLES)
+            @(smp_cycle);
+        rst_smp_n = 1;
+        rst_cfg_n = 1;
+    endtask
+
+    task automatic wait_link_open_body();
+        int cycles;
+        cycles = 0;
+        while (cfg_ready !== 1'b1) begin
+            @(cfg_cycle);
+            cycles++;
+            if (cycles > 200) begin
+                fail("cfg_ready stays low after reset");
+                return;
+            end
+        end
+    endtask
+
+    // The tap count comes from ID
+    task automatic find_taps();
+        requests.read(TOP_ID, 1, 1);
+        wait_replies();
+        if (captured.size() != 1 || captured[0][31:16] != 16'h5251 || captured[0][15:0] < 8 || captured[0][15:0] > 12) begin
+            fail($sformatf("ID reads %08h", captured.size() ? captured[0] : 0));
+            taps = MAX_TAPS;
+        end
+        else
+            taps = captured[0][15:0];
+        captured.delete();
+        for (int c = 0; c < 4; c++)
+            channel[c].taps = taps;
+        requests.taps = taps;
+        $display("top T = %0d", taps);
+    endtask
+
+    task automatic power_up_body();
+        rst_smp_n = 0;
+        rst_cfg_n = 0;
+        run(40);
+        rst_smp_n = 1;
+        rst_cfg_n = 1;
+        run(4);
+        wait_link_open();
+        find_taps();
+    endtask
+
+    // Channel set-up through the link while the channel has no shots
+    task automatic arm_channel_body(int c, int limit = 700);
+        int values[MAX_TAPS];
+        requests.random_taps(values, limit);
+        hold_channel(c);
+        requests.send_taps(c, 1, values);
+        sync();
+        release_channel(c);
+    endtask
+
+    task automatic configure_channel_body(int c, int skew0, int skew1, int offset0, int offset1, int start, int control);
+        hold_channel(c, 1);
+        requests.write_channel(c, ADDR_DESKEW_K0, skew0 & 8'hff);
+        requests.write_channel(c, ADDR_DESKEW_K1, skew1 & 8'hff);
+        requests.write_channel(c, ADDR_TRIM_OFFSET0, offset0 & 12'hfff);
+        requests.write_channel(c, ADDR_TRIM_OFFSET1, offset1 & 12'hfff);
+        requests.write_channel(c, ADDR_REF_START, start);
+        requests.write_channel(c, ADDR_REF_CTRL, control);
+        sync();
+        release_channel(c);
+    endtask
+
+    task automatic read_channel_registers_body(int c);
+        hold_channel(c);
+        for (int r = 0; r < 'h30; r += 4)
+            requests.read_channel(c, r, 4);
+        requests.read_channel(c, ADDR_REF_LOCK, 1);
+        requests.read(channel_address(c, 'hf0), 8);
+        wait_replies();
+        release_channel(c);
+    endtask
+
+    task automatic read_channel_bank_body(int c, int step = 1);
+        hold_channel(c);
+        for (int i = 0; i < 64; i += 4 * step) begin
+            requests.read_channel(c, ADDR_REF_SUM + i, 4);
+            requests.read_channel(c, ADDR_REF_AVG + i, 4);
+        end
+        wait_replies();
+        release_channel(c);
+    endtask
+
+    task automatic clear_channel_status_body(int c);
+        hold_channel(c);
+        requests.write_channel(c, ADDR_STATUS, 16'h1e);
+        requests.read_channel(c, ADDR_STATUS);
+        wait_replies();
+        release_channel(c);
+    endtask
+
+    // Waits for the flip that the model expects
+    task automatic wait_flip_body(int c);
+        int cycles;
+        cycles = 0;
+        while (!channel[c].ref_ready) begin
+            @(smp_cycle);
+            cycles++;
+            if (cycles > 60000)
+                $fatal(1, "testbench waits for a flip that never comes");
+        end
+    endtask
+
+    // One LMS pass, waited for by polling STATUS
+    task automatic lms_run_body(int c, int set, int shape, bit arm, int mu);
+        bit [31:0] status;
+        hold_channel(c);
+        requests.write_top(TOP_STATUS, 8);
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'(mu), arm, 3'(shape), 6'(set), 2'(c)});
+        do begin
+            requests.read(TOP_STATUS, 1, 1);
+            wait_replies();
+            status = captured.pop_back();
+        end while (status[2] || !status[3]);
+        lms_uncertain = 0;
+        lms_running = 0;
+        requests.read(TOP_LMS_CYCLES, 1, 1);
+        wait_replies();
+        lms_cycles_seen = captured.pop_back();
+        if (lms_cycles_seen < 128 || lms_cycles_seen > LMS_CYCLES_LIMIT)
+            fail($sformatf("LMS_CYCLES reads %0d", lms_cycles_seen));
+        requests.read(TOP_LMS_CTRL, 1);
+        requests.read(TOP_STATUS, 1);
+        requests.read_entry(64 * c + set);
+        requests.read_taps(c);
+        requests.read_channel(c, ADDR_STATUS, 1);
+        requests.read_channel(c, ADDR_REF_LOCK, 1);
+        wait_replies();
+        release_channel(c);
+    endtask
+
+    // Known channel and top state again after traffic whose outcome a reset left open
+    task automatic settle_all_body();
+        int values[MAX_TAPS];
+        hold_all();
+        for (int c = 0; c < 4; c++) begin
+            requests.random_taps(values);
+            requests.write_channel(c, ADDR_STATUS, 16'h1e);
+            requests.write_channel(c, ADDR_REF_LOCK, 0);
+            requests.write_channel(c, ADDR_REF_START, 0);
+            requests.write_channel(c, ADDR_REF_CTRL, 0);
+            requests.send_taps(c, 0, values);
+        end
+        requests.write_top(TOP_STATUS, 32'hb);
+        sync();
+        for (int c = 0; c < 4; c++)
+            requests.read_channel(c, ADDR_STATUS);
+        requests.read(TOP_STATUS, 1);
+        wait_replies();
+        release_all();
+    endtask
+
+    // Store writes that a configuration reset may have dropped are unknown
+    function automatic void forget_touched();
+        foreach (requests.touched_entries[i])
+            coef_known[requests.touched_entries[i]] = 0;
+        foreach (requests.touched_shapes[i])
+            shape_known[requests.touched_shapes[i]] = 0;
+        requests.touched_entries.delete();
+        requests.touched_shapes.delete();
+    endfunction
+
+    // Service processes. Verilator inlines every task at every call, so the
+    // tasks that wait are carried out by two server processes instead, and a
+    // test only sets the arguments and waits for the server. Level 2 tasks may
+    // call level 1 tasks, never the reverse.
+    int level1_request = 0;
+    int level2_request = 0;
+    int level1_argument[8];
+    int level2_argument[8];
+
+    task automatic wait_replies();
+        level1_request = 1;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic sync();
+        level1_request = 2;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic hold_channel(int c, bit idle = 0);
+        level1_argument[0] = c;
+        level1_argument[1] = idle;
+        level1_request = 3;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic hold_all(bit idle = 0);
+        level1_argument[0] = idle;
+        level1_request = 4;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic reset_smp(int cycles = SMP_RESET_CYCLES);
+        level1_argument[0] = cycles;
+        level1_request = 5;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic reset_cfg(int cycles = CFG_RESET_CYCLES);
+        level1_argument[0] = cycles;
+        level1_request = 6;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic reset_both(int cycles = SMP_RESET_CYCLES);
+        level1_argument[0] = cycles;
+        level1_request = 7;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic wait_link_open();
+        level1_request = 8;
+        wait (level1_request == 0);
+    endtask
+
+    task automatic wait_flip(int c);
+        level1_argument[0] = c;
+        level1_request = 9;
+        wait (level1_request == 0);
+    endtask
+
+    initial forever begin
+        wait (level1_request != 0);
+        case (level1_request)
+            1: wait_replies_body();
+            2: sync_body();
+            3: hold_channel_body(level1_argument[0], level1_argument[1]);
+            4: hold_all_body(level1_argument[0]);
+            5: reset_smp_body(level1_argument[0]);
+            6: reset_cfg_body(level1_argument[0]);
+            7: reset_both_body(level1_argument[0]);
+            8: wait_link_open_body();
+            9: wait_flip_body(level1_argument[0]);
+            default: ;
+        endcase
+        level1_request = 0;
+    end
+
+    task automatic power_up();
+        level2_request = 10;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic arm_channel(int c, int limit = 700);
+        level2_argument[0] = c;
+        level2_argument[1] = limit;
+        level2_request = 11;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic configure_channel(int c, int skew0, int skew1, int offset0, int offset1, int start, int control);
+        level2_argument[0] = c;
+        level2_argument[1] = skew0;
+        level2_argument[2] = skew1;
+        level2_argument[3] = offset0;
+        level2_argument[4] = offset1;
+        level2_argument[5] = start;
+        level2_argument[6] = control;
+        level2_request = 12;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic read_channel_registers(int c);
+        level2_argument[0] = c;
+        level2_request = 13;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic read_channel_bank(int c, int step = 1);
+        level2_argument[0] = c;
+        level2_argument[1] = step;
+        level2_request = 14;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic clear_channel_status(int c);
+        level2_argument[0] = c;
+        level2_request = 15;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic lms_run(int c, int set, int shape, bit arm, int mu);
+        level2_argument[0] = c;
+        level2_argument[1] = set;
+        level2_argument[2] = shape;
+        level2_argument[3] = arm;
+        level2_argument[4] = mu;
+        level2_request = 16;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic lms_wait();
+        level2_request = 17;
+        wait (level2_request == 0);
+    endtask
+
+    task automatic settle_all();
+        level2_request = 18;
+        wait (level2_request == 0);
+    endtask
+
+    initial forever begin
+        wait (level2_request != 0);
+        case (level2_request)
+            10: power_up_body();
+            11: arm_channel_body(level2_argument[0], level2_argument[1]);
+            12: configure_channel_body(level2_argument[0], level2_argument[1], level2_argument[2], level2_argument[3], level2_argument[4], level2_argument[5], level2_argument[6]);
+            13: read_channel_registers_body(level2_argument[0]);
+            14: read_channel_bank_body(level2_argument[0], level2_argument[1]);
+            15: clear_channel_status_body(level2_argument[0]);
+            16: lms_run_body(level2_argument[0], level2_argument[1], level2_argument[2], level2_argument[3], level2_argument[4]);
+            17: lms_wait_body();
+            18: settle_all_body();
+            default: ;
+        endcase
+        level2_request = 0;
+    end
+
+    // ------------------------------------------------------------------
+    // Tests
+
+    task automatic test_workload();
+        int values[MAX_TAPS];
+        int lms_channel;
+        power_up();
+        lms_channel = 1;
+
+        // stores and channels before the stream starts
+        requests.write_random_shape(3);
+        requests.write_entry(64 * lms_channel + 9, requests.random_entry(200000));
+        for (int c = 0; c < 4; c++)
+            configure_channel(c, $urandom_range(0, 40) - 20, $urandom_range(0, 40) - 20, $urandom_range(0, 20) - 10,
+                              $urandom_range(0, 20) - 10, 20 + 10 * c, 16 | 1);
+        for (int c = 0; c < 4; c++)
+            arm_channel(c);
+        sync();
+        stream_all(180);
+        valid_stall = 20;
+        ready_stall = 20;
+        while (first_valid_edge[0] == 0 || first_valid_edge[1] == 0 || first_valid_edge[2] == 0
+               || first_valid_edge[3] == 0 || enable_edge[0] == 0)
+            @(smp_cycle);
+        measuring = 1;
+
+        // configuration traffic, swaps, averaging and two LMS passes, every channel streaming
+        for (int round = 0; round < 16; round++) begin
+            arm_channel(round % 4);
+            requests.random_traffic(6, 4'b0000, 1);
+            read_channel_registers((round + 1) % 4);
+            if (round == 2 || round == 9) begin
+                wait_flip(lms_channel);
+                lms_run(lms_channel, 9, 3, 1, 13);
+                if (lms_cycles_seen > lms_figure)
+                    lms_figure = lms_cycles_seen;
+                lms_channel = 2;
+                requests.write_entry(64 * lms_channel + 9, requests.random_entry(200000));
+            end
+            if (round % 2 == 1)
+                read_channel_bank((round + 2) % 4, 4);
+            sync();
+        end
+
+        measuring = 0;
+        $display("FIGURE output_samples_per_cycle %0.3f", 1.0 * window_samples / window_cycles);
+        $display("FIGURE latency_cycles %0d", first_valid_edge[0] - enable_edge[0] + 1);
+        $display("FIGURE lms_pass_cycles %0d", lms_figure);
+        stop_streams();
+    endtask
+
+    // Stream case files on every channel, then gaps and skew extremes
+    int case_words[0:8191];
+
+    task automatic test_stream();
+        string names[4] = '{"tests/cases/stream_basic.hex", "tests/cases/stream_saturate.hex",
+                            "tests/cases/stream_saturate.hex", "tests/cases/stream_basic.hex"};
+        bit [25:0] expected[4][$];
+        bit [21:0] pairs[4][$];
+        power_up();
+        valid_stall = 30;
+        ready_stall = 30;
+
+        for (int c = 0; c < 4; c++) begin
+            int pair_count;
+            int file;
+            file = $fopen(names[c], "r");
+            if (file == 0) begin
+                fail($sformatf("case file %s missing", names[c]));
+                continue;
+            end
+            $fclose(file);
+            foreach (case_words[i])
+                case_words[i] = 0;
+            $readmemh(names[c], case_words);
+            if (case_words[0] != taps) begin
+                fail($sformatf("%s is made for T = %0d, the design has T = %0d", names[c], case_words[0], taps));
+                continue;
+            end
+            pair_count = case_words[1];
+            configure_channel(c, case_words[2], case_words[3], case_words[4], case_words[5], 0, 0);
+            begin
+                int values[MAX_TAPS];
+                for (int j = 0; j < MAX_TAPS; j++)
+                    values[j] = case_words[8 + j];
+                hold_channel(c, 1);
+                requests.send_taps(c, 1, values);
+                sync();
+            end
+            for (int p = 0; p < pair_count; p++) begin
+                bit [31:0] word;
+                bit [31:0] result;
+                word = case_words[32 + p];
+                result = case_words[32 + pair_count + p];
+                pairs[c].push_back({word[31], word[30], word[19:0]});
+                if (word[31])
+                    expected[c].push_back({result[31], result[30], result[23:0]});
+            end
+        end
+
+        // all four channels at once, with reads on the link meanwhile
+        for (int c = 0; c < 4; c++) begin
+            outputs_seen[c].delete();
+            adc_queue[c] = pairs[c];
+        end
+        recording = 1;
+        while (adc_queue[0].size() || adc_queue[1].size() || adc_queue[2].size() || adc_queue[3].size()) begin
+            requests.read_channel($urandom_range(0, 3), ADDR_DESKEW_K0, 2);
+            requests.read_entry($urandom_range(0, 255));
+            wait_replies();
+        end
+        run(20);
+        recording = 0;
+        for (int c = 0; c < 4; c++) begin
+            if (outputs_seen[c].size() != expected[c].size())
+                fail($sformatf("channel %0d: %0d valid outputs, the file has %0d", c, outputs_seen[c].size(),
+                               expected[c].size()));
+            foreach (expected[c][i])
+                if (i < outputs_seen[c].size() && outputs_seen[c][i] !== expected[c][i])
+                    fail($sformatf("channel %0d valid pair %0d: %07h, the file has %07h", c, i, outputs_seen[c][i],
+                                   expected[c][i]));
+            $display("channel %0d: %0d outputs compared with %s", c, expected[c].size(), names[c]);
+        end
+        release_all();
+
+        // skew at both extremes with gaps of 1, 2 and 20 cycles
+        for (int round = 0; round < 3; round++) begin
+            for (int c = 0; c < 4; c++) begin
+                int skew;
+                skew = (round + c) % 2 ? 127 : -128;
+                configure_channel(c, skew, -1 - skew, $urandom_range(0, 4095) - 2048, $urandom_range(0, 4095) - 2048,
+                                  0, 0);
+                arm_channel(c, 2047);
+            end
+            for (int c = 0; c < 4; c++) begin
+                adc_queue[c].push_back({2'b11, 10'($urandom), 10'($urandom)});
+                for (int p = 0; p < 300; p++) begin
+                    case ($urandom_range(0, 9))
+                        0: repeat (1) adc_queue[c].push_back(22'd0);
+                        1: repeat (2) adc_queue[c].push_back(22'd0);
+                        2: if ($urandom_range(0, 3) == 0)
+                            repeat (20) adc_queue[c].push_back(22'd0);
+                        default: ;
+                    endcase
+                    adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+                end
+            end
+            while (adc_queue[0].size() || adc_queue[1].size() || adc_queue[2].size() || adc_queue[3].size())
+                @(smp_cycle);
+            run(20);
+        end
+    endtask
+
+    task automatic test_link();
+        bit [31:0] words[$];
+        power_up();
+
+        // every store word once, so reads can be checked
+        for (int e = 0; e < 256; e++)
+            requests.write_entry(e, requests.random_entry(524287));
+        for (int a = 0; a < 256; a += 4) begin
+            bit [63:0] values[$];
+            for (int k = 0; k < 4; k++)
+                values.push_back({$urandom, $urandom});
+            requests.write_shape(a, 4, values);
+        end
+        sync();
+
+        // no stalls, phase swept in 100 ps steps over a clk_cfg period
+        for (int phase = 0; phase < 20; phase++) begin
+            cfg_shift_ps = 100;
+            run_cfg(2);
+            requests.link_burst();
+            wait_replies();
+        end
+
+        // random stalls on both sides, and a reply side that stops for a while
+        valid_stall = 40;
+        ready_stall = 40;
+        for (int round = 0; round < 10; round++) begin
+            cfg_shift_ps = 2 * $urandom_range(0, 500);
+            requests.link_burst();
+        end
+        ready_stall = 100;
+        for (int i = 0; i < 10; i++)
+            requests.read(COEF_BASE + 8 * i, 8);
+        run_cfg(300);
+        ready_stall = 0;
+        wait_replies();
+        valid_stall = 0;
+
+        // packets that break a rule are dropped whole
+        requests.read(TOP_STATUS, 1);
+        requests.write_top(TOP_STATUS, 1);
+        requests.read(TOP_STATUS, 1);
+        requests.send('{header(OP_READ, 2, COEF_BASE) | 32'h0001_0000});
+        requests.read(TOP_STATUS, 1);
+        requests.write_top(TOP_STATUS, 2);
+        requests.send('{header(OP_WRITE, 1, channel_address(1, ADDR_REF_START)) | 32'h0080_0000, 32'h3});
+        requests.read_channel(1, ADDR_REF_START);
+        requests.read(TOP_STATUS, 1);
+        requests.write_top(TOP_STATUS, 2);
+        requests.read(TOP_STATUS, 1);
+        requests.send('{header(0, 2, COEF_BASE), 32'h1, 32'h2});
+        requests.send('{header(7, 1, TOP_STATUS), 32'hf});
+        requests.send('{header(OP_READ, 0, TOP_ID)});
+        requests.send('{header(OP_READ, 9, COEF_BASE)});
+        requests.send('{header(OP_READ, 15, TOP_ID)});
+        requests.send('{header(OP_READ, 2, 'h0800)});
+        requests.send('{header(OP_READ, 4, COEF_BASE - 2)});
+        requests.send('{header(OP_READ, 4, 'h00fe)});
+        requests.send('{header(OP_READ, 4, SHAPE_BASE + 'h1fe)});
+        requests.send('{header(OP_READ, 2, channel_address(1, 255) + 1)});
+        requests.send('{header(OP_READ, 3, channel_address(3, 255))});
+        requests.send('{header(OP_WRITE, 0, TOP_STATUS)});
+        words = '{header(OP_WRITE, 7, COEF_BASE + 16)};
+        repeat (7) words.push_back($urandom);
+        requests.send(words);
+        words = '{header(OP_WRITE, 8, COEF_BASE + 17)};
+        repeat (8) words.push_back($urandom);
+        requests.send(words);
+        requests.send('{header(OP_WRITE, 3, SHAPE_BASE + 4), $urandom, $urandom, $urandom});
+        requests.send('{header(OP_WRITE, 2, SHAPE_BASE + 5), $urandom, $urandom});
+        requests.send('{header(OP_WRITE, 1, channel_address(2, ADDR_REF_START) + 1), 32'h5});
+        requests.send('{header(OP_WRITE, 2, channel_address(2, 'h1f)), 32'h5, 32'h6});
+        requests.send('{header(OP_WRITE, 1, channel_address(0, 3)), 32'h5});
+        requests.send('{header(OP_WRITE, 2, channel_address(0, 255)), 32'h5, 32'h6});
+        requests.send('{header(OP_WRITE, 2, 'hfffe), 32'h5, 32'h6});
+        words = '{header(OP_TAPS, (taps + 1) / 2 + 1, 0)};
+        repeat ((taps + 1) / 2 + 1) words.push_back($urandom);
+        requests.send(words);
+        words = '{header(OP_TAPS, (taps + 1) / 2, 'h21)};
+        repeat ((taps + 1) / 2) words.push_back($urandom);
+        requests.send(words);
+        requests.read(TOP_STATUS, 1);
+        for (int c = 0; c < 4; c++)
+            requests.read_taps(c);
+        requests.read(COEF_BASE + 16, 8);
+        requests.read(SHAPE_BASE, 8);
+        requests.write_top(TOP_STATUS, 2);
+        requests.read(TOP_STATUS, 1);
+
+        // top registers: read-only and unlisted ones ignore writes and read 0
+        requests.send('{header(OP_WRITE, 2, TOP_LMS_CYCLES), 32'h1234, 32'h5678});
+        requests.send('{header(OP_WRITE, 1, TOP_ID), 32'h1234});
+        requests.read(TOP_ID, 8);
+        requests.read('h80, 8);
+        requests.read('hf8, 8);
+        requests.read(TOP_LMS_CTRL, 1);
+        requests.write_top(TOP_STATUS, 32'hffff_fff4);
+        requests.read(TOP_STATUS, 1);
+
+        // channel registers over every chain hop, both halves
+        for (int c = 0; c < 4; c++) begin
+            requests.send('{header(OP_WRITE, 4, channel_address(c, ADDR_DESKEW_K0)), $urandom, $urandom, $urandom, $urandom});
+            requests.send('{header(OP_WRITE, 2, channel_address(c, ADDR_REF_START)), $urandom, $urandom & 32'hffef});
+            requests.read(channel_address(c, ADDR_DESKEW_K0) + 1, 8);
+            requests.read(channel_address(c, ADDR_REF_START), 5);
+        end
+        wait_replies();
+        for (int c = 0; c < 4; c++)
+            configure_channel(c, 0, 0, 0, 0, 0, 0);
+    endtask
+
+    task automatic test_taps();
+        int values[MAX_TAPS];
+        int later[MAX_TAPS];
+        power_up();
+        stream_all(120, 10);
+
+        // every channel: registers, taps with and without arm, swaps on shots
+        for (int c = 0; c < 4; c++) begin
+            configure_channel(c, $urandom_range(0, 255) - 128, $urandom_range(0, 255) - 128,
+                              $urandom_range(0, 300) - 150, $urandom_range(0, 300) - 150, $urandom_range(0, 50), 0);
+            read_channel_registers(c);
+            hold_channel(c);
+            requests.random_taps(values);
+            requests.send_taps(c, 0, values);
+            requests.write_channel(c, ADDR_SWAP_CTRL, 1);
+            requests.read_channel(c, ADDR_STATUS);
+            requests.read_taps(c);
+            requests.write_channel(c, ADDR_SWAP_CTRL, 3);
+            requests.read_channel(c, ADDR_STATUS);
+            wait_replies();
+            release_channel(c);
+            run(400);
+            arm_channel(c, 2047);
+            run(300);
+            read_channel_registers(c);
+        end
+
+        // an armed channel without shots holds nothing (C4)
+        hold_all();
+        requests.random_taps(values);
+        requests.send_taps(2, 1, values);
+        for (int round = 0; round < 3; round++) begin
+            requests.random_taps(values);
+            requests.send_taps(2, 1, values);
+            for (int c = 0; c < 4; c++)
+                requests.read_channel(c, ADDR_STATUS);
+            requests.random_taps(values);
+            requests.send_taps((round + 3) % 4, 0, values);
+        end
+        wait_replies();
+        if (!channel[2].swap_pending)
+            fail("model lost the pending swap");
+        release_all();
+        run(400);
+        read_channel_registers(2);
+
+        // host tap set and LMS broadcast to one channel, in both orders (C3)
+        requests.write_random_shape(5);
+        requests.write_entry(12, requests.random_entry(300000));
+        configure_channel(0, 0, 0, 0, 0, 3, 16 | 0);
+        wait_flip(0);
+        requests.random_taps(values);
+        hold_channel(0);
+        requests.send_taps(0, 0, values);
+        lms_run(0, 12, 5, 0, 12);
+        requests.random_taps(later);
+        hold_channel(0);
+        requests.write_top(TOP_STATUS, 8);
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'd12, 1'b1, 3'd5, 6'd12, 2'd0});
+        requests.send_taps(0, 0, later);
+        lms_wait();
+        requests.read_taps(0);
+        requests.read_channel(0, ADDR_STATUS);
+        wait_replies();
+        release_channel(0);
+        run(400);
+        stop_streams();
+    endtask
+
+    task automatic lms_wait_body();
+        bit [31:0] status;
+        do begin
+            requests.read(TOP_STATUS, 1, 1);
+            wait_replies();
+            status = captured.pop_back();
+        end while (status[2] || !status[3]);
+        lms_uncertain = 0;
+        lms_running = 0;
+    endtask
+
+    // LMS cases from the model, then the requests that meet a pass
+    task automatic lms_case(string name);
+        int file;
+        int c;
+        int set;
+        int shape;
+        int n;
+        int start;
+        bit [255:0] entry;
+        bit [255:0] expected_entry;
+        file = $fopen(name, "r");
+        if (file == 0) begin
+            fail($sformatf("case file %s missing", name));
+            return;
+        end
+        $fclose(file);
+        foreach (case_words[i])
+            case_words[i] = 0;
+        $readmemh(name, case_words);
+        if (case_words[0] != taps) begin
+            fail($sformatf("%s is made for T = %0d, ID gives T = %0d", name, case_words[0], taps));
+            return;
+        end
+        if (case_words[308] != 128 + LMS_DELAY)
+            fail($sformatf("%s counts %0d steps", name, case_words[308]));
+        c = case_words[1];
+        set = case_words[2];
+        shape = case_words[3];
+        n = case_words[6];
+        start = case_words[7];
+
+        // shape, entry with its tag, and the averager with zero skew and trim
+        for (int k = 0; k < 32; k += 4) begin
+            bit [63:0] values[$];
+            for (int q = 0; q < 4; q++) begin
+                bit [63:0] word;
+                for (int s = 0; s < 4; s++)
+                    word[16 * s +: 16] = case_words[144 + 4 * (k + q) + s][15:0];
+                values.push_back(word);
+            end
+            requests.write_shape(32 * shape + k, 4, values);
+        end
+        entry = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        entry[255:240] = case_words[8][15:0];
+        for (int j = 0; j < taps; j++)
+            entry[20 * j +: 20] = case_words[272 + j][19:0];
+        requests.write_entry(64 * c + set, entry);
+        configure_channel(c, 0, 0, 0, 0, start, 16 | n);
+        hold_channel(c);
+        clear_channel_status(c);
+        hold_channel(c);
+        for (int shot = 0; shot < (1 << n); shot++) begin
+            if (start > 0)
+                adc_queue[c].push_back({2'b11, 10'($urandom), 10'($urandom)});
+            for (int p = 1; p < start; p++)
+                adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+            for (int i = 0; i < 64; i++)
+                adc_queue[c].push_back({1'b1, start == 0 && i == 0, case_words[16 + 2 * i + 1][9:0],
+                                        case_words[16 + 2 * i][9:0]});
+            for (int p = 0; p < 10; p++)
+                adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+        end
+        while (adc_queue[c].size())
+            @(smp_cycle);
+        wait_flip(c);
+
+        lms_run(c, set, shape, case_words[5], case_words[4]);
+
+        // the pass against the file: weights, tag, taps and swap
+        expected_entry = entry;
+        for (int j = 0; j < taps; j++)
+            expected_entry[20 * j +: 20] = case_words[284 + j][19:0];
+        if (coef_store[64 * c + set] !== expected_entry)
+            fail($sformatf("%s: model weights differ from the file", name));
+        for (int j = 0; j < taps; j++)
+            if (channel[c].shadow[j] != int'(sext(case_words[296 + j], 12)))
+                fail($sformatf("%s: model tap %0d is %0d, the file has %0d", name, j, channel[c].shadow[j],
+                               int'(sext(case_words[296 + j], 12))));
+        if (channel[c].swap_pending != case_words[5][0])
+            fail($sformatf("%s: arm flag not followed", name));
+        $display("%s: channel %0d set %0d shape %0d, %0d cycles", name, c, set, shape, lms_cycles_seen);
+    endtask
+
+    task automatic test_lms();
+        power_up();
+        stream_all(150, 5);
+        for (int c = 0; c < 4; c++)
+            hold_channel(c);
+        lms_case("tests/cases/lms_basic.hex");
+        lms_case("tests/cases/lms_saturate_high.hex");
+        lms_case("tests/cases/lms_zero.hex");
+        lms_case("tests/cases/lms_saturate_low.hex");
+
+        // shots on the adapted channel, so the armed set goes live
+        release_all();
+        run(600);
+
+        // a host write to the entry in adaptation is overwritten by the writeback
+        hold_channel(3);
+        requests.write_top(TOP_STATUS, 8);
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'd9, 1'b0, 3'd7, 6'd63, 2'd3});
+        requests.read(TOP_STATUS, 1);
+        wait_replies();
+        requests.write_entry(64 * 3 + 63, requests.random_entry(1000));
+        requests.write_entry(64 * 3 + 62, requests.random_entry(1000));
+        requests.read_entry(64 * 3 + 62);
+
+        // a second LMS_CTRL waits for the first pass, and a host lock is cleared by the pass
+        requests.write_channel(3, ADDR_REF_LOCK, 1);
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'd11, 1'b1, 3'd7, 6'd62, 2'd3});
+        lms_wait();
+        requests.read_entry(64 * 3 + 63);
+        requests.read_entry(64 * 3 + 62);
+        requests.read_taps(3);
+        requests.read_channel(3, ADDR_STATUS);
+        requests.read_channel(3, ADDR_REF_LOCK);
+        requests.read(TOP_LMS_CTRL, 1);
+        wait_replies();
+        release_channel(3);
+        run(500);
+        stop_streams();
+    endtask
+
+    // Sample reset in mid-packet of each type, in mid-traffic, with an arm queued and a pass running
+    task automatic test_reset_smp();
+        int values[MAX_TAPS];
+        bit [31:0] words[$];
+        power_up();
+        for (int c = 0; c < 4; c++)
+            configure_channel(c, 0, 0, 0, 0, 5, 16);
+        for (int c = 0; c < 4; c++)
+            arm_channel(c);
+        stream_all(100);
+        run(300);
+
+        // the sample domain resets while the host is in the middle of a packet (R3)
+        for (int kind = 0; kind < 5; kind++) begin
+            sync();
+            valid_stall = 0;
+            words.delete();
+            case (kind)
+                0: begin
+                    words.push_back(header(OP_WRITE, 8, COEF_BASE + 8 * 77));
+                    repeat (8) words.push_back($urandom);
+                end
+                1: begin
+                    words.push_back(header(OP_WRITE, 6, SHAPE_BASE + 40));
+                    repeat (6) words.push_back($urandom);
+                end
+                2: begin
+                    words.push_back(header(OP_WRITE, 3, channel_address(1, ADDR_REF_START)));
+                    words.push_back(77);
+                    words.push_back(16 | 2);
+                    words.push_back(16'h1e);
+                end
+                3: begin
+                    requests.random_taps(values);
+                    words.push_back(header(OP_TAPS, (taps + 1) / 2, 2));
+                    for (int i = 0; i < (taps + 1) / 2; i++)
+                        words.push_back(requests.taps_word(values, i));
+                end
+                default: words.push_back(header(OP_READ, 8, COEF_BASE + 8 * 77));
+            endcase
+
+            // all but the last word go in before the reset, and a read goes in whole
+            hold_all();
+            for (int i = 0; i < words.size(); i++)
+                requests.queue.push_back({1'b0, i == words.size() - 1, words[i]});
+            while (requests.queue.size() > (kind < 4))
+                @(cfg_cycle);
+            valid_stall = 100;
+            @(smp_cycle);
+            rst_smp_n = 0;
+            run(4);
+            valid_stall = 0;
+            run(SMP_RESET_CYCLES - 4);
+            rst_smp_n = 1;
+            wait_replies();
+
+            // shots before the first swap leave pd_valid low (R4)
+            release_all();
+            run(250);
+            hold_all();
+            requests.read(TOP_STATUS, 1);
+            for (int c = 0; c < 4; c++)
+                requests.read_channel(c, ADDR_STATUS);
+            requests.read_entry(77);
+            requests.read(SHAPE_BASE + 40, 6);
+            requests.read_channel(1, ADDR_REF_START, 3);
+            requests.read_taps(2);
+            wait_replies();
+            settle_all();
+            for (int c = 0; c < 4; c++)
+                arm_channel(c);
+            run(200);
+        end
+
+        // taps in one packet, then an arm queued behind a pass on the same side (C2)
+        requests.write_random_shape(1);
+        requests.write_entry(64 * 1 + 4, requests.random_entry(100000));
+        for (int c = 0; c < 2; c++) begin
+            hold_channel(c);
+            requests.write_channel(c, ADDR_REF_CTRL, 16);
+            sync();
+            release_channel(c);
+        end
+        wait_flip(1);
+        hold_all();
+        requests.random_taps(values);
+        requests.send_taps(0, 0, values);
+        requests.read_channel(0, ADDR_STATUS);
+        requests.write_top(TOP_STATUS, 8);
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'd10, 1'b1, 3'd1, 6'd4, 2'd1});
+        requests.read(TOP_STATUS, 1);
+        wait_replies();
+        requests.write_channel(0, ADDR_SWAP_CTRL, 1);
+        run(100);
+        reset_smp();
+        run(3);
+        lms_running = 0;
+        lms_uncertain = 0;
+        wait_replies();
+
+        // the queued arm ran on cleared flags, and the pass left its entry alone
+        channel[0].arm_rejected = 1;
+        requests.read_channel(0, ADDR_STATUS);
+        requests.read_entry(64 * 1 + 4);
+        requests.read(TOP_STATUS, 1);
+        wait_replies();
+        release_all();
+        run(500);
+        settle_all();
+
+        // reads in flight at random points of the reset (C6)
+        for (int round = 0; round < 6; round++) begin
+            for (int c = 0; c < 4; c++)
+                arm_channel(c);
+            hold_channel(0);
+            hold_channel(1);
+            valid_stall = 30;
+            ready_stall = 30;
+            requests.random_traffic(20, 4'b0011, 0);
+            for (int i = 0; i < 4; i++)
+                requests.read(COEF_BASE + 8 * $urandom_range(0, 255), 8);
+            run_cfg($urandom_range(5, 60));
+            reset_smp(SMP_RESET_CYCLES + (round % 2) * $urandom_range(0, 40));
+            valid_stall = 0;
+            ready_stall = 0;
+            wait_replies();
+            settle_all();
+        end
+
+        // a packet waits at the link through the reset, and ADC pairs arrive at edges 1 to 3
+        stop_streams();
+        hold_all(1);
+        @(smp_cycle);
+        rst_smp_n = 0;
+        run(8);
+        requests.random_taps(values);
+        requests.send_taps(3, 0, values);
+        run(SMP_RESET_CYCLES - 8);
+        rst_smp_n = 1;
+        for (int c = 0; c < 4; c++) begin
+            adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+            adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+            adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+        end
+        requests.write_channel(2, ADDR_REF_START, 9);
+        wait_replies();
+        for (int c = 0; c < 4; c++) begin
+            requests.random_taps(values, 2047);
+            requests.send_taps(c, 1, values);
+        end
+        requests.read_taps(3);
+        requests.read_channel(2, ADDR_REF_START);
+        sync();
+        for (int c = 0; c < 4; c++) begin
+            adc_queue[c].push_back({2'b11, 10'($urandom), 10'($urandom)});
+            repeat (10)
+                adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+        end
+        run(40);
+        release_all();
+    endtask
+
+    // Configuration reset in mid-packet and mid-traffic, and the first access after it
+    task automatic test_reset_cfg();
+        bit [31:0] words[$];
+        int values[MAX_TAPS];
+        power_up();
+        for (int c = 0; c < 4; c++)
+            arm_channel(c);
+        stream_all(90, 10);
+
+        for (int kind = 0; kind < 5; kind++) begin
+            sync();
+            hold_all();
+            words.delete();
+            case (kind)
+                0: begin
+                    words.push_back(header(OP_WRITE, 8, COEF_BASE + 8 * 33));
+                    repeat (8) words.push_back($urandom);
+                end
+                1: begin
+                    words.push_back(header(OP_WRITE, 4, SHAPE_BASE + 8));
+                    repeat (4) words.push_back($urandom);
+                end
+                2: words = '{header(OP_WRITE, 2, channel_address(3, ADDR_REF_START)), 32'd5, 32'd16};
+                3: begin
+                    requests.random_taps(values);
+                    words.push_back(header(OP_TAPS, (taps + 1) / 2, 'h13));
+                    for (int i = 0; i < (taps + 1) / 2; i++)
+                        words.push_back(requests.taps_word(values, i));
+                end
+                default: words.push_back(header(OP_READ, 8, COEF_BASE));
+            endcase
+            for (int i = 0; i < words.size(); i++)
+                requests.queue.push_back({1'b0, i == words.size() - 1, words[i]});
+            if (kind < 4)
+                while (requests.queue.size() > 1)
+                    @(cfg_cycle);
+            else
+                requests.read(COEF_BASE, 8);
+
+            // the half packet is dropped with the host's own state
+            reset_cfg(CFG_RESET_CYCLES + kind * 3);
+            wait_link_open();
+            requests.read_entry(33);
+            requests.read(SHAPE_BASE + 8, 4);
+            requests.read_channel(3, ADDR_REF_START, 2);
+            requests.read_channel(3, ADDR_STATUS);
+            requests.read(TOP_STATUS, 1);
+            wait_replies();
+            release_all();
+            run(200);
+        end
+
+        // mid-traffic at random points, then the state is set up again
+        for (int round = 0; round < 8; round++) begin
+            hold_all();
+            valid_stall = 20;
+            ready_stall = 40;
+            requests.random_traffic(25, 4'b1111, 1);
+            run_cfg($urandom_range(1, 80));
+            reset_cfg(CFG_RESET_CYCLES + (round % 2) * $urandom_range(0, 30));
+            valid_stall = 0;
+            ready_stall = 0;
+            forget_touched();
+
+            // the next header waits at the port as the link opens
+            for (int e = 0; e < 256; e += 51)
+                requests.write_entry(e, requests.random_entry(1000));
+            requests.read(COEF_BASE, 16 / 2);
+            wait_link_open();
+            wait_replies();
+            settle_all();
+            for (int e = 0; e < 256; e += 51)
+                requests.read_entry(e);
+            wait_replies();
+            for (int c = 0; c < 4; c++)
+                arm_channel(c);
+            run(100);
+        end
+        stop_streams();
+    endtask
+
+    // Both resets together at minimum length from random traffic
+    task automatic test_reset_both();
+        power_up();
+        for (int c = 0; c < 4; c++)
+            arm_channel(c);
+        stream_all(80, 20);
+        for (int round = 0; round < 10; round++) begin
+            bit [255:0] value;
+            hold_all();
+            valid_stall = 25;
+            ready_stall = 25;
+            requests.random_traffic(20, 4'b1111, 0);
+            requests.write_entry(200, requests.random_entry(5000));
+            requests.touched_entries.push_back(200);
+            requests.read_entry(200);
+            run_cfg($urandom_range(1, 50));
+            reset_both(round == 0 ? SMP_RESET_CYCLES : $urandom_range(SMP_RESET_CYCLES, 50));
+            valid_stall = 0;
+            ready_stall = 0;
+            forget_touched();
+            if (expected_reply.size() || requests.queue.size())
+                fail("host kept traffic over the configuration reset");
+
+            // a write waits at the port as the link opens, and nothing appears
+            // that was not sent after release
+            value = requests.random_entry(5000);
+            requests.write_entry(200, value);
+            run_cfg(100);
+            if (replies_received_since_reset())
+                fail("reply word from before the reset");
+            requests.read_entry(200);
+            wait_replies();
+            settle_all();
+            requests.read_entry(200);
+            wait_replies();
+            for (int c = 0; c < 4; c++)
+                arm_channel(c);
+            run(150);
+        end
+        stop_streams();
+    endtask
+
+    function automatic bit replies_received_since_reset();
+        return replies_received != replies_at_release;
+    endfunction
+
+    always @(posedge rst_cfg_n)
+        replies_at_release = replies_received;
+
+    // Each reset at every cycle offset of a transfer between the clocks (R2)
+    task automatic test_reset_sweep();
+        power_up();
+        for (int e = 0; e < 8; e++)
+            requests.write_entry(e, requests.random_entry(524287));
+        sync();
+        for (int kind = 0; kind < 3; kind++)
+            for (int offset = 0; offset < 24; offset++) begin
+                bit [255:0] value;
+                value = requests.random_entry(524287);
+                requests.write_entry(offset % 8, value);
+                requests.read_entry(offset % 8);
+                requests.read(TOP_ID, 1);
+
+                // the offset counts clk_smp cycles from the last request word taken
+                while (requests.queue.size())
+                    @(cfg_cycle);
+                run(offset);
+                case (kind)
+                    0: reset_smp();
+                    1: reset_cfg();
+                    default: reset_both();
+                endcase
+                wait_link_open();
+                if (kind > 0 && expected_reply.size())
+                    fail("host kept traffic over the configuration reset");
+                wait_replies();
+                if (kind > 0)
+                    coef_known[offset % 8] = 0;
+
+                // a fresh value must read back, with no stale word or reply after it
+                value = requests.random_entry(524287);
+                requests.write_entry(offset % 8, value);
+                requests.read_entry(offset % 8);
+                requests.read(TOP_STATUS, 1);
+                requests.write_top(TOP_STATUS, 1);
+                for (int e = 0; e < 8; e++)
+                    requests.read_entry(e);
+                wait_replies();
+                run(40);
+            end
+    endtask
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        $display("top test %s, seed %0d", test_name, seed);
+
+        case (test_name)
+            "workload": test_workload();
+            "stream": test_stream();
+            "link": test_link();
+            "taps": test_taps();
+            "lms": test_lms();
+            "reset_smp": test_reset_smp();
+            "reset_cfg": test_reset_cfg();
+            "reset_both": test_reset_both();
+            "reset_sweep": test_reset_sweep();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        sync();
+        run(20);
+        if (expected_reply.size() || requests.queue.size())
+            fail("requests or replies left over");
+
+        $display("edges %0d, reply words %0d, output samples %0d", edge_count, replies_received, pd_samples);
+        if (errors)
+            $display("BENCH FAIL %0d mismatches", errors);
+        else
+            $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
