@@ -43,3 +43,12 @@ scheme = "reset"
 from = ["rst_smp_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+# Every other port and mode: the tightest of the interface budgets, the
+# locked driver and load
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

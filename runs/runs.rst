@@ -1,0 +1,99 @@
+====
+Runs
+====
+
+Every run that decided something, failed ones too. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with the grade in force (late cell derate 1.1235,
+late net 1.05, 10% on the RAMs' typical views), scan flops, clock gates and
+30 ps setup uncertainty, with ideal clocks until a clock tree is built. Hold,
+overflow and DRC columns stay empty until the stages that measure them run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - ``gp_routability``
+     - channel
+     - placement
+     - -115.8
+     -
+     -
+     -
+     -
+     - 22,406
+     -
+   * - ``place_vtswap``
+     - channel
+     - placement
+     - +0.7
+     - 0
+     -
+     -
+     -
+     - 22,583
+     - 2,947
+   * - ``place_margin10``
+     - channel
+     - placement
+     - -1.1
+     - -1.9
+     -
+     -
+     -
+     - 22,636
+     -
+   * - ``trial_place``
+     - channel
+     - placement
+     - -0.5
+     - -0.8
+     -
+     -
+     -
+     - 22,496
+     - 2,935
+   * - ``top_early_views``
+     - top
+     - placement
+     - -11.3
+     - -19.9
+     -
+     -
+     -
+     - 21,452
+     - 2,995
+   * - ``top_new_views``
+     - top
+     - placement
+     - -2.1
+     - -6.1
+     -
+     -
+     -
+     - 21,472
+     -
+   * - ``trial_place``
+     - top
+     - placement
+     - +13.2
+     - 0
+     -
+     -
+     -
+     - 21,198
+     - 2,981
+
+Records:
+
+.. toctree::
+
+   trial_place
