@@ -106,6 +106,7 @@ module rxeq_decoder #(
     wire [3:0] header_payload;
     wire       header_load;
     wire       header_clk;
+    reg        reserved_set;
 
     assign header_payload = request_word[31:28] == OPCODE_READ ? 4'd0 : request_word[27:24];
     assign header_load = state == STATE_IDLE && link_open && reads_outstanding == 2'd0 && request_count != 5'd0 && request_count > {1'b0, header_payload};
@@ -121,10 +122,12 @@ module rxeq_decoder #(
         if (!rst_n) begin
             opcode <= 4'd0;
             length <= 4'd0;
+            reserved_set <= 1'b0;
             address <= 16'd0;
         end else begin
             opcode <= request_word[31:28];
             length <= request_word[27:24];
+            reserved_set <= |request_word[23:16];
             address <= request_word[15:0];
         end
 
@@ -161,12 +164,13 @@ module rxeq_decoder #(
     assign write_legal = length_legal && (target_top ? last_in_target :
                                           target_coef ? length == 4'd8 && address[2:0] == 3'd0 :
                                           target_shape ? !length[0] && !address[0] && last_in_target :
-                                          target_channel ? address[8:6] != 3'd0 && !last_register[8] :
+                                          target_channel ? !address[0] && address[8:6] != 3'd0 && !last_register[8] :
                                           1'b0);
     assign read_legal = length_legal && last_in_target;
-    assign taps_legal = length == TAP_WORDS;
+    assign taps_legal = length == TAP_WORDS && address[15:5] == 11'd0 && address[3:2] == 2'd0;
 
-    assign packet_legal = opcode == OPCODE_WRITE ? write_legal :
+    assign packet_legal = reserved_set ? 1'b0 :
+                          opcode == OPCODE_WRITE ? write_legal :
                           opcode == OPCODE_READ ? read_legal :
                           opcode == OPCODE_TAPS ? taps_legal :
                           1'b0;

@@ -717,6 +717,21 @@ module rxeq_channel_tb;
         drain();
         read_registers();
 
+        // an arm is rejected whichever single tap is missing
+        for (int missing = 0; missing < taps; missing++) begin
+            reset_channel();
+            random_taps(values);
+            for (int j = 0; j < taps; j++)
+                if (j != missing)
+                    write_register(ADDR_SHADOW_TAP + j, values[j]);
+            write_register(ADDR_SWAP_CTRL, 1);
+            read_status();
+            commands_done();
+        end
+        load_random_taps();
+        write_register(ADDR_SWAP_CTRL, 1);
+        commands_done();
+
         // many swaps in a row, every one checked on the output
         for (int round = 0; round < 6; round++) begin
             load_random_taps(round < 3 ? 900 : 2047);

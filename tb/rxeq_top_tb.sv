@@ -903,17 +903,24 @@ module rxeq_top_tb;
         hold_channel(c);
         requests.write_top(TOP_STATUS, 8);
         requests.write_top(TOP_LMS_CTRL, {15'd0, 5'(mu), arm, 3'(shape), 6'(set), 2'(c)});
-        do begin
+
+        // the read behind the LMS_CTRL write finds the pass running
+        requests.read(TOP_STATUS, 1, 1);
+        wait_replies();
+        status = captured.pop_back();
+        if (status[3:2] != 2'b01)
+            fail($sformatf("STATUS reads %08h just after LMS_CTRL, lms_busy expected", status));
+        while (status[2] || !status[3]) begin
             requests.read(TOP_STATUS, 1, 1);
             wait_replies();
             status = captured.pop_back();
-        end while (status[2] || !status[3]);
+        end
         lms_uncertain = 0;
         lms_running = 0;
         requests.read(TOP_LMS_CYCLES, 1, 1);
         wait_replies();
         lms_cycles_seen = captured.pop_back();
-        if (lms_cycles_seen < 128 || lms_cycles_seen > LMS_CYCLES_LIMIT)
+        if (lms_cycles_seen < 512 || lms_cycles_seen > LMS_CYCLES_LIMIT)
             fail($sformatf("LMS_CYCLES reads %0d", lms_cycles_seen));
         requests.read(TOP_LMS_CTRL, 1);
         requests.read(TOP_STATUS, 1);
@@ -1444,6 +1451,24 @@ module rxeq_top_tb;
         wait_replies();
         release_channel(0);
         run(400);
+
+        // a host lock holds the flip back while shots are counted
+        hold_channel(3);
+        requests.write_channel(3, ADDR_REF_START, 2);
+        requests.write_channel(3, ADDR_REF_CTRL, 16 | 1);
+        requests.write_channel(3, ADDR_REF_LOCK, 1);
+        requests.write_channel(3, ADDR_STATUS, 16'h1e);
+        sync();
+        release_channel(3);
+        run(1200);
+        read_channel_bank(3, 8);
+        hold_channel(3);
+        requests.read_channel(3, ADDR_STATUS);
+        requests.write_channel(3, ADDR_REF_LOCK, 0);
+        requests.read_channel(3, ADDR_STATUS);
+        wait_replies();
+        release_channel(3);
+        read_channel_bank(3, 8);
         stop_streams();
     endtask
 

@@ -78,11 +78,11 @@ module rxeq_xcheck_tb;
 
     initial begin
 `ifdef XCHECK_SKIP_RESET
-        // Shows that the check fails when nothing clears the flops
+        // shows that the check fails when nothing clears the flops
         rst_smp_n = 1'b1;
         rst_cfg_n = 1'b1;
 `else
-        // Both resets for their minimum length: 32 clk_smp and 16 clk_cfg cycles
+        // both resets held for their minimum length of 32 clk_smp and 16 clk_cfg cycles
         rst_smp_n = 1'b0;
         rst_cfg_n = 1'b0;
 `endif
