@@ -43,6 +43,7 @@
       "+test=chain",
       "+test=average",
       "+test=reset",
+      "+test=random +seed=1",
       "+test=random +seed=2"
     ]
   },

@@ -32,18 +32,18 @@ module rxeq_ch_refavg (
     localparam [1:0] WINDOW_PENDING = 2'd1;
     localparam [1:0] WINDOW_OPEN    = 2'd2;
 
-    reg [1:0]  window_state;
-    wire [9:0] skip_count;
-    wire [5:0] word_index;
+    reg  [1:0]  window_state;
+    wire [9:0]  skip_count;
+    wire [5:0]  word_index;
     wire [15:0] run_shots;
-    wire       run_clear;
-    reg [3:0]  run_n;
-    reg [3:0]  pending_n;
-    reg [3:0]  average_n;
-    reg        accumulate_bank;
-    reg        waiting;
-    reg        b_valid;
-    reg        c_valid;
+    wire        run_clear;
+    reg  [3:0]  run_n;
+    reg  [3:0]  pending_n;
+    reg  [3:0]  average_n;
+    reg         accumulate_bank;
+    reg         waiting;
+    reg         b_valid;
+    reg         c_valid;
 
     // Shot and window events of the incoming pair
     wire        shot_arrives;
@@ -66,7 +66,9 @@ module rxeq_ch_refavg (
     assign release_flip = waiting & ~lock_next;
     assign run_active   = ref_enable & (~waiting | release_flip);
     assign window_open  = (window_state == WINDOW_OPEN);
-    assign overrun      = run_active & shot_arrives & window_open;
+    // A shot is open from its shot pair, so a shot pair during the
+    // REF_START wait is an overrun too
+    assign overrun      = run_active & shot_arrives & (window_state != WINDOW_IDLE);
     assign start_shot   = run_active & shot_arrives;
     assign pending_ends = (window_state == WINDOW_PENDING) & (skip_count == 10'd0);
 
@@ -144,9 +146,9 @@ module rxeq_ch_refavg (
                 pending_n <= run_n;
         end
 
-    // Bank flip. The accumulating side turns over at once; the readable
-    // side follows when the last word of the run has left the add stage,
-    // so a chain read never sees a half-written word.
+    // Bank flip. The accumulating side turns over at once. The readable side
+    // follows when the last word of the run has left the add stage, so a
+    // chain read never sees a half-written word.
     wire flip_now;
     wire show_flip;
     wire b_bank;
@@ -263,8 +265,8 @@ module rxeq_ch_refavg (
         end
 
     // Register file ports. The averager reads only the accumulating bank and
-    // the chain only the readable one; while a flip settles both name the
-    // same bank, but the new run's first shot never reads.
+    // the chain only the readable one. While a flip settles both name the
+    // same bank, but the first shot of the new run never reads.
     wire       chain_read0;
     wire       chain_read1;
     wire       sum_read0;
