@@ -288,8 +288,8 @@ module rxeq_lms #(
 
     // The write of slot c lands on phase c+3. Taps may be broadcast once slot 0
     // of the last step is written, because the broadcast sends one tap a cycle
-    // and tap 4k+c is final c cycles later. The entry is written back once the
-    // rings are stopped in tap order.
+    // and tap 4k+c is final c cycles later. The rings stop in tap order after
+    // the last write, long before the broadcast ends.
     wire last_write = update_term_valid & update_term_last;
 
     always @(posedge clk)
@@ -303,7 +303,9 @@ module rxeq_lms #(
                 updates_done <= 1'b1;
         end
 
-    assign writeback_request = ring_stop;
+    // The entry is written in the cycle after the last command is accepted, so
+    // that a reset at any earlier point leaves it untouched.
+    assign writeback_request = pass_end;
 
     // lanes
     reg  [7:0] error_negative;
@@ -352,9 +354,9 @@ module rxeq_lms #(
 
     assign weights = rings[WEIGHT_BITS-1:0];
 
-    // Filter sum over the four slots of a step, kept in carry-save form. The lanes
-    // leave out the Booth sign offset, so every slot adds it once per lane and the
-    // accumulator starts from minus 4 * LANES offsets.
+    // Filter sum over the four slots of a step, kept in carry-save form. Each lane
+    // product carries the Booth sign offset, the sum of 2^(2k+20) over its six
+    // digits, so the accumulator starts from minus 4 * LANES offsets.
     localparam [35:0] LANE_OFFSET = 36'h055500000;
     localparam [35:0] SUM_START = ~(4 * LANES * LANE_OFFSET) + 36'd1;
     localparam ACCUMULATE_ROWS = 2 * LANES + 2;
@@ -468,7 +470,9 @@ module rxeq_lms #(
     reg [47:0] error_queue;
     reg  [1:0] error_count;
     wire       error_push = output_valid;
-    wire [15:0] error_head = error_queue[16*error_count-16 +: 16];
+    wire [15:0] error_head = (error_count == 2'd1) ? error_queue[15:0] :
+                             (error_count == 2'd2) ? error_queue[31:16] :
+                                                     error_queue[47:32];
 
     rxeq_clock_gate u_gate_queue (
         .clk_in     (clk),

@@ -32,16 +32,16 @@ module rxeq_lms_chain #(
     input  wire [63:0]           chain_read_data
 );
 
-    localparam PHASE_IDLE   = 3'd0;
-    localparam PHASE_LOCK   = 3'd1;
-    localparam PHASE_READ   = 3'd2;
-    localparam PHASE_DISARM = 3'd3;
-    localparam PHASE_TAP    = 3'd4;
-    localparam PHASE_ARM    = 3'd5;
-    localparam PHASE_UNLOCK = 3'd6;
+    localparam STAGE_IDLE   = 3'd0;
+    localparam STAGE_LOCK   = 3'd1;
+    localparam STAGE_READ   = 3'd2;
+    localparam STAGE_DISARM = 3'd3;
+    localparam STAGE_TAP    = 3'd4;
+    localparam STAGE_ARM    = 3'd5;
+    localparam STAGE_UNLOCK = 3'd6;
 
     localparam [5:0] LAST_READ     = 6'd63;
-    localparam [3:0] LAST_TAP      = FIR_TAPS - 1;
+    localparam [3:0] LAST_TAP      = FIR_TAPS[3:0] - 4'd1;
     localparam [2:0] READ_WAIT     = 3'd7;
     localparam       BUFFER_WORDS  = 4;
 
@@ -51,7 +51,7 @@ module rxeq_lms_chain #(
 
     wire reset_active = !rst_n;
 
-    reg [2:0] phase;
+    reg [2:0] stage;
     reg [5:0] read_count;
     reg [3:0] tap_count;
     reg [2:0] read_timer;
@@ -65,7 +65,7 @@ module rxeq_lms_chain #(
     reg [15:0] command_data;
 
     // Rounded broadcast value of the current tap. Tap 4k+c sits at position
-    // c - phase of ring k while the rings turn.
+    // c - ring_phase of ring k while the rings turn.
     wire [3:0]  tap_position = {tap_count[3:2], tap_count[1:0] - ring_phase};
     wire [19:0] tap_weight = rings[20*tap_position +: 20];
     wire [20:0] tap_rounded = {tap_weight[19], tap_weight} + 21'd128;
@@ -83,32 +83,32 @@ module rxeq_lms_chain #(
         next_write   = 1'b1;
         next_address = ADDRESS_REF_LOCK;
         next_data    = 16'd0;
-        case (phase)
-            PHASE_LOCK: begin
+        case (stage)
+            STAGE_LOCK: begin
                 next_allowed = chain_grant;
                 next_data    = 16'd1;
             end
-            PHASE_READ: begin
+            STAGE_READ: begin
                 next_allowed = (read_timer == 3'd0) & (words_reserved < BUFFER_WORDS);
                 next_write   = 1'b0;
                 next_address = ADDRESS_REF_AVG | {2'b00, read_count};
             end
-            PHASE_DISARM: begin
+            STAGE_DISARM: begin
                 next_allowed = 1'b1;
                 next_address = ADDRESS_SWAP_CTRL;
                 next_data    = 16'd2;
             end
-            PHASE_TAP: begin
+            STAGE_TAP: begin
                 next_allowed = taps_ready;
                 next_address = {4'd0, tap_count};
                 next_data    = {4'd0, tap_value};
             end
-            PHASE_ARM: begin
+            STAGE_ARM: begin
                 next_allowed = 1'b1;
                 next_address = ADDRESS_SWAP_CTRL;
                 next_data    = 16'd1;
             end
-            PHASE_UNLOCK: begin
+            STAGE_UNLOCK: begin
                 next_allowed = 1'b1;
             end
             default: begin
@@ -119,18 +119,18 @@ module rxeq_lms_chain #(
 
     wire command_accept = command_valid & chain_ready;
     wire command_load = next_allowed & (!command_valid | chain_ready);
-    wire read_load = command_load & (phase == PHASE_READ);
+    wire read_load = command_load & (stage == STAGE_READ);
     wire final_accept = command_accept & command_final;
 
-    // command sequence
+    // command order: lock, 64 reads, disarm, taps, arm, unlock
     always @(posedge clk)
         if (!rst_n) begin
-            phase      <= PHASE_IDLE;
+            stage      <= STAGE_IDLE;
             read_count <= 6'd0;
             tap_count  <= 4'd0;
             request    <= 1'b0;
         end else if (pass_start) begin
-            phase      <= PHASE_LOCK;
+            stage      <= STAGE_LOCK;
             read_count <= 6'd0;
             tap_count  <= 4'd0;
             request    <= 1'b1;
@@ -138,25 +138,25 @@ module rxeq_lms_chain #(
             if (final_accept)
                 request <= 1'b0;
             if (command_load) begin
-                case (phase)
-                    PHASE_LOCK:
-                        phase <= PHASE_READ;
-                    PHASE_READ: begin
+                case (stage)
+                    STAGE_LOCK:
+                        stage <= STAGE_READ;
+                    STAGE_READ: begin
                         read_count <= read_count + 6'd1;
                         if (read_count == LAST_READ)
-                            phase <= PHASE_DISARM;
+                            stage <= STAGE_DISARM;
                     end
-                    PHASE_DISARM:
-                        phase <= PHASE_TAP;
-                    PHASE_TAP: begin
+                    STAGE_DISARM:
+                        stage <= STAGE_TAP;
+                    STAGE_TAP: begin
                         tap_count <= tap_count + 4'd1;
                         if (tap_count == LAST_TAP)
-                            phase <= pass_arm ? PHASE_ARM : PHASE_UNLOCK;
+                            stage <= pass_arm ? STAGE_ARM : STAGE_UNLOCK;
                     end
-                    PHASE_ARM:
-                        phase <= PHASE_UNLOCK;
+                    STAGE_ARM:
+                        stage <= STAGE_UNLOCK;
                     default:
-                        phase <= PHASE_IDLE;
+                        stage <= STAGE_IDLE;
                 endcase
             end
         end
@@ -168,7 +168,7 @@ module rxeq_lms_chain #(
             command_final <= 1'b0;
         end else if (command_load) begin
             command_valid <= 1'b1;
-            command_final <= phase == PHASE_UNLOCK;
+            command_final <= stage == STAGE_UNLOCK;
         end else if (command_accept) begin
             command_valid <= 1'b0;
             command_final <= 1'b0;

@@ -1,6 +1,6 @@
-=============================
+===============================
 Trial netlist through placement
-=============================
+===============================
 
 The first full-size synthesis and placement of both levels, with
 ``FIR_TAPS`` = 12. Commands: ``make ci-flow`` for the channel, then
