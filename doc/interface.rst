@@ -170,7 +170,8 @@ Sample path
 Each valid pair passes the stages below. Pairs with ``adc_valid`` = 0 are not
 processed, do not advance the FIR delay line, and leave the output invalid in
 their slot. The latency from the ADC ports to the ``pd_*`` ports is exactly 8
-cycles: a pair at the ADC ports before edge n appears at ``pd_*`` after edge n+8.
+cycles: a pair at the ADC ports in the cycle before edge n is captured at edge
+n and appears at ``pd_*`` after edge n+7, eight cycles after it was presented.
 
 .. list-table::
    :header-rows: 1
