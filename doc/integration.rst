@@ -2,7 +2,7 @@
 rxeq integration notes
 =======================
 
-rxeq is a hard block of 436 x 109 um that equalizes four lidar channels. The
+rxeq is a hard block of 434.16 x 108.54 um that equalizes four lidar channels. The
 16-channel receiver places four of them. Each block sits in a strip with the
 ADC on its south long edge and the peak detector on its north long edge, and
 takes its configuration link on the east edge. The behaviour at the pins is
@@ -157,7 +157,7 @@ Placement
    * - item
      - value
    * - outline
-     - 436 x 109 um, 4:1, long edges south and north
+     - 434.16 x 108.54 um, 4:1, long edges south and north
    * - orientation
      - R0 with the ADC to the south. A mirrored placement also mirrors the
        channel order of the pins
