@@ -777,9 +777,9 @@ channel came out at 2,694 um\ :sup:`2` of cells after scan replacement, so with
 10% kept for repair buffers and the register files its core is
 (2,694 x 1.10 + 468) / 0.52 = 6,600 um\ :sup:`2`. At the same height that is a
 70.85 x 98.28 um channel (364 rows). We kept the die a 4:1 strip of
-434.16 x 108.54 um, so the center grew to 126.6 um and the top's cells
-(2,981 um\ :sup:`2` placed, against 2,520 estimated) sit at 74% of the
-center's free area. The height is set again from the routed channel at RTL
+434.16 x 108.54 um, so the center grew to 126.6 um. The top's cells take
+2,981 um\ :sup:`2` after placement, against 2,520 estimated, and the top's
+utilization with the channels and stores counted as macros is 74%. The height is set again from the routed channel at RTL
 freeze.
 
 Pins
