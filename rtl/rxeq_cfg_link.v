@@ -15,6 +15,7 @@ module rxeq_cfg_link (
     output wire [31:0] cfg_rsp_data,
 
     output wire        link_open,
+    input  wire        finishing,
     output wire [4:0]  request_count,
     output wire [31:0] request_word,
     input  wire        request_take,
@@ -67,6 +68,7 @@ module rxeq_cfg_link (
         .clk                 (clk_smp),
         .rst_n               (rst_smp_n),
         .clear_request       (clear_request),
+        .finishing           (finishing),
         .clear_acknowledge   (clear_acknowledge),
         .link_open           (link_open),
         .request_write_gray  (request_write_gray),

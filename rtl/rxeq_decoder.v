@@ -13,6 +13,7 @@ module rxeq_decoder #(
     input  wire         scan_en,
 
     input  wire         link_open,
+    output wire         finishing,
     input  wire [4:0]   request_count,
     input  wire [31:0]  request_word,
     output wire         request_take,
@@ -300,6 +301,11 @@ module rxeq_decoder #(
                           (state == STATE_TAPS && chain_accept && tap_word_done);
     assign request_commit = state == STATE_COMMIT;
 
+    // A link clear waits for a channel write or tap set that has sent its
+    // first command, so that no channel is left with part of a packet
+    assign finishing = (state == STATE_TAPS && tap_step != 4'd0) ||
+                       (state == STATE_CHANNEL_WRITE && word_count != 4'd0);
+
     // Replies
     wire [31:0] top_read_data;
     wire [31:0] reply_word;
@@ -335,7 +341,7 @@ module rxeq_decoder #(
             send_address <= 16'd0;
             reply_address <= 3'd0;
             tap_step <= 4'd0;
-        end else if (!link_open) begin
+        end else if (!link_open && !finishing) begin
             state <= STATE_IDLE;
         end else begin
             case (state)

@@ -8,6 +8,7 @@ module rxeq_link_smp_side (
     input  wire       rst_n,
 
     input  wire       clear_request,
+    input  wire       finishing,
     output reg        clear_acknowledge,
     output wire       link_open,
 
@@ -51,15 +52,18 @@ module rxeq_link_smp_side (
 
     // Clear handshake
     reg [3:0] settle_shift;
+    wire      clearing;
+
+    assign clearing = clear_seen && !finishing;
 
     // A shift register rather than a counter, so that it fills with known
     // values from any power-up state without a reset of its own.
     always @(posedge clk) begin
-        if (clear_seen)
+        if (clearing)
             settle_shift <= {settle_shift[2:0], 1'b1};
         else
             settle_shift <= 4'd0;
-        clear_acknowledge <= clear_seen && settle_shift[3];
+        clear_acknowledge <= clearing && settle_shift[3];
     end
 
     assign link_open = !clear_seen && !clear_acknowledge;
@@ -77,7 +81,7 @@ module rxeq_link_smp_side (
     assign write_position_next = write_position + {4'd0, response_write};
 
     always @(posedge clk)
-        if (clear_seen) begin
+        if (clearing) begin
             read_position <= 5'd0;
             read_committed <= 5'd0;
             write_position <= 5'd0;
@@ -102,14 +106,14 @@ module rxeq_link_smp_side (
 
     rxeq_link_gray_export u_request_read_export (
         .clk      (clk),
-        .clear    (clear_seen),
+        .clear    (clearing),
         .committed(read_committed),
         .gray     (request_read_gray)
     );
 
     rxeq_link_gray_export u_response_write_export (
         .clk      (clk),
-        .clear    (clear_seen),
+        .clear    (clearing),
         .committed(write_committed),
         .gray     (response_write_gray)
     );

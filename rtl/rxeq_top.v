@@ -51,6 +51,7 @@ module rxeq_top #(
 
     // Configuration link
     wire        link_open;
+    wire        decoder_finishing;
     wire [4:0]  request_count;
     wire [31:0] request_word;
     wire        request_take;
@@ -74,6 +75,7 @@ module rxeq_top #(
         .cfg_rsp_ready  (cfg_rsp_ready),
         .cfg_rsp_data   (cfg_rsp_data),
         .link_open      (link_open),
+        .finishing      (decoder_finishing),
         .request_count  (request_count),
         .request_word   (request_word),
         .request_take   (request_take),
@@ -127,6 +129,7 @@ module rxeq_top #(
         .rst_n           (smp_rst_n),
         .scan_en         (scan_en),
         .link_open       (link_open),
+        .finishing       (decoder_finishing),
         .request_count   (request_count),
         .request_word    (request_word),
         .request_take    (request_take),
