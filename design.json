@@ -52,7 +52,8 @@
       "+test=reset_smp",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_taps"
     ]
   },
   "spec": "doc/spec.rst",

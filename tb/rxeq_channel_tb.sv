@@ -215,7 +215,7 @@ module rxeq_channel_tb;
         int next_edge;
         bit clear_edge;
         next_edge = edge_count + 1;
-        clear_edge = !sync_second;
+        clear_edge = scan_mode ? !rst_smp_n : !sync_second;
 
         // edges 1 and 2 after the pin falls may still carry traffic
         if (!rst_smp_n && pin_before) begin
@@ -982,6 +982,24 @@ module rxeq_channel_tb;
         reset_channel();
         shot_random(40);
         drain();
+        read_registers();
+        commands_done();
+
+        // scan_mode bypasses the synchronizer and the pin acts at the next edge
+        scan_mode = 1;
+        load_random_taps();
+        write_register(ADDR_SWAP_CTRL, 1);
+        commands_done();
+        shot_random(40);
+        reset_channel();
+        read_registers();
+        load_random_taps();
+        write_register(ADDR_SWAP_CTRL, 1);
+        commands_done();
+        shot_random(40);
+        drain();
+        scan_mode = 0;
+        run(4);
         read_registers();
         commands_done();
     endtask

@@ -1246,13 +1246,18 @@ module rxeq_top_tb;
         end
         release_all();
 
-        // skew at both extremes with gaps of 1, 2 and 20 cycles
-        for (int round = 0; round < 3; round++) begin
+        // skew at both extremes with gaps of 1, 2 and 20 cycles, then a round
+        // with small offsets where full-range taps meet unclamped samples
+        for (int round = 0; round < 4; round++) begin
             for (int c = 0; c < 4; c++) begin
                 int skew;
+                int offset_limit;
                 skew = (round + c) % 2 ? 127 : -128;
-                configure_channel(c, skew, -1 - skew, $urandom_range(0, 4095) - 2048, $urandom_range(0, 4095) - 2048,
-                                  0, 0);
+                offset_limit = round < 3 ? 2048 : 64;
+                if (round == 3)
+                    skew = $urandom_range(0, 255) - 128;
+                configure_channel(c, skew, -1 - skew, $urandom_range(0, 2 * offset_limit - 1) - offset_limit,
+                                  $urandom_range(0, 2 * offset_limit - 1) - offset_limit, 0, 0);
                 arm_channel(c, 2047);
             end
             for (int c = 0; c < 4; c++) begin
@@ -1431,14 +1436,15 @@ module rxeq_top_tb;
         run(400);
         read_channel_registers(2);
 
-        // host tap set and LMS broadcast to one channel, in both orders (C3)
+        // host tap set and LMS broadcast to one channel, in both orders (C3).
+        // The host set is armed and the pass's disarm must cancel the swap.
         requests.write_random_shape(5);
         requests.write_entry(12, requests.random_entry(300000));
         configure_channel(0, 0, 0, 0, 0, 3, 16 | 0);
         wait_flip(0);
         requests.random_taps(values);
         hold_channel(0);
-        requests.send_taps(0, 0, values);
+        requests.send_taps(0, 1, values);
         lms_run(0, 12, 5, 0, 12);
         requests.random_taps(later);
         hold_channel(0);
@@ -1469,7 +1475,89 @@ module rxeq_top_tb;
         wait_replies();
         release_channel(3);
         read_channel_bank(3, 8);
+
+        // averagers and bank flips on every channel
+        for (int c = 0; c < 4; c++) begin
+            check_averager(c);
+            race_flip(c, 24);
+        end
         stop_streams();
+    endtask
+
+    // Runs of two or four shots between valid gaps, with both banks read back
+    // in full, and the lock read twice while it is set
+    task automatic check_averager(int c);
+        hold_channel(c);
+        requests.write_channel(c, ADDR_REF_START, $urandom_range(0, 40));
+        requests.write_channel(c, ADDR_REF_CTRL, 16 | $urandom_range(1, 2));
+        requests.write_channel(c, ADDR_REF_LOCK, 1);
+        requests.read_channel(c, ADDR_REF_LOCK);
+        requests.read_channel(c, ADDR_REF_LOCK);
+        requests.read_channel(c, ADDR_STATUS);
+        requests.write_channel(c, ADDR_REF_LOCK, 0);
+        requests.read_channel(c, ADDR_REF_LOCK);
+        requests.write_channel(c, ADDR_STATUS, 16'h10);
+        sync();
+        release_channel(c);
+
+        for (int flip = 0; flip < 2; flip++) begin
+            wait_flip(c);
+            hold_channel(c);
+            for (int i = 0; i < 64; i += 8) begin
+                requests.read_channel(c, ADDR_REF_SUM + i, 4);
+                requests.read_channel(c, ADDR_REF_AVG + i + 4, 4);
+            end
+            requests.write_channel(c, ADDR_STATUS, 16'h10);
+            wait_replies();
+            release_channel(c);
+        end
+    endtask
+
+    // One-shot runs with reads of the last sum word around each flip. A read
+    // may return the old bank or the new one, but never the new bank before
+    // its last word is written. The reads run in a short burst whose start
+    // steps through the read spacing, because only one cycle is exposed.
+    task automatic race_flip(int c, int rounds);
+        hold_channel(c, 1);
+        requests.write_channel(c, ADDR_REF_START, 0);
+        requests.write_channel(c, ADDR_REF_CTRL, 0);
+        requests.write_channel(c, ADDR_REF_CTRL, 16);
+        sync();
+
+        for (int round = -2; round < rounds; round++) begin
+            bit old_known;
+            bit new_known;
+            bit [63:0] old_word;
+            bit [63:0] new_word;
+            old_word = channel[c].read(ADDR_REF_SUM + 63, old_known);
+            adc_queue[c].push_back({2'b11, 10'($urandom), 10'($urandom)});
+            repeat (63)
+                adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+            run(44 + round % 12);
+            if (round >= 0)
+                repeat (4)
+                    requests.read_channel(c, ADDR_REF_SUM + 63, 1, 1);
+            while (adc_queue[c].size())
+                @(smp_cycle);
+            wait_replies();
+            run(EVENT_MARGIN);
+            new_word = channel[c].read(ADDR_REF_SUM + 63, new_known);
+
+            for (int i = 0; i + 1 < captured.size(); i += 2) begin
+                bit [63:0] word;
+                word = {captured[i + 1], captured[i]};
+                if (!old_known || !new_known)
+                    continue;
+                if (word[31:0] != old_word[31:0] && word[31:0] != new_word[31:0])
+                    fail($sformatf("channel %0d REF_SUM[63] low half %08h at a flip, old %08h new %08h", c,
+                                   word[31:0], old_word[31:0], new_word[31:0]));
+                if (word[63:32] != old_word[63:32] && word[63:32] != new_word[63:32])
+                    fail($sformatf("channel %0d REF_SUM[63] high half %08h at a flip, old %08h new %08h", c,
+                                   word[63:32], old_word[63:32], new_word[63:32]));
+            end
+            captured.delete();
+        end
+        release_channel(c);
     endtask
 
     task automatic lms_wait_body();
@@ -1566,6 +1654,35 @@ module rxeq_top_tb;
         $display("%s: channel %0d set %0d shape %0d, %0d cycles", name, c, set, shape, lms_cycles_seen);
     endtask
 
+    // Averages at +2047 against weights at +524,287 and a target at -32,768,
+    // with mu = 0. The estimate, the error and the update all saturate.
+    task automatic lms_full_scale(int c);
+        bit [255:0] entry;
+        entry = requests.random_entry(0);
+        for (int j = 0; j < taps; j++)
+            entry[20 * j +: 20] = 20'h7ffff;
+        requests.write_entry(64 * c + 5, entry);
+        for (int k = 0; k < 32; k += 4) begin
+            bit [63:0] values[$];
+            for (int q = 0; q < 4; q++)
+                values.push_back({4{16'h8000}});
+            requests.write_shape(32 * 6 + k, 4, values);
+        end
+        hold_channel(c);
+        requests.write_channel(c, ADDR_REF_CTRL, 0);
+        configure_channel(c, 0, 0, -2048, -2048, 0, 16);
+        hold_channel(c);
+        clear_channel_status(c);
+        hold_channel(c);
+        adc_queue[c].push_back({2'b11, 10'd511, 10'd511});
+        repeat (63)
+            adc_queue[c].push_back({2'b10, 10'd511, 10'd511});
+        while (adc_queue[c].size())
+            @(smp_cycle);
+        wait_flip(c);
+        lms_run(c, 5, 6, 0, 0);
+    endtask
+
     task automatic test_lms();
         power_up();
         stream_all(150, 5);
@@ -1575,6 +1692,7 @@ module rxeq_top_tb;
         lms_case("tests/cases/lms_saturate_high.hex");
         lms_case("tests/cases/lms_zero.hex");
         lms_case("tests/cases/lms_saturate_low.hex");
+        lms_full_scale(1);
 
         // shots on the adapted channel, so the armed set goes live
         release_all();
@@ -1603,6 +1721,25 @@ module rxeq_top_tb;
         wait_replies();
         release_channel(3);
         run(500);
+
+        // Two LMS_CTRL writes back to back. The decoder holds the second until
+        // the first pass ends, and the shape writes behind it meet the second
+        // pass at the shape store.
+        hold_channel(3);
+        requests.write_top(TOP_STATUS, 8);
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'd10, 1'b0, 3'd7, 6'd63, 2'd3});
+        requests.write_top(TOP_LMS_CTRL, {15'd0, 5'd12, 1'b1, 3'd7, 6'd62, 2'd3});
+        requests.write_random_shape(2);
+        lms_wait();
+        requests.read_entry(64 * 3 + 63);
+        requests.read_entry(64 * 3 + 62);
+        requests.read_taps(3);
+        requests.read_channel(3, ADDR_STATUS);
+        for (int k = 0; k < 32; k += 4)
+            requests.read(SHAPE_BASE + 2 * (64 + k), 8);
+        wait_replies();
+        release_channel(3);
+        run(200);
         stop_streams();
     endtask
 
@@ -1941,6 +2078,54 @@ module rxeq_top_tb;
             end
     endtask
 
+    // A tap set that the decoder has started when the configuration reset
+    // arrives must be sent whole. The shadow bank then holds the old set or
+    // the new one, never a mix.
+    task automatic test_reset_taps();
+        power_up();
+        for (int c = 0; c < 4; c++) begin
+            int values[MAX_TAPS];
+            requests.random_taps(values, 2047);
+            requests.send_taps(c, 0, values);
+        end
+        sync();
+        for (int offset = 0; offset < 32; offset++) begin
+            int c;
+            int old_taps[MAX_TAPS];
+            int values[MAX_TAPS];
+            bit old_set;
+            int new_taps;
+            c = offset % 4;
+            old_taps = channel[c].shadow;
+            requests.random_taps(values, 2047);
+            requests.send_taps(c, 0, values);
+            while (requests.queue.size())
+                @(cfg_cycle);
+            run(offset);
+            reset_cfg();
+            wait_link_open();
+            wait_replies();
+
+            for (int r = 0; r < MAX_TAPS; r += 4)
+                requests.read_channel(c, ADDR_SHADOW_TAP + r, 4, 1);
+            wait_replies();
+            new_taps = 0;
+            old_set = 1;
+            for (int j = 0; j < taps; j++) begin
+                if (captured[2 * j][11:0] != 12'(old_taps[j]))
+                    old_set = 0;
+                if (captured[2 * j][11:0] == 12'(values[j]))
+                    new_taps++;
+            end
+            if (!old_set && new_taps != taps)
+                fail($sformatf("channel %0d holds %0d of %0d new taps after a configuration reset %0d cycles behind the set",
+                               c, new_taps, taps, offset));
+            for (int j = 0; j < taps; j++)
+                channel[c].shadow[j] = int'(sext(captured[2 * j][11:0], 12));
+            captured.delete();
+        end
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
@@ -1957,6 +2142,7 @@ module rxeq_top_tb;
             "reset_cfg": test_reset_cfg();
             "reset_both": test_reset_both();
             "reset_sweep": test_reset_sweep();
+            "reset_taps": test_reset_taps();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         sync();
