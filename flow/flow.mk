@@ -5,7 +5,8 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 LEVELS   := rxeq_channel rxeq_top
-STAGES   := synth floorplan pdn place
+STAGES   := synth floorplan pdn place cts grt route final
+KLAYOUT  := klayout
 BUILD    := build
 OPENROAD := openroad -exit -no_splash
 YOSYS    := yosys
@@ -16,6 +17,12 @@ VIEWS       := $(BUILD)/rxeq_channel/views
 VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(VIEWS)/rxeq_channel_slow.lib $(VIEWS)/rxeq_channel_typical.lib $(VIEWS)/rxeq_channel_fast.lib
 
 sdc_files = $(wildcard constraints/$(1).*.sdc)
+
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # A stage reruns only when the content of its inputs changes. Each stage has
 # a signature file, rewritten only when the checksums of its inputs differ.
@@ -69,23 +76,86 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	    || (tail -20 $(BUILD)/$(1)/logs/place.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
 
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) flow/cts.tcl $(call sdc_files,$(1)) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl $(call sdc_files,$(1)) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/final.tcl $(call sdc_files,$(1)) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/gds.sig: $(BUILD)/$(1)/final.odb flow/stream_gds.py \
+    $(if $(filter rxeq_top,$(1)),$(BUILD)/rxeq_channel/final.gds $(VIEWS)/rxeq_channel.lef) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/cts.tcl > $(BUILD)/$(1)/logs/cts.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/cts.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/cts.log)
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/grt.tcl > $(BUILD)/$(1)/logs/grt.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/grt.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/grt.log)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route.tcl > $(BUILD)/$(1)/logs/route.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/route.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/route.log)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/final.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/final.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/final.log)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sig
+	$(KLAYOUT) -zz -r flow/stream_gds.py \
+	    -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lefs="$(LEF_FILES) $(if $(filter rxeq_top,$(1)),$(CURDIR)/$(VIEWS)/rxeq_channel.lef)" \
+	    -rd gds="$(CELL_GDS) $(if $(filter rxeq_top,$(1)),$(CURDIR)/$(BUILD)/rxeq_channel/final.gds)" \
+	    -rd allow_empty='fake.*' -rd design=$(1) \
+	    -rd def_file=$(BUILD)/$(1)/final.def -rd out_file=$(BUILD)/$(1)/final.gds \
+	    > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
+
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-grt: $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+
+$(1)-check-clock-layers: $(BUILD)/$(1)/final.odb
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) scripts/check_clock_layers.tcl \
+	    > $(BUILD)/$(1)/logs/check_clock_layers.log 2>&1 || (cat $(BUILD)/$(1)/logs/check_clock_layers.log; exit 1)
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/logs/check_clock_layers.log
+
+$(1)-check-clock-slew: $(BUILD)/$(1)/final.odb
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	    log=$(BUILD)/$(1)/logs/check_clock_slew_$$$${mode}_$$$$corner.log; \
+	    MODE=$$$$mode CORNER=$$$$corner LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) scripts/check_clock_slew.tcl \
+	        > $$$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $$$$log || { tail -5 $$$$log; status=1; }; \
+	done; done; exit $$$$status
 
 $(1)-check-floorplan: $(BUILD)/$(1)/place.odb
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 || (cat $(BUILD)/$(1)/logs/check_floorplan.log; exit 1)
 	@grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/logs/check_floorplan.log
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-floorplan $(1)-cts $(1)-grt \
+    $(1)-route $(1)-final $(1)-check-clock-layers $(1)-check-clock-slew
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Channel views for the top, from the placed channel, one corner a session
-$(BUILD)/rxeq_channel/views.sig: $(BUILD)/rxeq_channel/place.odb $(SETUP_FILES) flow/views.tcl \
+# Channel views for the top, from the routed channel, one corner a session
+$(BUILD)/rxeq_channel/views.sig: $(BUILD)/rxeq_channel/final.odb $(SETUP_FILES) flow/views.tcl \
     $(call sdc_files,rxeq_channel) FORCE
 	$(signature)
 
@@ -98,6 +168,10 @@ $(VIEW_FILES) &: $(BUILD)/rxeq_channel/views.sig
 	done
 
 channel-views: $(VIEW_FILES)
+
+# Clock trunk layers and clock slew on the final layouts of both levels
+check-clock-layers: rxeq_channel-check-clock-layers rxeq_top-check-clock-layers
+check-clock-slew: rxeq_channel-check-clock-slew rxeq_top-check-clock-slew
 
 # The grade is generated from the kit; the committed copy must match
 grade:
@@ -114,4 +188,4 @@ ci-flow: grade-check rxeq_channel-place rxeq_channel-check-floorplan
 
 FORCE:
 
-.PHONY: channel-views grade grade-check ci-flow FORCE
+.PHONY: channel-views check-clock-layers check-clock-slew grade grade-check ci-flow FORCE

@@ -7,7 +7,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set macros   {fakeram7_256x256 fakeram_256x64 fakeregfile_64x64}
 
-set_thread_count 8
+# Eight threads, or four for two runs side by side
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 suppress_message STA 1212
 
 proc read_physical_views {} {
@@ -53,12 +54,27 @@ proc set_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
 }
 
-# Repair settings and the mission-mode constraints, once the design is linked
-proc read_constraints {} {
+# Repair settings and the mission-mode constraints, once the design is linked.
+# Once the tree is built, the port budgets count from its mean arrival, so
+# the parasitics must be in place before the constraints are read.
+proc read_constraints {{tree_built 0}} {
     global level
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
     set_parasitics
+    set ::clock_tree_built $tree_built
     read_sdc constraints/$level.func.sdc
+}
+
+# Signal and clock layers of the level
+proc set_layers {} {
+    global level
+    if {$level eq "rxeq_top"} {
+        set_routing_layers -signal M2-M7 -clock M6-M7
+        set_wire_rc -clock -layers {M6 M7}
+    } else {
+        set_routing_layers -signal M2-M6 -clock M5-M6
+        set_wire_rc -clock -layers {M5 M6}
+    }
 }
 
 # Timing, size and Vt summary of the current database
@@ -71,6 +87,9 @@ proc report_stage {stage} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set used [expr {$used + [$master getWidth] * [$master getHeight] / 1e6}]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
             continue
@@ -92,6 +111,14 @@ proc report_stage {stage} {
     }
     puts $file "wns_slow_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
     puts $file "tns_slow_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    if {[llength [all_clocks]] && [get_property [lindex [all_clocks] 0] is_propagated]} {
+        foreach corner $::corners {
+            foreach {check side} {setup max hold min} {
+                puts $file "${check}_wns_${corner}_ps [format %.1f [worst_slack -$side -corner $corner]]"
+                puts $file "${check}_tns_${corner}_ps [format %.1f [total_negative_slack -$side -corner $corner]]"
+            }
+        }
+    }
     close $file
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
         -corner slow -format full_clock_expanded > $reports/$stage.setup.rpt

@@ -1,11 +1,12 @@
-# Abstract and timing model of the placed channel for the top, one corner a session
+# Abstract and timing model of the routed channel for the top, one corner a session
 source flow/setup.tcl
-read_db $results/place.odb
+read_db $results/final.odb
+set_parasitics
+read_spef $results/final.spef
 
 # write_timing_model would count the port driving cell into every arc
 set ::rxeq_views 1
-read_constraints
-estimate_parasitics -placement
+read_constraints 1
 
 set corner $::env(CORNER)
 set views $results/views

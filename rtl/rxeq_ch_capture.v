@@ -1,16 +1,16 @@
 // Pipeline stage 1: ADC pair capture
 module rxeq_ch_capture (
-    input  wire       clk,
-    input  wire       rst_n,
-    input  wire       test_enable,
-    input  wire       adc_valid,
-    input  wire       adc_shot,
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_enable,
+    input  wire        adc_valid,
+    input  wire        adc_shot,
     input  wire [19:0] adc_data,
-    output reg        pair_valid,
-    output reg        pair_shot,
-    output wire [9:0] sample0,
-    output wire [9:0] sample1,
-    output wire [9:0] previous
+    output reg         pair_valid,
+    output reg         pair_shot,
+    output wire [9:0]  sample0,
+    output wire [9:0]  sample1,
+    output wire [9:0]  previous
 );
 
     wire       primed;

@@ -20,6 +20,9 @@ module rxeq_ch_coef #(
     input  wire                   pair_valid,
     output wire [FIR_TAPS*12-1:0] shadow_taps,
     output wire [FIR_TAPS*12-1:0] active_taps,
+    output wire [FIR_TAPS*6-1:0]  active_one,
+    output wire [FIR_TAPS*6-1:0]  active_two,
+    output wire [FIR_TAPS*6-1:0]  active_negate,
     output reg                    swap_pending,
     output reg                    arm_rejected,
     output reg                    output_enabled,
@@ -81,6 +84,39 @@ module rxeq_ch_coef #(
         .test_enable(test_enable),
         .d          (shadow_next),
         .q          (active_taps)
+    );
+
+    // Booth digit selects of the active bank, loaded with it, so that the
+    // encoding stays out of the multiplier path. The negate selects are
+    // the odd tap bits themselves.
+    wire [FIR_TAPS*6-1:0] one_next;
+    wire [FIR_TAPS*6-1:0] two_next;
+
+    generate
+        for (tap = 0; tap < FIR_TAPS; tap = tap + 1) begin : encode_gen
+            rxeq_ch_booth_encode #(
+                .COEF_WIDTH(12)
+            ) u_encode (
+                .coef  (shadow_next[tap*12 +: 12]),
+                .one   (one_next[tap*6 +: 6]),
+                .two   (two_next[tap*6 +: 6]),
+                .negate()
+            );
+
+            assign active_negate[tap*6 +: 6] = {active_taps[tap*12+11], active_taps[tap*12+9], active_taps[tap*12+7],
+                                                active_taps[tap*12+5], active_taps[tap*12+3], active_taps[tap*12+1]};
+        end
+    endgenerate
+
+    rxeq_ch_gated_reg #(
+        .WIDTH(FIR_TAPS*12)
+    ) u_active_digits (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .enable     (swap_load),
+        .test_enable(test_enable),
+        .d          ({two_next, one_next}),
+        .q          ({active_two, active_one})
     );
 
     assign pair_enabled = pair_valid & (output_enabled | swap_now);

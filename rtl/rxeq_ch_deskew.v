@@ -1,8 +1,8 @@
 // Pipeline stages 2 and 3: lane skew correction, offset trim, saturation.
-// Stage 2 forms k * (x[i] - x[i-1]) as Booth partial products and keeps the
-// product in carry-save form. Stage 3 adds x * 128 and -offset * 128 to it,
-// so a single carry-propagate add gives y - offset, scaled by 128, with the
-// shift by 7 rounding toward minus infinity as required.
+// Stage 2 forms k * (x[i] - x[i-1]) as Booth partial products, kept in
+// carry-save form, and x - offset beside it. Stage 3 adds the product to
+// (x - offset) * 128, so one carry-propagate add gives y - offset scaled by
+// 128, and dropping the low seven bits rounds toward minus infinity.
 module rxeq_ch_deskew (
     input  wire        clk,
     input  wire        rst_n,
@@ -26,9 +26,9 @@ module rxeq_ch_deskew (
 
     localparam WIDTH = 21;
 
-    // Each Booth row gave up 2^(11+2k) when its sign bit was inverted, and
-    // the inverted offset still needs its +1
-    localparam [WIDTH-1:0] ROW_CONSTANT = 1 - 174080;
+    // Each Booth row gave up 2^(11+2k) when its sign bit was inverted. The
+    // sum of those is 1360 * 128, which is paid back through x - offset.
+    localparam [13:0] BOOTH_CONSTANT = 14'd1360;
 
     // Stage 2 differences
     wire [10:0] difference0;
@@ -53,27 +53,55 @@ module rxeq_ch_deskew (
     );
 
     // Stage 2 products in carry-save form
+    wire [3:0]         k0_one;
+    wire [3:0]         k0_two;
+    wire [3:0]         k0_negate;
+    wire [3:0]         k1_one;
+    wire [3:0]         k1_two;
+    wire [3:0]         k1_negate;
     wire [5*WIDTH-1:0] booth0;
     wire [5*WIDTH-1:0] booth1;
-    wire [2*WIDTH-1:0] product0;
-    wire [2*WIDTH-1:0] product1;
+    wire [3*WIDTH-1:0] product0;
+    wire [3*WIDTH-1:0] product1;
+
+    rxeq_ch_booth_encode #(
+        .COEF_WIDTH(8)
+    ) u_encode0 (
+        .coef  (deskew_k0),
+        .one   (k0_one),
+        .two   (k0_two),
+        .negate(k0_negate)
+    );
 
     rxeq_ch_booth #(
-        .COEF_WIDTH  (8),
+        .DIGITS      (4),
         .SAMPLE_WIDTH(11),
         .WIDTH       (WIDTH)
     ) u_booth0 (
-        .coef  (deskew_k0),
+        .one   (k0_one),
+        .two   (k0_two),
+        .negate(k0_negate),
         .sample(difference0),
         .rows  (booth0)
     );
 
+    rxeq_ch_booth_encode #(
+        .COEF_WIDTH(8)
+    ) u_encode1 (
+        .coef  (deskew_k1),
+        .one   (k1_one),
+        .two   (k1_two),
+        .negate(k1_negate)
+    );
+
     rxeq_ch_booth #(
-        .COEF_WIDTH  (8),
+        .DIGITS      (4),
         .SAMPLE_WIDTH(11),
         .WIDTH       (WIDTH)
     ) u_booth1 (
-        .coef  (deskew_k1),
+        .one   (k1_one),
+        .two   (k1_two),
+        .negate(k1_negate),
         .sample(difference1),
         .rows  (booth1)
     );
@@ -81,7 +109,7 @@ module rxeq_ch_deskew (
     rxeq_ch_csa #(
         .WIDTH   (WIDTH),
         .ROWS_IN (5),
-        .ROWS_OUT(2)
+        .ROWS_OUT(3)
     ) u_product0 (
         .rows_in (booth0),
         .rows_out(product0)
@@ -90,26 +118,33 @@ module rxeq_ch_deskew (
     rxeq_ch_csa #(
         .WIDTH   (WIDTH),
         .ROWS_IN (5),
-        .ROWS_OUT(2)
+        .ROWS_OUT(3)
     ) u_product1 (
         .rows_in (booth1),
         .rows_out(product1)
     );
 
-    wire [2*WIDTH-1:0] product0_stage2;
-    wire [2*WIDTH-1:0] product1_stage2;
-    wire [9:0]         x0_stage2;
-    wire [9:0]         x1_stage2;
+    // Stage 2 base, off the product path
+    wire [13:0] base0;
+    wire [13:0] base1;
+
+    assign base0 = {{4{sample0[9]}}, sample0} - {{2{trim_offset0[11]}}, trim_offset0} - BOOTH_CONSTANT;
+    assign base1 = {{4{sample1[9]}}, sample1} - {{2{trim_offset1[11]}}, trim_offset1} - BOOTH_CONSTANT;
+
+    wire [3*WIDTH-1:0] product0_stage2;
+    wire [3*WIDTH-1:0] product1_stage2;
+    wire [13:0]        base0_stage2;
+    wire [13:0]        base1_stage2;
 
     rxeq_ch_gated_reg #(
-        .WIDTH(4*WIDTH+20)
+        .WIDTH(6*WIDTH+28)
     ) u_stage2 (
         .clk        (clk),
         .rst_n      (rst_n),
         .enable     (in_valid),
         .test_enable(test_enable),
-        .d          ({product1, product0, sample1, sample0}),
-        .q          ({product1_stage2, product0_stage2, x1_stage2, x0_stage2})
+        .d          ({product1, product0, base1, base0}),
+        .q          ({product1_stage2, product0_stage2, base1_stage2, base0_stage2})
     );
 
     // Stage 3 sum, trim and saturation
@@ -122,25 +157,19 @@ module rxeq_ch_deskew (
 
     rxeq_ch_csa #(
         .WIDTH   (WIDTH),
-        .ROWS_IN (5),
+        .ROWS_IN (4),
         .ROWS_OUT(2)
     ) u_terms0 (
-        .rows_in ({ROW_CONSTANT,
-                   ~{{(WIDTH-19){trim_offset0[11]}}, trim_offset0, 7'd0},
-                   {{(WIDTH-17){x0_stage2[9]}}, x0_stage2, 7'd0},
-                   product0_stage2}),
+        .rows_in ({{base0_stage2, 7'd0}, product0_stage2}),
         .rows_out(reduced0)
     );
 
     rxeq_ch_csa #(
         .WIDTH   (WIDTH),
-        .ROWS_IN (5),
+        .ROWS_IN (4),
         .ROWS_OUT(2)
     ) u_terms1 (
-        .rows_in ({ROW_CONSTANT,
-                   ~{{(WIDTH-19){trim_offset1[11]}}, trim_offset1, 7'd0},
-                   {{(WIDTH-17){x1_stage2[9]}}, x1_stage2, 7'd0},
-                   product1_stage2}),
+        .rows_in ({{base1_stage2, 7'd0}, product1_stage2}),
         .rows_out(reduced1)
     );
 

@@ -1,8 +1,8 @@
 // Two-parallel FIR, pipeline stages 4 to 7. Every pair of trimmed samples
 // is multiplied by all taps at once, as radix-4 Booth partial products
-// that are compressed in carry-save form over stages 4, 5 and 6. Stage 7
-// adds the last two rows, rounds, saturates and registers the output pair.
-// The delay line moves only on valid pairs.
+// that are compressed in carry-save form over stages 4, 5 and 6. Stage 6
+// also resolves the carry out of the ten fraction bits, so stage 7 only
+// adds the upper bits, saturates and registers the output pair.
 module rxeq_ch_fir #(
     parameter FIR_TAPS = 12
 ) (
@@ -14,7 +14,9 @@ module rxeq_ch_fir #(
     input  wire                   in_shot,
     input  wire [11:0]            sample0,
     input  wire [11:0]            sample1,
-    input  wire [FIR_TAPS*12-1:0] taps,
+    input  wire [FIR_TAPS*6-1:0]  tap_one,
+    input  wire [FIR_TAPS*6-1:0]  tap_two,
+    input  wire [FIR_TAPS*6-1:0]  tap_negate,
     output reg                    eq_valid,
     output reg                    eq_shot,
     output wire [23:0]            eq_data
@@ -23,8 +25,9 @@ module rxeq_ch_fir #(
     localparam WIDTH       = 27;
     localparam HISTORY     = FIR_TAPS - 1;
     localparam ROWS        = 7 * FIR_TAPS + 1;
-    localparam STAGE4_ROWS = 18;
+    localparam STAGE4_ROWS = 22;
     localparam STAGE5_ROWS = 4;
+    localparam UPPER       = WIDTH - 10;
 
     // Each Booth row gave up 2^(12+2k) when its sign bit was inverted. The
     // constant row pays that back for every digit and tap, and also holds
@@ -33,9 +36,12 @@ module rxeq_ch_fir #(
 
     // Delay line
     wire [HISTORY*12-1:0]      history;
+    wire [(HISTORY-1)*12-1:0]  history_inverted;
     wire [(FIR_TAPS+1)*12-1:0] window;
+    wire [FIR_TAPS*12-1:0]     window_copy;
 
-    assign window = {history, sample0, sample1};
+    assign window      = {history, sample0, sample1};
+    assign window_copy = {~history_inverted, sample0, sample1};
 
     rxeq_ch_gated_reg #(
         .WIDTH(HISTORY*12)
@@ -46,6 +52,22 @@ module rxeq_ch_fir #(
         .test_enable(test_enable),
         .d          (window[HISTORY*12-1:0]),
         .q          (history)
+    );
+
+    // Lane 1 reads its own copy of the delay line, which halves the fanout
+    // of every sample bit. The copy is stored inverted so that synthesis
+    // cannot merge it with the first one, and it resets to all ones, which
+    // reads as zero samples.
+    rxeq_ch_gated_reg #(
+        .WIDTH      ((HISTORY-1)*12),
+        .RESET_VALUE({((HISTORY-1)*12){1'b1}})
+    ) u_history_copy (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .enable     (in_valid),
+        .test_enable(test_enable),
+        .d          (~window[(HISTORY-1)*12-1:0]),
+        .q          (history_inverted)
     );
 
     // Partial products
@@ -60,22 +82,26 @@ module rxeq_ch_fir #(
             wire [7*WIDTH-1:0] booth1;
 
             rxeq_ch_booth #(
-                .COEF_WIDTH  (12),
+                .DIGITS      (6),
                 .SAMPLE_WIDTH(12),
                 .WIDTH       (WIDTH)
             ) u_booth0 (
-                .coef  (taps[tap*12 +: 12]),
+                .one   (tap_one[tap*6 +: 6]),
+                .two   (tap_two[tap*6 +: 6]),
+                .negate(tap_negate[tap*6 +: 6]),
                 .sample(window[(tap+1)*12 +: 12]),
                 .rows  (booth0)
             );
 
             rxeq_ch_booth #(
-                .COEF_WIDTH  (12),
+                .DIGITS      (6),
                 .SAMPLE_WIDTH(12),
                 .WIDTH       (WIDTH)
             ) u_booth1 (
-                .coef  (taps[tap*12 +: 12]),
-                .sample(window[tap*12 +: 12]),
+                .one   (tap_one[tap*6 +: 6]),
+                .two   (tap_two[tap*6 +: 6]),
+                .negate(tap_negate[tap*6 +: 6]),
+                .sample(window_copy[tap*12 +: 12]),
                 .rows  (booth1)
             );
 
@@ -164,11 +190,18 @@ module rxeq_ch_fir #(
         .q          ({stage5_lane1, stage5_lane0})
     );
 
-    // Stage 6 compression to two rows
+    // Stage 6 compression to two rows. Only the carry out of the fraction
+    // bits is kept, because rounding drops them.
     wire [2*WIDTH-1:0] reduced6_lane0;
     wire [2*WIDTH-1:0] reduced6_lane1;
-    wire [2*WIDTH-1:0] stage6_lane0;
-    wire [2*WIDTH-1:0] stage6_lane1;
+    wire [10:0]        fraction0;
+    wire [10:0]        fraction1;
+    wire [UPPER-1:0]   upper0_a;
+    wire [UPPER-1:0]   upper0_b;
+    wire [UPPER-1:0]   upper1_a;
+    wire [UPPER-1:0]   upper1_b;
+    wire               fraction_carry0;
+    wire               fraction_carry1;
     reg                valid6;
     reg                shot6;
 
@@ -190,54 +223,74 @@ module rxeq_ch_fir #(
         .rows_out(reduced6_lane1)
     );
 
+    rxeq_ch_adder #(
+        .WIDTH(11)
+    ) u_fraction0 (
+        .a       ({1'b0, reduced6_lane0[9:0]}),
+        .b       ({1'b0, reduced6_lane0[WIDTH +: 10]}),
+        .carry_in(1'b0),
+        .sum     (fraction0)
+    );
+
+    rxeq_ch_adder #(
+        .WIDTH(11)
+    ) u_fraction1 (
+        .a       ({1'b0, reduced6_lane1[9:0]}),
+        .b       ({1'b0, reduced6_lane1[WIDTH +: 10]}),
+        .carry_in(1'b0),
+        .sum     (fraction1)
+    );
+
     rxeq_ch_gated_reg #(
-        .WIDTH(4*WIDTH)
+        .WIDTH(4*UPPER+2)
     ) u_stage6 (
         .clk        (clk),
         .rst_n      (rst_n),
         .enable     (valid5),
         .test_enable(test_enable),
-        .d          ({reduced6_lane1, reduced6_lane0}),
-        .q          ({stage6_lane1, stage6_lane0})
+        .d          ({fraction1[10], reduced6_lane1[WIDTH+10 +: UPPER], reduced6_lane1[10 +: UPPER],
+                      fraction0[10], reduced6_lane0[WIDTH+10 +: UPPER], reduced6_lane0[10 +: UPPER]}),
+        .q          ({fraction_carry1, upper1_b, upper1_a,
+                      fraction_carry0, upper0_b, upper0_a})
     );
 
-    // Stage 7 final add, round and saturate
-    wire [WIDTH-1:0] total0;
-    wire [WIDTH-1:0] total1;
+    // Stage 7 final add and saturation
+    wire [UPPER-1:0] total0;
+    wire [UPPER-1:0] total1;
     wire [11:0]      output0;
     wire [11:0]      output1;
 
     rxeq_ch_adder #(
-        .WIDTH(WIDTH)
+        .WIDTH(UPPER)
     ) u_total0 (
-        .a       (stage6_lane0[WIDTH-1:0]),
-        .b       (stage6_lane0[2*WIDTH-1:WIDTH]),
-        .carry_in(1'b0),
+        .a       (upper0_a),
+        .b       (upper0_b),
+        .carry_in(fraction_carry0),
         .sum     (total0)
     );
 
     rxeq_ch_adder #(
-        .WIDTH(WIDTH)
+        .WIDTH(UPPER)
     ) u_total1 (
-        .a       (stage6_lane1[WIDTH-1:0]),
-        .b       (stage6_lane1[2*WIDTH-1:WIDTH]),
-        .carry_in(1'b0),
+        .a       (upper1_a),
+        .b       (upper1_b),
+        .carry_in(fraction_carry1),
         .sum     (total1)
     );
 
     rxeq_ch_saturate #(
-        .IN_WIDTH (WIDTH-10),
+        .IN_WIDTH (UPPER),
         .OUT_WIDTH(12)
     ) u_saturate0 (
-        .value_in (total0[WIDTH-1:10]),
+        .value_in (total0),
         .value_out(output0)
     );
 
     rxeq_ch_saturate #(
-        .IN_WIDTH (WIDTH-10),
+        .IN_WIDTH (UPPER),
         .OUT_WIDTH(12)
     ) u_saturate1 (
-        .value_in (total1[WIDTH-1:10]),
+        .value_in (total1),
         .value_out(output1)
     );
 

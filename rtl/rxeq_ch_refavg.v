@@ -59,12 +59,11 @@ module rxeq_ch_refavg (
     wire [15:0] run_mask;
     wire        run_complete;
     wire        first_shot;
-    wire        target_bank;
     wire        average_read;
 
     assign shot_arrives = ref_enable & pair_valid & pair_shot;
     assign release_flip = waiting & ~lock_next;
-    assign run_active   = ref_enable & (~waiting | release_flip);
+    assign run_active   = ref_enable & ~waiting;
     assign window_open  = (window_state == WINDOW_OPEN);
     // A shot is open from its shot pair, so a shot pair during the
     // REF_START wait is an overrun too
@@ -80,7 +79,6 @@ module rxeq_ch_refavg (
     assign run_mask     = (16'd1 << run_n) - 16'd1;
     assign run_complete = close_window & (run_shots == run_mask);
     assign first_shot   = overrun | (run_shots == 16'd0);
-    assign target_bank  = release_flip ? ~accumulate_bank : accumulate_bank;
     assign average_read = word_valid & ~first_shot;
 
     // Window and run counters. Each sits behind its own gate, so that the
@@ -181,7 +179,7 @@ module rxeq_ch_refavg (
 
             if (show_flip)
                 held_shots <= 8'd0;
-            else if (waiting & ~release_flip & shot_arrives & (held_shots != 8'hFF))
+            else if (waiting & shot_arrives & (held_shots != 8'hFF))
                 held_shots <= held_shots + 8'd1;
 
             if (show_flip)
@@ -205,7 +203,6 @@ module rxeq_ch_refavg (
     wire [63:0] read_data0;
     wire [63:0] read_data1;
     wire [63:0] b_base;
-    wire [63:0] b_sum;
 
     rxeq_ch_gated_reg #(
         .WIDTH(33)
@@ -214,45 +211,82 @@ module rxeq_ch_refavg (
         .rst_n      (rst_n),
         .enable     (word_valid),
         .test_enable(test_enable),
-        .d          ({~first_shot & ~target_bank, ~first_shot & target_bank, target_bank,
+        .d          ({~first_shot & ~accumulate_bank, ~first_shot & accumulate_bank, accumulate_bank,
                       word_address, sample1, sample0}),
         .q          ({b_select0, b_select1, b_bank, b_address, b_sample1, b_sample0})
     );
 
     assign b_base = (read_data0 & {64{b_select0}}) | (read_data1 & {64{b_select1}});
 
+    // The sample only reaches the low 12 bits directly. Its sign and the
+    // carry out of those bits become a +1, 0 or -1 for the upper 20 bits,
+    // applied in the write stage to keep the adder short here.
+    wire [12:0] b_low0;
+    wire [12:0] b_low1;
+
     rxeq_ch_adder #(
-        .WIDTH(32)
-    ) u_sum0 (
-        .a       (b_base[31:0]),
-        .b       ({{20{b_sample0[11]}}, b_sample0}),
+        .WIDTH(13)
+    ) u_low0 (
+        .a       ({1'b0, b_base[11:0]}),
+        .b       ({1'b0, b_sample0}),
         .carry_in(1'b0),
-        .sum     (b_sum[31:0])
+        .sum     (b_low0)
     );
 
     rxeq_ch_adder #(
-        .WIDTH(32)
-    ) u_sum1 (
-        .a       (b_base[63:32]),
-        .b       ({{20{b_sample1[11]}}, b_sample1}),
+        .WIDTH(13)
+    ) u_low1 (
+        .a       ({1'b0, b_base[43:32]}),
+        .b       ({1'b0, b_sample1}),
         .carry_in(1'b0),
-        .sum     (b_sum[63:32])
+        .sum     (b_low1)
     );
 
     // Write stage
     wire        c_bank;
     wire [5:0]  c_address;
-    wire [63:0] c_data;
+    wire [19:0] c_high0;
+    wire [19:0] c_high1;
+    wire [11:0] c_low0;
+    wire [11:0] c_low1;
+    wire        c_carry0;
+    wire        c_carry1;
+    wire        c_sign0;
+    wire        c_sign1;
+    wire [19:0] c_sum_high0;
+    wire [19:0] c_sum_high1;
 
     rxeq_ch_gated_reg #(
-        .WIDTH(71)
+        .WIDTH(75)
     ) u_write_stage (
         .clk        (clk),
         .rst_n      (rst_n),
         .enable     (b_valid),
         .test_enable(test_enable),
-        .d          ({b_bank, b_address, b_sum}),
-        .q          ({c_bank, c_address, c_data})
+        .d          ({b_bank, b_address,
+                      b_base[63:44], b_low1[12], b_sample1[11], b_low1[11:0],
+                      b_base[31:12], b_low0[12], b_sample0[11], b_low0[11:0]}),
+        .q          ({c_bank, c_address,
+                      c_high1, c_carry1, c_sign1, c_low1,
+                      c_high0, c_carry0, c_sign0, c_low0})
+    );
+
+    rxeq_ch_adder #(
+        .WIDTH(20)
+    ) u_high0 (
+        .a       (c_high0),
+        .b       ({20{c_sign0 & ~c_carry0}}),
+        .carry_in(c_carry0 & ~c_sign0),
+        .sum     (c_sum_high0)
+    );
+
+    rxeq_ch_adder #(
+        .WIDTH(20)
+    ) u_high1 (
+        .a       (c_high1),
+        .b       ({20{c_sign1 & ~c_carry1}}),
+        .carry_in(c_carry1 & ~c_sign1),
+        .sum     (c_sum_high1)
     );
 
     always @(posedge clk)
@@ -274,8 +308,8 @@ module rxeq_ch_refavg (
 
     assign chain_read0 = bank_read & ~readable_bank;
     assign chain_read1 = bank_read & readable_bank;
-    assign sum_read0   = average_read & ~target_bank;
-    assign sum_read1   = average_read & target_bank;
+    assign sum_read0   = average_read & ~accumulate_bank;
+    assign sum_read1   = average_read & accumulate_bank;
 
     rxeq_regfile u_bank0 (
         .clk          (clk),
@@ -284,7 +318,7 @@ module rxeq_ch_refavg (
         .read_data    (read_data0),
         .write_enable (c_valid & ~c_bank),
         .write_address(c_address),
-        .write_data   (c_data)
+        .write_data   ({c_sum_high1, c_low1, c_sum_high0, c_low0})
     );
 
     rxeq_regfile u_bank1 (
@@ -294,7 +328,7 @@ module rxeq_ch_refavg (
         .read_data    (read_data1),
         .write_enable (c_valid & c_bank),
         .write_address(c_address),
-        .write_data   (c_data)
+        .write_data   ({c_sum_high1, c_low1, c_sum_high0, c_low0})
     );
 
     // Chain reply, with the bank and the format as one-hot selects

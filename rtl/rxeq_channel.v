@@ -111,6 +111,9 @@ module rxeq_channel #(
     wire                   clear_arm_rejected;
     wire [FIR_TAPS*12-1:0] shadow_taps;
     wire [FIR_TAPS*12-1:0] active_taps;
+    wire [FIR_TAPS*6-1:0]  active_one;
+    wire [FIR_TAPS*6-1:0]  active_two;
+    wire [FIR_TAPS*6-1:0]  active_negate;
     wire                   swap_pending;
     wire                   arm_rejected;
     wire                   output_enabled;
@@ -134,6 +137,9 @@ module rxeq_channel #(
         .pair_valid        (valid3),
         .shadow_taps       (shadow_taps),
         .active_taps       (active_taps),
+        .active_one        (active_one),
+        .active_two        (active_two),
+        .active_negate     (active_negate),
         .swap_pending      (swap_pending),
         .arm_rejected      (arm_rejected),
         .output_enabled    (output_enabled),
@@ -153,7 +159,9 @@ module rxeq_channel #(
         .in_shot    (shot3),
         .sample0    (trimmed0),
         .sample1    (trimmed1),
-        .taps       (active_taps),
+        .tap_one    (active_one),
+        .tap_two    (active_two),
+        .tap_negate (active_negate),
         .eq_valid   (eq_valid),
         .eq_shot    (eq_shot),
         .eq_data    (eq_data)

@@ -1,0 +1,117 @@
+# Fails unless every clock trunk net of a routed database lies on its level's trunk layers.
+# Usage: LEVEL=rxeq_channel RESULTS=build/rxeq_channel openroad -exit scripts/check_clock_layers.tcl
+# ODB may name another database, for instance a deliberately broken copy.
+set level $::env(LEVEL)
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS)/final.odb"}]
+read_db $database
+set block [ord::get_db_block]
+
+set trunk_layers [expr {$level eq "rxeq_top" ? {M6 M7} : {M5 M6}}]
+# A trunk net drops through the lower layers only to reach its buffers' M1
+# pins, so a wire on another layer may be no longer than a pin access.
+set access_length 1.0
+
+# Cells that carry the clock on, as against the registers and RAMs it ends at
+proc carries_clock {master} {
+    set name [$master getName]
+    return [expr {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name] || $name eq "rxeq_channel"}]
+}
+
+# Clock tree nets, from the clock ports through buffers and gates
+set pending {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk_smp clk_cfg}} {
+        lappend pending [$bterm getNet]
+    }
+}
+set trunks {}
+set leaves 0
+set seen {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![carries_clock [$inst getMaster]]} {
+            set trunk 0
+            continue
+        }
+        if {[[$inst getMaster] getName] eq "rxeq_channel"} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    if {$trunk} {
+        lappend trunks $net
+    } else {
+        incr leaves
+    }
+}
+
+# Wire on each layer of every trunk net
+set failures 0
+set decoder [odb::dbWireDecoder]
+foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        puts "FAIL  [$net getName] has no routing"
+        incr failures
+        continue
+    }
+    set on_trunk 0.0
+    set off_trunk 0.0
+    set longest_off 0.0
+    set longest_layer ""
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [$decoder getPoint]
+            if {$last ne ""} {
+                set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / 1000.0}]
+                if {$layer in $trunk_layers} {
+                    set on_trunk [expr {$on_trunk + $length}]
+                } else {
+                    set off_trunk [expr {$off_trunk + $length}]
+                    if {$length > $longest_off} {
+                        set longest_off $length
+                        set longest_layer $layer
+                    }
+                }
+            }
+            set last $point
+        }
+    }
+    set line [format "%-40s %8.1f um on %s, %6.1f um elsewhere" [$net getName] $on_trunk [join $trunk_layers -] $off_trunk]
+    if {$longest_off > $access_length} {
+        puts "FAIL  $line, [format %.2f $longest_off] um in one piece on $longest_layer"
+        incr failures
+    } else {
+        puts "ok    $line"
+    }
+}
+
+puts "[llength $trunks] trunk nets checked, $leaves leaf nets left to any layer"
+if {$failures || ![llength $trunks]} {
+    puts "FAIL  $failures trunk nets off [join $trunk_layers -]"
+    exit 1
+}
+puts "PASS  every clock trunk on [join $trunk_layers -]"
