@@ -91,9 +91,30 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
      - 21,198
      - 2,981
+   * - ``first_route``
+     - channel
+     - final (routed, filled, GDS)
+     - +20.9
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 24,886
+     - 3,289
+   * - ``first_route``
+     - top
+     - global route
+     - -47.2
+     - -68.4
+     - -19.1 (FF)
+     - 0
+     -
+     - 24,581
+     - 3,506
 
 Records:
 
 .. toctree::
 
    trial_place
+   first_route

@@ -12,33 +12,39 @@ detector on its north edge.
 
 ![rxeq_top after placement](runs/rxeq_top_place.png)
 
-The picture shows the placed top: the four channels as hard macros (orange,
+The picture shows the placed top (run `trial_place`): the four channels as hard macros (orange,
 `channel2` and `channel3` mirrored), the shape store (west) and the
 coefficient store (east) at the center, the top's own cells (blue) and the
 M7 to M9 power straps.
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed. Clock trees, routing, GDS and the full sign-off run are not done yet,
-so every timing figure below is from placement with ideal clocks.
+placed. The channel has been routed once, to GDS, on the RTL before its last
+repipelining; the top stops at global route. No whole sign-off run has been
+made, and the misses known so far stand in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp | 1.0 GHz, setup uncertainty 30 ps | channel WNS -0.5 ps, top WNS +13.2 ps at SS, placed, ideal clocks | `trial_place` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +20.9 ps routed; top -47.2 ps at global route | `first_route` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +2.9 ps routed; top -19.1 ps at global route | `first_route` |
 | clk_cfg | 500 MHz, setup uncertainty 60 ps | met at placement (top) | `trial_place` |
-| hold (SS and FF) | 8 ps uncertainty | not measured (no clock tree yet) | |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
-| channel samples per cycle | 2 | 2 | channel bench |
+| channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 22,496 placed (21,362 synthesized) | `trial_place` |
-| cells at the top | about 18,000 | 21,198 placed (19,919 synthesized) | `trial_place` |
-| channel utilization | 52% | 52.0% | `trial_place` |
+| cells per partition | about 26,000 | 24,886 routed (21,362 synthesized) | `first_route` |
+| cells at the top | about 18,000 | 24,581 at global route (19,919 synthesized) | `first_route` |
+| channel utilization | 52% | 52.0% placed, 54.3% routed | `trial_place`, `first_route` |
 | plain top-level channels | at most 12 um wide | 6.05 um | `trial_place` |
-| SLVT share | at most 35% at each level | channel 0.6%, top 0.3% | `trial_place` |
-| max transition | 90 ps data, 60 ps clock | channel clean at placement, top 6 misses | `trial_place` |
+| SLVT share | at most 35% at each level | channel 0.5%, top 1.0% | `first_route` |
+| max transition | 90 ps data, 60 ps clock | channel: 4 misses, clock pins of the register files up to 115 ps | `first_route` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel: 16 of 123 trunk nets jog off their layers | `first_route` |
 | static IR drop | 3% per rail (1% channel, 2% top) | not measured | |
+
+Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
+data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
+typical-only RAM models on paths through a RAM, so those are estimates.
 
 The runs are recorded in [runs/](runs/runs.rst).
 
@@ -72,6 +78,10 @@ make bench                   # both testbenches on the RTL
 make rxeq_channel-place      # channel through placement
 make channel-views           # channel abstract and timing views
 make rxeq_top-place          # top through placement
+make rxeq_channel-final      # channel through clock tree, routing, fill and GDS
+make check-clock-slew        # clock slew at every clock-tree pin, 60 ps limit
+make check-clock-layers      # clock trunks on their assigned layers
+make xcheck                  # four-state check of control outputs after reset
 make cases                   # regenerate tests/cases from the model
 ```
 
