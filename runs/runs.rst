@@ -111,6 +111,20 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
      - 24,581
      - 3,506
+   * - ``ci_place``
+     - channel
+     - placement (repipelined RTL, clean CI run)
+     - +10.9
+     - 0
+     -
+     -
+     -
+     - 24,193
+     - 3,198
+
+The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
+253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
+utilization, 0.0% SLVT.
 
 Records:
 

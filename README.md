@@ -26,14 +26,14 @@ made, and the misses known so far stand in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +20.9 ps routed; top -47.2 ps at global route | `first_route` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +10.9 ps placed (final RTL), +20.9 ps routed (earlier RTL); top -47.2 ps at global route | `ci_place`, `first_route` |
 | clk_smp hold at FF | uncertainty 8 ps | channel +2.9 ps routed; top -19.1 ps at global route | `first_route` |
 | clk_cfg | 500 MHz, setup uncertainty 60 ps | met at placement (top) | `trial_place` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 24,886 routed (21,362 synthesized) | `first_route` |
+| cells per partition | about 26,000 | 24,193 placed, 23,162 synthesized (final RTL); 24,886 routed (earlier RTL) | `ci_place`, `first_route` |
 | cells at the top | about 18,000 | 24,581 at global route (19,919 synthesized) | `first_route` |
 | channel utilization | 52% | 52.0% placed, 54.3% routed | `trial_place`, `first_route` |
 | plain top-level channels | at most 12 um wide | 6.05 um | `trial_place` |
