@@ -12,8 +12,12 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] rxeq_channel.common.sdc]
 
-# Reset pin, driven by the tester in step with clk_smp
-set_input_delay {*}$outside -max 550 [get_ports rst_smp_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_smp_n]
+# Reset pin
+# While shifting, every scan flop takes SI, so the reset reaches no flop and
+# the tester holds it. It keeps the mission mode's bound as an asynchronous
+# input, with no hold check.
+set_input_delay {*}$outside 0 [get_ports rst_smp_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_smp_n]
+set_false_path -hold -from [get_ports rst_smp_n]
 
 source [file join [file dirname [info script]] grade.sdc]

@@ -17,10 +17,13 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] rxeq_top.common.sdc]
 
-# Reset pins, driven by the tester in step with their clocks
-set_input_delay {*}$sample_clock -max 450 [get_ports rst_smp_n]
-set_input_delay {*}$sample_clock -min 0 [get_ports rst_smp_n]
-set_input_delay {*}$config_clock -max 1000 [get_ports rst_cfg_n]
-set_input_delay {*}$config_clock -min 0 [get_ports rst_cfg_n]
+# Reset pins
+# While shifting, every scan flop takes SI, so the resets reach no flop and
+# the tester holds them. They keep the mission mode's bound as asynchronous
+# inputs, with no hold check.
+set_input_delay {*}$sample_clock 0 [get_ports rst_smp_n]
+set_input_delay {*}$config_clock 0 [get_ports rst_cfg_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}]
 
 source [file join [file dirname [info script]] grade.sdc]

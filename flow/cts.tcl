@@ -26,6 +26,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 20 "[llength $ram_clocks] RAM clock pins held off the tree"
 
+# Channel clock pins
+# The tree builder would hang the channels on the register tree and delay
+# the top's flops to match their insertion, a little differently at each
+# corner. The channels are fed by a trunk of our own instead, built below.
+set channel_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rxeq_channel"} {
+        set iterm [$inst findITerm clk_smp]
+        lappend channel_clocks $iterm
+        $iterm disconnect
+    }
+}
+
 # Clock tree
 set root_buffer BUFx24_ASAP7_75t_L
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -38,12 +51,98 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Channel clock trunk
+# A BUFx24 at the clock port drives an M6 trunk along the south band to one
+# BUFx24 between each pair of channels, which feeds both channels' clock pins
+# 40 um either side. The channels' registers then see the trunk's delay plus
+# the channel's own insertion, which the views give. Delay buffers on the
+# trunk or ahead of the register tree bring the two means within half a
+# buffer delay at the slow corner.
+if {[llength $channel_clocks]} {
+    set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set port_net [[$block findBTerm clk_smp] getNet]
+    set south_y 2430
+
+    proc place_clock_buffer {master name x y input_net} {
+        set block [ord::get_db_block]
+        set inst [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input_net
+        [$inst findITerm Y] connect $output
+        $inst setLocation [expr {int($x)}] $y
+        $inst setPlacementStatus PLACED
+        return $output
+    }
+
+    # A buffer ahead of the given input pins, fed from the net that they were on
+    proc insert_ahead {master name x y iterms} {
+        set output [place_clock_buffer $master $name $x $y [[lindex $iterms 0] getNet]]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+
+    set port_box [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set trunk_net [place_clock_buffer $trunk_buffer channel_clock_root $port_x $south_y $port_net]
+    foreach side {west east} pair {{channel0 channel1} {channel2 channel3}} {
+        set xs [lmap name $pair {lindex [[[$block findInst $name] findITerm clk_smp] getAvgXY] 1}]
+        set side_net [place_clock_buffer $trunk_buffer channel_clock_$side \
+            [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $south_y $trunk_net]
+        foreach name $pair {
+            [[$block findInst $name] findITerm clk_smp] connect $side_net
+        }
+    }
+
+    # Balance at the slow corner
+    set file [open build/rxeq_channel/views/rxeq_channel_slow.insertion]
+    set channel_insertion [string trim [read $file]]
+    close $file
+    # Midway between early and late at the slow corner, as mean_clock_arrival counts
+    proc channel_register_arrival {insertion} {
+        set sum 0.0
+        foreach iterm $::channel_clocks {
+            set vertex [lindex [[get_pins [$iterm getName]] vertices] 0]
+            set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk_smp slow]
+            set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
+        }
+        return [expr {$sum / [llength $::channel_clocks] + $insertion}]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set step 0
+    while 1 {
+        set top_arrival [mean_clock_arrival clk_smp slow]
+        set channel_arrival [channel_register_arrival $channel_insertion]
+        utl::info FLW 23 [format "Mean clock arrival at SS: top registers %.1f ps, channel registers %.1f ps" \
+            $top_arrival $channel_arrival]
+        if {abs($top_arrival - $channel_arrival) < 15 || $step >= 12} {
+            break
+        }
+        incr step
+        if {$top_arrival > $channel_arrival} {
+            set root_input [[$block findInst channel_clock_root] findITerm A]
+            insert_ahead $trunk_buffer channel_clock_delay_$step $port_x $south_y [list $root_input]
+        } else {
+            set loads [lmap iterm [$port_net getITerms] {
+                expr {[$iterm isInputSignal] && ![string match channel_clock_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+            }]
+            insert_ahead $trunk_buffer register_clock_delay_$step $port_x [expr {$south_y + 1080}] $loads
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 # RAM clocks on the register tree
 # Each RAM gets its own BUFx24 beside its clock pins, which load 25 fF each.
 # It is fed from the nearest tree net that repeats the RAM's own clock and
-# is ahead of the mean register clock arrival by 55 to 100 ps at the fast corner.
-# The buffer and its wire take about 20 ps of that, which leaves the plan's
-# 30 ps. Hung straight on a leaf net 30 um away, a register file saw
+# is ahead of the mean register clock arrival by 70 to 120 ps at the fast corner.
+# The buffer, its wire and routing took about 30 ps of that in the routed
+# channel (55 ps chosen, 25 ps left), so 70 ps leaves the 30 ps lead that the
+# RAM hold needs. Hung straight on a leaf net 30 um away, a register file saw
 # 115 ps of clock slew.
 proc fast_arrival {pin} {
     return [get_property $pin arrival_min_rise]
@@ -69,7 +168,7 @@ proc clock_source {net} {
 set sum 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
-    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[regexp {^(fake|rxeq_channel)} [get_property [get_cells -of_objects $pin] ref_name]]} {
         continue
     }
     set sum [expr {$sum + [fast_arrival $pin]}]
@@ -85,7 +184,7 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} {
             set driver [get_pins [$iterm getName]]
             set advance [expr {$mean_arrival - [fast_arrival $driver]}]
-            if {$advance >= 55 && $advance <= 100} {
+            if {$advance >= 70 && $advance <= 120} {
                 lappend candidates [list $net [$iterm getAvgXY] $advance [clock_source $net]]
             }
         }
@@ -114,7 +213,7 @@ foreach name $rams {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 21 "No tree net runs ahead of the registers by 55 to 100 ps for $name"
+        utl::error FLW 21 "No tree net runs ahead of the registers by 70 to 120 ps for $name"
     }
     lassign $best net location advance
 

@@ -71,7 +71,11 @@ set sum 0.0
 set count 0
 set ram_pins {}
 foreach pin [all_registers -clock_pins] {
-    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "rxeq_channel"} {
+        continue
+    }
+    if {[string match fake* $master]} {
         lappend ram_pins $pin
         continue
     }

@@ -14,7 +14,7 @@ YOSYS    := yosys
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
 SETUP_FILES := flow/setup.tcl constraints/grade.sdc
 VIEWS       := $(BUILD)/rxeq_channel/views
-VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(VIEWS)/rxeq_channel_slow.lib $(VIEWS)/rxeq_channel_typical.lib $(VIEWS)/rxeq_channel_fast.lib
+VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(foreach corner,slow typical fast,$(VIEWS)/rxeq_channel_$(corner).lib $(VIEWS)/rxeq_channel_$(corner).insertion)
 
 sdc_files = $(wildcard constraints/$(1).*.sdc)
 

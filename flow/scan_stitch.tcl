@@ -56,8 +56,14 @@ proc chain_sink {port net} {
         $input disconnect
         $input connect $net
     } else {
+        # The tie cell would still drive the port's name in the netlist
+        set old_net [$bterm getNet]
         $bterm disconnect
         $bterm connect $net
+        if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+        }
     }
 }
 
@@ -105,8 +111,10 @@ if {$level eq "rxeq_channel"} {
         incr chain
     }
 } else {
-    # Chains 0 to 7 pass channel k/2's chain k%2 and then a share of the
-    # top's clk_smp flops. Chain 8 holds the clk_cfg flops.
+    # Chains 0 to 7 run through half of a share of the top's clk_smp flops,
+    # channel k/2's chain k%2 and the other half. Top flops at both ends keep
+    # the scan ports off the channels' pins, which the channels time against
+    # their own earlier clock. Chain 8 holds the clk_cfg flops.
     set sample_flops {}
     set config_flops {}
     foreach inst $scan_flops {
@@ -120,12 +128,13 @@ if {$level eq "rxeq_channel"} {
     foreach flops [split_even [snake $sample_flops] 8] {
         set channel [$block findInst "channel[expr {$chain / 2}]"]
         set pin_index [expr {$chain % 2}]
+        set half [expr {[llength $flops] / 2}]
         set channel_in [$channel findITerm "scan_in\[$pin_index\]"]
         $channel_in disconnect
-        $channel_in connect [chain_source "scan_in\[$chain\]"]
+        $channel_in connect [stitch [chain_source "scan_in\[$chain\]"] [lrange $flops 0 $half-1]]
         set channel_out [odb::dbNet_create $block "scan_channel_$chain"]
         [$channel findITerm "scan_out\[$pin_index\]"] connect $channel_out
-        chain_sink "scan_out\[$chain\]" [stitch $channel_out $flops]
+        chain_sink "scan_out\[$chain\]" [stitch $channel_out [lrange $flops $half end]]
         incr chain
     }
     chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] [snake $config_flops]]

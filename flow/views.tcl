@@ -15,3 +15,9 @@ write_timing_model -library_name rxeq_channel_$corner $views/rxeq_channel_$corne
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/rxeq_channel.lef
 }
+
+# Mean clock arrival at the channel's registers from its clock pin, which
+# the top's clock tree balances against
+set file [open $views/rxeq_channel_$corner.insertion w]
+puts $file [format %.2f [mean_clock_arrival clk_smp $corner]]
+close $file

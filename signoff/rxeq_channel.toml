@@ -25,6 +25,12 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_smp_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers; while shifting every scan flop takes SI and the tester holds the reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n"]
 modes = ["func"]
