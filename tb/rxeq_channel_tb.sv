@@ -612,15 +612,16 @@ module rxeq_channel_tb;
     endtask
 
     task automatic test_gaps();
-        int skew[4][2] = '{'{127, -128}, '{-128, 127}, '{0, 0}, '{-77, 53}};
-        int offset[4][2] = '{'{0, 0}, '{2047, -2048}, '{-2048, 2047}, '{300, -5}};
+        // Between them, 102 and -103 put a +2 or -2 in every radix-4 Booth digit of k
+        int skew[6][2] = '{'{127, -128}, '{-128, 127}, '{0, 0}, '{-77, 53}, '{102, -103}, '{-103, 102}};
+        int offset[6][2] = '{'{0, 0}, '{2047, -2048}, '{-2048, 2047}, '{300, -5}, '{17, -17}, '{0, 0}};
         reset_channel();
         write_register(ADDR_DESKEW_K0, 127);
         write_register(ADDR_DESKEW_K1, 8'h80);
         load_random_taps(2047);
         write_register(ADDR_SWAP_CTRL, 1);
         commands_done();
-        for (int round = 0; round < 4; round++) begin
+        for (int round = 0; round < 6; round++) begin
             write_register(ADDR_DESKEW_K0, skew[round][0] & 8'hff);
             write_register(ADDR_DESKEW_K1, skew[round][1] & 8'hff);
             write_register(ADDR_TRIM_OFFSET0, offset[round][0] & 12'hfff);
