@@ -13,7 +13,7 @@ all: rxeq_top-place
 help:
 	@echo "make ci        checks that CI runs (about 20 minutes)"
 	@echo "make bench     both testbenches on the RTL"
-	@echo "make signoff   every level from a clean checkout to sign-off"
+	@echo "make signoff   every level from a clean checkout to sign-off (hours)"
 
 # Reference model cases
 cases:
@@ -33,6 +33,12 @@ xcheck:
 	bash scripts/xcheck.sh
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/scan.mk
+
+# Both levels to GDS, the sign-off command and the project's own checks
+signoff:
+	JOBS=$(JOBS) bash scripts/signoff.sh
 
 # Landing checks
 ci:

@@ -6,7 +6,21 @@ estimate_parasitics -placement
 read_constraints 1
 set_layers
 set top_signal_layer [expr {$level eq "rxeq_top" ? "M7" : "M6"}]
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+# The top uses 14% of its tracks, but its east-west traffic squeezes into
+# the 5 um bands, where M6 overflowed at 0.25
+set adjustment [expr {$level eq "rxeq_top" ? 0.15 : 0.25}]
+set_global_routing_layer_adjustment M2-$top_signal_layer $adjustment
+
+# The top's clock nets lose the tree's double-spacing rule. With it, global
+# routing counted one LMS gate's net 200 times over a gcell of capacity 22
+# at the south edge and never cleared the overflow.
+if {$level eq "rxeq_top"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 
 # Global route
 pin_access

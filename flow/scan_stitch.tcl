@@ -111,10 +111,12 @@ if {$level eq "rxeq_channel"} {
         incr chain
     }
 } else {
-    # Chains 0 to 7 run through half of a share of the top's clk_smp flops,
-    # channel k/2's chain k%2 and the other half. Top flops at both ends keep
-    # the scan ports off the channels' pins, which the channels time against
-    # their own earlier clock. Chain 8 holds the clk_cfg flops.
+    # Chains 0 to 7 take the top's clk_smp flops in eight columns from west
+    # to east, each from north to south, and end in channel k/2's chain k%2,
+    # whose scan pins lie on its south edge. Its scan_out drives the port.
+    # A top flop ahead of each channel keeps the scan_in ports off the
+    # channels' pins, which the channels time against their own budget.
+    # Chain 8 holds the clk_cfg flops.
     set sample_flops {}
     set config_flops {}
     foreach inst $scan_flops {
@@ -124,17 +126,17 @@ if {$level eq "rxeq_channel"} {
             lappend sample_flops $inst
         }
     }
+    set by_x [lsort -integer -index 0 [lmap inst $sample_flops {list [lindex [$inst getLocation] 0] $inst}]]
     set chain 0
-    foreach flops [split_even [snake $sample_flops] 8] {
+    foreach column [split_even [lmap entry $by_x {lindex $entry 1}] 8] {
         set channel [$block findInst "channel[expr {$chain / 2}]"]
         set pin_index [expr {$chain % 2}]
-        set half [expr {[llength $flops] / 2}]
         set channel_in [$channel findITerm "scan_in\[$pin_index\]"]
         $channel_in disconnect
-        $channel_in connect [stitch [chain_source "scan_in\[$chain\]"] [lrange $flops 0 $half-1]]
+        $channel_in connect [stitch [chain_source "scan_in\[$chain\]"] [lreverse [snake $column]]]
         set channel_out [odb::dbNet_create $block "scan_channel_$chain"]
         [$channel findITerm "scan_out\[$pin_index\]"] connect $channel_out
-        chain_sink "scan_out\[$chain\]" [stitch $channel_out [lrange $flops $half end]]
+        chain_sink "scan_out\[$chain\]" $channel_out
         incr chain
     }
     chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] [snake $config_flops]]
