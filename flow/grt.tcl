@@ -6,9 +6,9 @@ estimate_parasitics -placement
 read_constraints 1
 set_layers
 set top_signal_layer [expr {$level eq "rxeq_top" ? "M7" : "M6"}]
-# The top uses 14% of its tracks, but its east-west traffic squeezes into
-# the 5 um bands, where M6 overflowed at 0.25
-set adjustment [expr {$level eq "rxeq_top" ? 0.15 : 0.25}]
+# The top uses 12% of its tracks, but its east-west traffic squeezes into
+# the 5 um bands, where M6 and M7 overflowed at 0.25 and at 0.15
+set adjustment [expr {$level eq "rxeq_top" ? 0.10 : 0.25}]
 set_global_routing_layer_adjustment M2-$top_signal_layer $adjustment
 
 # The top's clock nets lose the tree's double-spacing rule. With it, global
@@ -24,7 +24,7 @@ if {$level eq "rxeq_top"} {
 
 # Global route
 pin_access
-global_route -congestion_iterations 10 -congestion_report_file $reports/grt.congestion.rpt -verbose
+global_route -congestion_iterations [expr {$level eq "rxeq_top" ? 30 : 10}] -congestion_report_file $reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_first
 
