@@ -19,11 +19,12 @@ source [file join [file dirname [info script]] rxeq_top.common.sdc]
 
 # Reset pins
 # While shifting, every scan flop takes SI, so the resets reach no flop and
-# the tester holds them. They keep the mission mode's bound as asynchronous
-# inputs, with no hold check.
+# the tester holds them. They are bounded as asynchronous inputs by one shift
+# period, with no hold check. With scan_mode set they bypass the
+# synchronizers and fan out to every flop through about 1.2 ns of buffers.
 set_input_delay {*}$sample_clock 0 [get_ports rst_smp_n]
 set_input_delay {*}$config_clock 0 [get_ports rst_cfg_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_smp_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}]
 
 source [file join [file dirname [info script]] grade.sdc]

@@ -826,11 +826,23 @@ Clock plan
 on M6 in the south band to a clock pin at the middle of each channel's south
 edge, and on an M7 spine at the center up to the north band, where M6 again
 feeds the output stage. Inside a channel an M5 spine climbs from the clock
-pin and M6 ribs branch from it. The top balances each channel clock pin
-against the channel's insertion delay, taken from its timing model, so
-that channel, center and output-stage flops meet within the skew the port
-budgets allow. ``clk_cfg`` runs from the east edge to the center along the
-north band on M6 and M7.
+pin and M6 ribs branch from it. ``clk_cfg`` runs from the east edge to the
+center along the north band on M6 and M7.
+
+The channels are not sinks of the top's register tree. The tree builder
+would hang them on it and delay the top's flops to match their insertion by
+a different amount at each corner. Instead the channel clock pins get a trunk
+of their own: a BUFx24 at the clock port drives the south band to one BUFx24
+between ``channel0`` and ``channel1`` and one between ``channel2`` and
+``channel3``, and each of those feeds two clock pins about 40 um away. The
+channel's views come with its mean register clock arrival from its pin at
+each corner (232.6 ps at SS for the routed channel). The clock-tree stage
+compares the mean arrival at the top's registers with the channel trunk's
+arrival plus that insertion, at SS, and adds BUFx24 delay stages ahead of
+whichever side is early until the two means lie within 15 ps. In the routed
+top the trunk reaches the channel pins in 129 ps, so the channel registers
+sit at 362 ps, and two stages ahead of the register tree moved the top's
+registers from 332 ps to 356 ps.
 
 .. list-table::
    :header-rows: 1
@@ -849,13 +861,19 @@ The RAM pins need 50 ps of hold at all corners on their typical-only model.
 Rather than several hundred hold buffers, the stores' clock arrives ahead of
 the flops that drive them, by at least 30 ps at the fast corner (about 55 ps
 at the slow one, since a lead built from buffers roughly halves from slow to
-fast).
+fast). The RAM clock pins are taken off the tree before it is built. Each RAM
+then gets its own BUFx24 beside its pins, fed from the nearest tree net of
+its clock that runs 70 to 120 ps ahead of the mean register arrival at the
+fast corner. The buffer and the routed wire take about 30 ps of that, so the
+routed channel's register files lead by 40.9 and 80.0 ps at FF.
 
 Power
 -----
 
-A channel's grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as its
-power pins. The top adds M5 to M7 straps in the bands, the center and
+A channel's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7
+straps every 5.4 um as its power pins. Each register file draws its 2 mW
+through eight M4 pin rows per supply, so it gets M5 straps of its own every
+1.08 um. The top adds M5 to M7 straps in the bands, the center and
 down every narrow channel, so each top-level row reaches the grid, and M8 and
 M9 straps that carry power only. The static drop limit of 3% per rail is
 shared as 1% in the channel and 2% at the top, because the drops of the two

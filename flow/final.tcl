@@ -1,6 +1,7 @@
 # Fill, the hand-off database, DEF and netlist, and the sign-off-like reports
 source flow/setup.tcl
-read_db $results/route.odb
+# The top takes its ECO's database
+read_db $results/[expr {$level eq "rxeq_top" ? "eco" : "route"}].odb
 set block [ord::get_db_block]
 
 # Fill every row

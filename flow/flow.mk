@@ -5,7 +5,7 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 LEVELS   := rxeq_channel rxeq_top
-STAGES   := synth floorplan pdn place cts grt route final
+STAGES   := synth floorplan pdn place cts grt route eco final
 KLAYOUT  := klayout
 BUILD    := build
 OPENROAD := openroad -exit -no_splash
@@ -85,7 +85,18 @@ $(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl $(call 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/final.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl $(call sdc_files,$(1)) FORCE
+	$$(signature)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/eco_extract.tcl > $(BUILD)/$(1)/logs/eco_extract.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/eco_extract.log; exit 1)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/logs/eco.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/eco.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/eco.log)
+
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/$(if $(filter rxeq_top,$(1)),eco,route).odb $(SETUP_FILES) flow/final.tcl \
+    $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/gds.sig: $(BUILD)/$(1)/final.odb flow/stream_gds.py \
@@ -128,6 +139,7 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-grt: $(BUILD)/$(1)/grt.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 
 $(1)-check-clock-layers: $(BUILD)/$(1)/final.odb
@@ -149,7 +161,7 @@ $(1)-check-floorplan: $(BUILD)/$(1)/place.odb
 	@grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/logs/check_floorplan.log
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-floorplan $(1)-cts $(1)-grt \
-    $(1)-route $(1)-final $(1)-check-clock-layers $(1)-check-clock-slew
+    $(1)-route $(1)-eco $(1)-final $(1)-check-clock-layers $(1)-check-clock-slew
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -122,6 +122,67 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 24,193
      - 3,198
 
+   * - ``ch_a``
+     - channel
+     - final (routed, filled, GDS)
+     - +6.3
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 25,664
+     - 3,445
+   * - ``ch_b``
+     - channel
+     - final (routed, filled, GDS)
+     - +21.6
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - ``ch_c``
+     - channel
+     - final, sign-off run (only ``ir`` fails)
+     - +19.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 25,616
+     - 3,440
+   * - ``top_grt1``
+     - top
+     - global route failed (congestion)
+     -
+     -
+     -
+     - failed
+     -
+     -
+     -
+   * - ``top_grt2``
+     - top
+     - global route (views of ``ch_b``)
+     - -6.0
+     - -6.0
+     - +4.0 (FF)
+     - 0
+     -
+     - 24,170
+     - 3,437
+   * - ``top_route``
+     - top
+     - final (routed, filled, GDS), before the ECO
+     - -14.0
+     - -61.5
+     - -16.2 (FF)
+     - 0
+     - 0
+     - 24,145
+     - 3,435
+
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
 utilization, 0.0% SLVT.
@@ -132,3 +193,6 @@ Records:
 
    trial_place
    first_route
+   second_pass
+   own_checks
+   scan_shift

@@ -1,5 +1,7 @@
 include = "signoff/rxeq_top.limits.toml"
 design = "design.json"
+# Four channels flat in the deck and the extraction
+patience = 3
 
 [files]
 synth = "build/rxeq_top/synth.v"

@@ -129,9 +129,11 @@ module rxeq_top_tb;
     bit        expect_optional[RING];
 
     int edge_count = 0;
-    bit smp_sync_first = 0;
-    bit smp_sync_second = 0;
-    bit smp_pin_before = 0;
+    // The synchronizer's start state is unknown, so the model takes the clear
+    // at the third edge, as after a falling pin
+    bit smp_sync_first = 1;
+    bit smp_sync_second = 1;
+    bit smp_pin_before = 1;
     bit smp_running = 0;
     bit pd_checking = 0;
 
