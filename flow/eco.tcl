@@ -54,8 +54,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # Repairs
-# The test controls are freed for the slew repair, because case analysis
-# hides the slew of scan_en and of the shift paths.
+# The resizer has no parasitics for the nets that it makes, and with only the
+# extracted ones its first ECO fell back on wire-load models, inserted 55
+# buffers and lost 65 ps on the link's read pointer. It works on placement
+# estimates for every net here, as in the clock-tree stage. The test
+# controls are freed for the slew repair, because case analysis hides the
+# slew of scan_en and of the shift paths.
+estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_clock_nets
 repair_design -slew_margin 10 -cap_margin 10

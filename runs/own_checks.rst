@@ -242,11 +242,43 @@ Every item was seen to fail on a broken input, made in our own build folder.
 Each of these exits with status 1. The ``setup``, ``hold`` and ``port_skew``
 items failed on the older top database itself, as listed above.
 
+On the routed layouts
+=====================
+
+Run by hand on the routed channel (``ch_c``) and the routed top after its ECO
+(``top_eco``), with the scripts as committed. In the shift mode the scan
+enable is freed in ``scripts/flat_timing.tcl``, because OpenSTA passes no
+rising edge through an ICG whose SE is held at 1 and would leave every gated
+register without a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``slvt_share``
+     - channel 0.2%, top 1.4%: PASS
+   * - ``utilization``
+     - channel 54.1%: PASS
+   * - ``channel_width``
+     - 5.62, 6.05, 6.05 and 5.59 um: PASS
+   * - ``setup`` (func, SS)
+     - -28.2 ps, TNS -151.8 ps: FAIL
+   * - ``hold`` (func and shift, FF)
+     - -5.5 ps, TNS -211.0 ps, all on the read chain from ``channel1`` into
+       the west chain master: FAIL
+   * - ``setup`` (shift, SS)
+     - +123.8 ps: PASS
+   * - ``insertion_delay``
+     - clk_smp 316.6 / 351.1 / 373.6 ps at SS over 10,670 registers, clk_cfg
+       260.5 / 273.8 / 308.1 ps: PASS
+   * - ``port_skew``
+     - worst -31.9 ps at ``output_stage[0].u_stage.pd_data[9]_reg``, 24 of
+       232 registers over 30 ps at SS; at FF worst -24.5 ps: FAIL at SS
+
 Not done
 ========
 
-Neither script has run on a routed top, and no item has been seen to pass
-on the flat design except ``parasitics`` and ``insertion_delay`` in the
-functional mode. Falling-edge registers are failed rather than measured,
+Falling-edge registers are failed rather than measured,
 since the design has none. The north and south bands are not judged, because
 the limit names the channels between the partitions and the edges.

@@ -183,6 +183,17 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 24,145
      - 3,435
 
+   * - ``top_eco``
+     - top
+     - ECO, final, GDS, sign-off run
+     - -28.2
+     - -119.5
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 24,175
+     - 3,438
+
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
 utilization, 0.0% SLVT.

@@ -149,5 +149,6 @@ Not checked
 The simulation has zero delay and two-state values, so it says nothing about
 shift timing (that is the ``shift`` mode in static timing) or about unknown
 values. Capture is not simulated. Both clocks run in phase, which is enough
-because no chain crosses between them. The routed top and the channel with
-its final flop count have not been run yet.
+because no chain crosses between them. On the routed layouts (``ch_c`` and ``top_eco``) both levels pass: the
+channel's two chains of 1,014 flops in 52 s, and the top's nine chains
+through the four channels in 2 min 14 s (build 120 s).

@@ -169,3 +169,114 @@ Global route failed three times before it passed:
      - +4.0
      - 24,145
      - 3,435
+
+The routed top (run ``top_route``, 0 violations after detailed routing in
+33 minutes on 8 threads) read -14.0 ps of setup and -16.2 ps of hold in the
+final report, but the clock-tree stage had named the channel trunk's nets
+after their buffers, so the written netlist and SPEF could not tell them
+apart. The sign-off run found it::
+
+    ERROR rtl   yosys: Cannot add cell `\channel_clock_east' because a signal with the same name was already created
+    FAIL  parasitics  5 of 24775 loaded nets have no or partial parasitics: channel_clock_root, channel_clock_west, ...
+
+With those nets annotated, the same layout reads -4.5 ps of setup and
++2.4 ps of hold, 136 slew misses (the ``scan_out`` ports, which the
+channels' pins drove with no buffer, and ``scan_en``), and crossings that
+the configuration had never listed.
+
+ECO
+---
+
+``flow/eco_extract.tcl`` renames each net that shares an instance's name and
+extracts the routed top in a session of its own. ``flow/eco.tcl`` then gives
+each unbuffered output port a buffer, repairs slew with the test controls
+free, repairs setup and hold, and routes the changed nets. Three variants
+were routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair parasitics
+     - setup WNS / TNS at SS (ps)
+     - hold WNS at FF (ps)
+     - slew misses at SS
+   * - ``top_eco_a``
+     - extracted in the same session
+     - stopped: 420,654 violations in the first routing pass; extraction
+       had dropped the router's patches
+     -
+     -
+   * - ``top_eco_b``
+     - extracted ones only; new nets fell back on wire-load models
+       (EST-0027), 55 buffers
+     - -69.5 / -616.4
+     - +2.9
+     - 46
+   * - ``top_eco`` (committed)
+     - placement estimates for every net, 21 buffers
+     - -28.2 / -119.5
+     - +2.6
+     - 53
+
+Sign-off
+--------
+
+``signoff run signoff/rxeq_top.toml -j 8 --record`` on ``top_eco``, after the
+configuration listed the link's crossings (Gray pointers and clear levels as
+synchronizers, FIFO words as qualified by them) and ``rst_smp_n`` into the
+channels::
+
+    FAIL  electrical   slew/func/SS: 53 pins over; worst scan_out[8] 0.1581 ns (at most 0.09), clkbuf_0_clk_cfg/A 0.1252 ns
+    FAIL  slack        setup/func/SS: -0.028246 ns, u_cfg_link.u_smp_side.read_position[2]_reg/QN to u_cfg_link.u_smp_side.read_committed[4]_reg/D; 10 of 7120 endpoints miss
+    FAIL  clocks       slew/func/TT: 99.356 ps (at most 60), u_cfg_link.u_cfg_side.words_left[3]_reg/CLK; 5 of 3177 pins over
+    FAIL  equiv        macros: 8 of 834 macro inputs differ from the synthesised netlist: channel3/scan_in[0], ...
+
+``rtl`` fails like ``equiv``: the scan stitch rewires the channels' scan_in
+pins from the RTL's ties to top flops, and ``[[inserted]]`` takes top ports
+only. The scan shift simulation covers those pins instead. Crossings, LVS,
+routing, grid, IR drop, power, gate-level simulation (from random starts and
+from all ones) and mutants pass. The channel's rerun reads ``SIGNOFF OPEN``
+with only its IR drop open, which leaves the top's ``levels`` check open too.
+
+Own checks on ``top_eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - layout
+     - PASS: SLVT 1.4% (335 of 24,175); channels 5.62, 6.05, 6.05 and
+       5.59 um wide
+   * - scan shift
+     - PASS: 9 chains through the top and the four channels, 2 min 14 s
+   * - clock slew
+     - FAIL: 16 of 4,616 pins over 60 ps at SS, worst 125.2 ps at
+       ``clkbuf_0_clk_cfg/A``; 9 over at FF, worst 112.9 ps
+   * - clock trunk layers
+     - FAIL: 96 of 240 trunk nets off M6-M7. The channel trunk's two branch
+       nets lie wholly on M4 (83.4 um on ``channel_clock_west_net``): the
+       router takes the nets that the clock-tree stage adds as signal nets.
+   * - flat timing, func at SS
+     - FAIL: setup -28.2 ps (the top's own path); clk_smp insertion 316.6 to
+       373.6 ps, mean 351.1 ps, over 10,670 registers (8,112 in channels);
+       port skew worst -31.9 ps, 24 of 232 port registers over 30 ps
+   * - flat timing, func and shift at FF
+     - FAIL: hold -5.5 ps, TNS -211 ps, from ``channel1``'s read_out_data
+       flops into ``u_west_master.read_data``, which the top's own run
+       (timed through the channel's view) meets
+   * - flat timing, shift at SS
+     - setup +123.8 ps; port skew as in func
+
+What was not done
+=================
+
+No second ECO round: the link's read-pointer path, the scan-output and
+clk_cfg slews, and the channel trunk's layers need the next pass. The
+channel's IR drop needs a smaller register-file halo or a core strap beside
+it, with a rebuild of both levels. Flat timing and the own checks ran by
+hand on this layout, with the same scripts that ``make signoff`` calls;
+``make signoff`` itself was not run from a clean checkout.
+
+.. image:: rxeq_top_route.png

@@ -42,6 +42,13 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "other"
+from = ["rst_smp_n"]
+to = ["channel*"]
+modes = ["func"]
+reason = "each channel synchronizes rst_smp_n with two flops of its own; the channel's run checks them"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_smp_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizers; while shifting every scan flop takes SI and the tester holds the reset"
@@ -60,3 +67,19 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_link.request_read_gray[*]_reg", "u_cfg_link.request_write_gray[*]_reg", "u_cfg_link.response_read_gray[*]_reg", "u_cfg_link.response_write_gray[*]_reg", "u_cfg_link.u_cfg_side.u_acknowledge_sync.data_in[0]_reg", "u_cfg_link.u_smp_side.u_clear_sync.data_in[0]_reg"]
+reason = "Gray pointers of the two link FIFOs, stepping one bit a clock, and the clear request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_link.u_response_storage.slot[*].value[*]_reg"]
+to = ["cfg_rsp_data[*]_reg"]
+reason = "response FIFO words, read only at slots that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_link.u_request_storage.slot[*].value[*]_reg"]
+reason = "request FIFO words, read only at slots that the synchronized write pointer has passed"

@@ -10,41 +10,52 @@ an in-band 32-bit link and drives the peak detector with eight samples per
 cycle. The block is a 4:1 strip with the ADC on its south edge and the peak
 detector on its north edge.
 
-![rxeq_top after placement](runs/rxeq_top_place.png)
+![rxeq_top after routing](runs/rxeq_top_route.png)
 
-The picture shows the placed top (run `trial_place`): the four channels as hard macros (orange,
-`channel2` and `channel3` mirrored), the shape store (west) and the
-coefficient store (east) at the center, the top's own cells (blue) and the
-M7 to M9 power straps.
+The picture shows the routed top (run `top_eco`): the four channels as hard
+macros (`channel2` and `channel3` mirrored), the shape store (west) and the
+coefficient store (east) at the center, the top's own cells and the M7 to M9
+power straps.
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed. The channel has been routed once, to GDS, on the RTL before its last
-repipelining; the top stops at global route. No whole sign-off run has been
-made, and the misses known so far stand in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS on the frozen RTL
+and have a full sign-off run. The channel fails only its IR-drop limit, by
+0.008 points. The top fails setup by 28.2 ps on one path of the configuration
+link, slew on the scan outputs and the clk_cfg tree, and two checks that
+cannot judge the channels' rewired scan inputs. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +10.9 ps placed (final RTL), +20.9 ps routed (earlier RTL); top -47.2 ps at global route | `ci_place`, `first_route` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +2.9 ps routed; top -19.1 ps at global route | `first_route` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met at placement (top) | `trial_place` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +19.6 ps; top -28.2 ps on 10 endpoints of the link's read pointer | `ch_c`, `top_eco` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +6.4 ps; top +2.6 ps (flat timing: -5.5 ps on the read chain from `channel1`) | `ch_c`, `top_eco` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, both corners) | `top_eco` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 24 of 232 port registers over, worst 31.9 ps | `top_eco`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 24,193 placed, 23,162 synthesized (final RTL); 24,886 routed (earlier RTL) | `ci_place`, `first_route` |
-| cells at the top | about 18,000 | 24,581 at global route (19,919 synthesized) | `first_route` |
-| channel utilization | 52% | 52.0% placed, 54.3% routed | `trial_place`, `first_route` |
-| plain top-level channels | at most 12 um wide | 6.05 um | `trial_place` |
-| SLVT share | at most 35% at each level | channel 0.5%, top 1.0% | `first_route` |
-| max transition | 90 ps data, 60 ps clock | channel: 4 misses, clock pins of the register files up to 115 ps | `first_route` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel: 16 of 123 trunk nets jog off their layers | `first_route` |
-| static IR drop | 3% per rail (1% channel, 2% top) | not measured | |
+| cells per partition | about 26,000 | 25,616 routed, 23,160 synthesized | `ch_c` |
+| cells at the top | about 18,000 | 24,175 routed, 19,929 synthesized | `top_eco` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed (band 49% to 55%) | `ch_c` |
+| plain top-level channels | at most 12 um wide | 5.6 to 6.05 um | `top_eco` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_c`, `top_eco` |
+| max transition, data | 90 ps | channel met; top 53 pins over at SS, worst 158 ps at the scan outputs | `ch_c`, `top_eco` |
+| max transition, clock | 60 ps | channel 4 of 2,869 tree pins up to 65.3 ps at SS; top 16 of 4,616 over at SS, worst 125.2 ps at the clk_cfg root | `ch_c`, `top_eco` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 23 of 140 trunk nets jog off their layers; top 96 of 240, the channel trunk's branches on M4 | `ch_c`, `top_eco` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 1.008% (VDD), 1.005% (VSS); top passes | `ch_c`, `top_eco` |
+| DRC, LVS | no class of error beyond a stock block's | channel passes; top LVS passes, DRC in the run below | `ch_c`, `top_eco` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
-typical-only RAM models on paths through a RAM, so those are estimates.
+typical-only RAM models on paths through a RAM, so those are estimates. The
+top is timed by the channel's Liberty views; `make flat-timing` times both
+levels flat.
+
+RTL freeze is declared at commit `956f2f5`, the last commit that changes
+`rtl/`. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 The runs are recorded in [runs/](runs/runs.rst).
 
@@ -73,14 +84,17 @@ signed off.
 ## Use
 
 ```
-make ci                      # the landing checks, the test command that CI runs
+make ci                      # the landing checks, the test command that CI runs (about 20 minutes)
 make bench                   # both testbenches on the RTL
-make rxeq_channel-place      # channel through placement
-make channel-views           # channel abstract and timing views
-make rxeq_top-place          # top through placement
 make rxeq_channel-final      # channel through clock tree, routing, fill and GDS
+make channel-views           # channel abstract and timing views, one corner a session
+make rxeq_top-final          # top through routing, its ECO, fill and GDS
+make signoff                 # both levels, the sign-off command and the own checks (hours)
 make check-clock-slew        # clock slew at every clock-tree pin, 60 ps limit
 make check-clock-layers      # clock trunks on their assigned layers
+make check-layout            # SLVT share, channel utilization, top-level channel widths
+make flat-timing             # both levels flat in sta, with port-register skew
+make scan-shift              # shift through every scan chain of the routed netlists
 make xcheck                  # four-state check of control outputs after reset
 make cases                   # regenerate tests/cases from the model
 ```
