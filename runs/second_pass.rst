@@ -232,12 +232,19 @@ channels::
     FAIL  clocks       slew/func/TT: 99.356 ps (at most 60), u_cfg_link.u_cfg_side.words_left[3]_reg/CLK; 5 of 3177 pins over
     FAIL  equiv        macros: 8 of 834 macro inputs differ from the synthesised netlist: channel3/scan_in[0], ...
 
+The run ended ``SIGNOFF FAIL rxeq_top (not signed off): 23 passed; failed:
+equiv, rtl, slack, clocks, electrical, levels``. Each of those stands in
+``signoff/pending``, which was written while the run went on, so the run
+counted them as failures and not as open items. Its ``levels`` item read the
+channel's run folder while the channel's rerun had emptied it; run alone
+afterwards (``--only levels``) it reads ``OPEN``, open on the channel's IR
+drop. DRC (on 97 of the die's 484 windows, which the command draws), LVS, routing, grid, IR
+drop, power, gate-level simulation and mutants pass.
+
 ``rtl`` fails like ``equiv``: the scan stitch rewires the channels' scan_in
 pins from the RTL's ties to top flops, and ``[[inserted]]`` takes top ports
-only. The scan shift simulation covers those pins instead. Crossings, LVS,
-routing, grid, IR drop, power, gate-level simulation (from random starts and
-from all ones) and mutants pass. The channel's rerun reads ``SIGNOFF OPEN``
-with only its IR drop open, which leaves the top's ``levels`` check open too.
+only. The scan shift simulation covers those pins instead. The channel's
+rerun reads ``SIGNOFF OPEN (not signed off): 28 passed; open: ir``.
 
 Own checks on ``top_eco``:
 
