@@ -45,7 +45,7 @@ cannot judge the channels' rewired scan inputs. Every miss stands in
 | max transition, clock | 60 ps | channel 4 of 2,869 tree pins up to 65.3 ps at SS; top 16 of 4,616 over at SS, worst 125.2 ps at the clk_cfg root | `ch_c`, `top_eco` |
 | clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 23 of 140 trunk nets jog off their layers; top 96 of 240, the channel trunk's branches on M4 | `ch_c`, `top_eco` |
 | static IR drop | 1% channel, 2% top (3% per rail) | channel 1.008% (VDD), 1.005% (VSS); top passes | `ch_c`, `top_eco` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (ASAP7 has no LVS deck; the layout is traced to the cells' pins) | `ch_c`, `top_eco` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws (97 of 484 at the top), LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_c`, `top_eco` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
