@@ -81,6 +81,13 @@ Verilog, Python 3 and KLayout, the ASAP7 platform under `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` is
 signed off.
 
+The command can't judge one part of the top. Its `equiv` and `rtl` checks
+compare the channels' `scan_in` pins, which the scan stitch rewires from the
+RTL's ties to top flops, and its `[[inserted]]` list takes top ports only.
+Those two items stay open in `signoff/pending` as `tool:` rows, and the scan
+shift simulation (`make scan-shift`), which shifts through every chain of the
+routed netlists, stands in for them.
+
 ## Use
 
 ```
