@@ -276,6 +276,11 @@ Own checks on ``top_eco``:
    * - flat timing, shift at SS
      - setup +123.8 ps; port skew as in func
 
+The mutants check passes at both levels. Two top mutants survive and have
+no better test yet: ``rtl/rxeq_decoder.v`` line 468, the condition of the
+``reads_outstanding`` decrement inverted, and ``rtl/rxeq_ch_refavg.v`` line
+64, ``pair_valid`` stuck at 1 in ``shot_arrives`` of ``channel2``.
+
 What was not done
 =================
 
