@@ -53,11 +53,13 @@ estimate_parasitics -placement
 
 # Channel clock trunk
 # A BUFx24 at the clock port drives an M6 trunk along the south band to one
-# BUFx24 between each pair of channels, which feeds both channels' clock pins
-# 40 um either side. The channels' registers then see the trunk's delay plus
-# the channel's own insertion, which the views give. Delay buffers on the
-# trunk or ahead of the register tree bring the two means within half a
-# buffer delay at the slow corner.
+# BUFx24 between each pair of channels, which feeds a BUFx24 below each
+# channel's clock pin 40 um either side. The router takes a net that ends at
+# a channel's pin as a leaf and keeps it off the clock layers, so only the
+# short drop from the last buffer is such a net. The channels' registers see
+# the trunk's delay plus the channel's own insertion, which the views give.
+# Delay buffers on the trunk or ahead of the register tree bring the two
+# means within half a buffer delay at the slow corner.
 if {[llength $channel_clocks]} {
     set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
     set port_net [[$block findBTerm clk_smp] getNet]
@@ -66,7 +68,7 @@ if {[llength $channel_clocks]} {
     proc place_clock_buffer {master name x y input_net} {
         set block [ord::get_db_block]
         set inst [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$inst findITerm A] connect $input_net
         [$inst findITerm Y] connect $output
@@ -92,7 +94,10 @@ if {[llength $channel_clocks]} {
         set side_net [place_clock_buffer $trunk_buffer channel_clock_$side \
             [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $south_y $trunk_net]
         foreach name $pair {
-            [[$block findInst $name] findITerm clk_smp] connect $side_net
+            set pin [[$block findInst $name] findITerm clk_smp]
+            set pin_net [place_clock_buffer $trunk_buffer channel_clock_$name \
+                [lindex [$pin getAvgXY] 1] $south_y $side_net]
+            $pin connect $pin_net
         }
     }
 
@@ -134,6 +139,20 @@ if {[llength $channel_clocks]} {
         detailed_placement
         estimate_parasitics -placement
     }
+}
+
+# Configuration clock port
+# The clk_cfg tree's root stands among the link's registers, 170 um from the
+# port on the east edge, and the port drove that wire alone with 125 ps of
+# slew at the slow corner. A BUFx24 beside the port drives it now.
+if {$level eq "rxeq_top"} {
+    set bterm [$block findBTerm clk_cfg]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set cfg_loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    insert_ahead [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clk_cfg_port_buffer \
+        [expr {[$box xMin] - 6000}] [expr {([$box yMin] + [$box yMax]) / 2}] $cfg_loads
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # RAM clocks on the register tree
@@ -252,9 +271,10 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 
 # Hold at both corners
 # scan_en is freed so that the shift paths into SI are repaired too. A flat
-# timing run costs 4 to 6 ps inside a block, which the channel's margin covers.
+# timing run costs 4 to 6 ps inside a block, which the channel's margin
+# covers, and 8 ps at the top's paths from the channels.
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
-set hold_margin [expr {$level eq "rxeq_top" ? 4 : 8}]
+set hold_margin [expr {$level eq "rxeq_top" ? 12 : 8}]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

@@ -19,9 +19,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Setup on the extracted parasitics
+# Only sizing and Vt swaps, which make no new nets, so every net keeps its
+# extracted parasitics. The first ECO repaired setup on placement estimates
+# and lost 24 ps on the link's read pointer.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+report_stage eco_setup
+
 # Port buffers
-# The scan stitch drove each scan_out port straight from its channel's pin.
-# Each such port gets a buffer beside it, as buffer_ports gave the others.
+# Any output port still driven by a cell other than a buffer gets one
+# beside it.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
@@ -53,22 +60,22 @@ foreach bterm [$block getBTerms] {
     utl::info FLW 41 "[$bterm getName] now driven by $name"
 }
 
-# Repairs
+# Slew and hold repairs
 # The resizer has no parasitics for the nets that it makes, and with only the
 # extracted ones its first ECO fell back on wire-load models, inserted 55
 # buffers and lost 65 ps on the link's read pointer. It works on placement
-# estimates for every net here, as in the clock-tree stage. The test
-# controls are freed for the slew repair, because case analysis hides the
-# slew of scan_en and of the shift paths.
+# estimates for every net here, as in the clock-tree stage, with the margins
+# of the global-route stage. The test controls are freed for the slew
+# repair, because case analysis hides the slew of scan_en and of the shift
+# paths.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_clock_nets
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 5 -skip_pin_swap
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 4 -setup_margin 0
+repair_timing -hold -hold_margin 12 -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -28,15 +28,93 @@ global_route -congestion_iterations [expr {$level eq "rxeq_top" ? 30 : 10}] -con
 estimate_parasitics -global_routing
 report_stage grt_first
 
+# Clock nets that the tree builder loaded too heavily
+# A buffer that drives a wide spread of loads gave up to 65 ps of routed
+# slew at the slow corner, against 60 ps. Such a net is split in two along
+# its longer side, and a copy of the buffer, fed from the same net, drives
+# the half away from it. The target leaves 10 ps for the detailed route.
+proc split_clock_nets {target} {
+    set block [ord::get_db_block]
+    set nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+    set split 0
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $loads {
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+        if {$worst <= $target} {
+            continue
+        }
+
+        # Halves along the longer side
+        set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+        set middle [expr {[llength $sorted] / 2}]
+        set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+        lassign [$driver getLocation] driver_x driver_y
+        set best_distance -1
+        foreach half $halves {
+            set cx [expr {round([tcl::mathop::+ {*}[lmap entry $half {lindex [[lindex $entry 0] getAvgXY] 1}]] / double([llength $half]))}]
+            set cy [expr {round([tcl::mathop::+ {*}[lmap entry $half {lindex [[lindex $entry 0] getAvgXY] 2}]] / double([llength $half]))}]
+            set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+            if {$distance > $best_distance} {
+                set best_distance $distance
+                set far [list $half $cx $cy]
+            }
+        }
+        lassign $far half cx cy
+
+        set name "[$driver getName]_split"
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $output
+        foreach entry $half {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        utl::info FLW 31 [format "%s split: %.1f ps at the slow corner, %d of %d loads to %s" \
+            [$net getName] $worst [llength $half] [llength $loads] $name]
+        incr split
+    }
+    utl::info FLW 32 "$split clock nets split"
+}
+
 # Repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+# At the top, routed slews on long wires came out up to 30% over these
+# estimates, and a 10 ps setup margin covers what the routed top lost
+# against its global route. Hold keeps 12 ps there, since flat timing with
+# the channels' own netlists found 8 ps less hold slack than their views.
+set slew_margin [expr {$level eq "rxeq_top" ? 30 : 10}]
+set setup_margin [expr {$level eq "rxeq_top" ? 10 : 0}]
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
+split_clock_nets 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
-set hold_margin [expr {$level eq "rxeq_top" ? 4 : 8}]
+set hold_margin [expr {$level eq "rxeq_top" ? 12 : 8}]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

@@ -47,7 +47,22 @@ proc chain_source {port} {
     return $net
 }
 
-# Drive a scan_out port from a chain's last net, in place of the RTL's tie
+# A buffer at the given point, driven from input_net; returns its output net
+proc place_buffer {name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Drive a scan_out port from a chain's last net, in place of the RTL's tie.
+# buffer_ports passes over a port that a tie drives, so such a port gets its
+# buffer here, beside the port, or repair would leave the last wire to the
+# port unbuffered.
 proc chain_sink {port net} {
     set bterm [[ord::get_db_block] findBTerm $port]
     set driver [net_driver [$bterm getNet]]
@@ -59,11 +74,15 @@ proc chain_sink {port net} {
         # The tie cell would still drive the port's name in the netlist
         set old_net [$bterm getNet]
         $bterm disconnect
-        $bterm connect $net
         if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
             odb::dbInst_destroy [$driver getInst]
             odb::dbNet_destroy $old_net
         }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set core [[ord::get_db_block] getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+        $bterm connect [place_buffer "[string map {[ _ ] {}} $port]_buffer" $x $y $net]
     }
 }
 
@@ -134,9 +153,13 @@ if {$level eq "rxeq_channel"} {
         set channel_in [$channel findITerm "scan_in\[$pin_index\]"]
         $channel_in disconnect
         $channel_in connect [stitch [chain_source "scan_in\[$chain\]"] [lreverse [snake $column]]]
+        # A buffer below the channel's scan_out pin gives repair a cell to
+        # drive the long wire to the port from
         set channel_out [odb::dbNet_create $block "scan_channel_$chain"]
-        [$channel findITerm "scan_out\[$pin_index\]"] connect $channel_out
-        chain_sink "scan_out\[$chain\]" $channel_out
+        set channel_pin [$channel findITerm "scan_out\[$pin_index\]"]
+        $channel_pin connect $channel_out
+        lassign [$channel_pin getAvgXY] found pin_x pin_y
+        chain_sink "scan_out\[$chain\]" [place_buffer scan_channel_buffer_$chain $pin_x [expr {$pin_y - 2500}] $channel_out]
         incr chain
     }
     chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] [snake $config_flops]]

@@ -11,10 +11,11 @@ set trunk_layers [expr {$level eq "rxeq_top" ? {M6 M7} : {M5 M6}}]
 # pins, so a wire on another layer may be no longer than a pin access.
 set access_length 1.0
 
-# Cells that carry the clock on, as against the registers and RAMs it ends at
+# Cells that carry the clock on, as against the registers, RAMs and channel
+# clock pins that it ends at. A channel's own trunk starts at its pin and is
+# checked in the channel's database.
 proc carries_clock {master} {
-    set name [$master getName]
-    return [expr {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name] || $name eq "rxeq_channel"}]
+    return [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]
 }
 
 # Clock tree nets, from the clock ports through buffers and gates
@@ -42,9 +43,6 @@ while {[llength $pending]} {
         set inst [$iterm getInst]
         if {![carries_clock [$inst getMaster]]} {
             set trunk 0
-            continue
-        }
-        if {[[$inst getMaster] getName] eq "rxeq_channel"} {
             continue
         }
         foreach output [$inst getITerms] {
