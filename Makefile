@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := rxeq_channel rxeq_top
 
-.PHONY: all cases bench xcheck mutants early ci signoff clean help
+.PHONY: all cases bench xcheck proof mutants early ci signoff clean help
 all: rxeq_top-place
 
 help:
@@ -31,6 +31,12 @@ mutants:
 # Four-state check of control outputs after reset
 xcheck:
 	bash scripts/xcheck.sh
+
+# Proof that the averager never sees a shot flag without its valid flag,
+# from any start state once three edges have passed
+proof:
+	@mkdir -p build/proof
+	cd tb/proof && sby -f -d ../../build/proof/shot_valid shot_valid.sby
 
 include flow/flow.mk
 include flow/checks.mk

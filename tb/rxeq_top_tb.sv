@@ -165,7 +165,7 @@ module rxeq_top_tb;
             bit [21:0] pair;
             pair = next_pair(c);
             adc_valid[c] = pair[21];
-            adc_shot[c] = pair[21] ? pair[20] : 1'($urandom_range(0, 7) == 0);
+            adc_shot[c] = (pair[21] || pair[20]) ? pair[20] : 1'($urandom_range(0, 7) == 0);
             adc_data[20 * c +: 20] = pair[21] ? pair[19:0] : 20'($urandom);
         end
     endfunction
@@ -1279,6 +1279,37 @@ module rxeq_top_tb;
                 @(smp_cycle);
             run(20);
         end
+
+        // A shot flag on an invalid slot is not a shot. Here one stands
+        // beside every valid pair of two windows, so any that were taken
+        // would set ref_overrun and leave the run without its flip.
+        for (int c = 0; c < 4; c++) begin
+            configure_channel(c, 0, 0, 0, 0, 3, 16 | 1);
+            clear_channel_status(c);
+        end
+        for (int shot = 0; shot < 2; shot++)
+            for (int c = 0; c < 4; c++) begin
+                adc_queue[c].push_back({2'b11, 10'($urandom), 10'($urandom)});
+                for (int p = 1; p < 3 + 64; p++) begin
+                    adc_queue[c].push_back({2'b01, 20'($urandom)});
+                    adc_queue[c].push_back({2'b10, 10'($urandom), 10'($urandom)});
+                end
+                adc_queue[c].push_back({2'b01, 20'($urandom)});
+                repeat (4)
+                    adc_queue[c].push_back(22'd0);
+            end
+        while (adc_queue[0].size() || adc_queue[1].size() || adc_queue[2].size() || adc_queue[3].size())
+            @(smp_cycle);
+        run(20);
+        for (int c = 0; c < 4; c++) begin
+            requests.read_channel(c, ADDR_STATUS, 1, 1);
+            wait_replies();
+            if (captured.size() != 2 || captured[0][4:3] != 2'b10)
+                fail($sformatf("channel %0d STATUS %08h after shot flags on invalid slots, ref_ready without ref_overrun expected",
+                               c, captured.size() ? captured[0] : 0));
+            captured.delete();
+            read_channel_bank(c);
+        end
     endtask
 
     task automatic test_link();
@@ -1916,7 +1947,7 @@ module rxeq_top_tb;
             arm_channel(c);
         stream_all(90, 10);
 
-        for (int kind = 0; kind < 5; kind++) begin
+        for (int kind = 0; kind < 7; kind++) begin
             sync();
             hold_all();
             words.delete();
@@ -1936,22 +1967,32 @@ module rxeq_top_tb;
                     for (int i = 0; i < (taps + 1) / 2; i++)
                         words.push_back(requests.taps_word(values, i));
                 end
-                default: words.push_back(header(OP_READ, 8, COEF_BASE));
+                4: words.push_back(header(OP_READ, 8, COEF_BASE));
+                default: ;
             endcase
             for (int i = 0; i < words.size(); i++)
                 requests.queue.push_back({1'b0, i == words.size() - 1, words[i]});
             if (kind < 4)
                 while (requests.queue.size() > 1)
                     @(cfg_cycle);
-            else
+            else if (kind == 4)
                 requests.read(COEF_BASE, 8);
+            else begin
+                // Bank reads at hop 1 are the longest on a chain. The reset
+                // falls while they are under way, so replies are still coming
+                // back when the decoder drops the packet.
+                requests.read(channel_address(kind == 5 ? 3 : 0, ADDR_REF_SUM), 8);
+                while (requests.queue.size())
+                    @(cfg_cycle);
+                run(kind == 5 ? 6 : 30);
+            end
 
             // the half packet is dropped with the host's own state
             reset_cfg(CFG_RESET_CYCLES + kind * 3);
             wait_link_open();
+            requests.read_channel(kind == 6 ? 0 : 3, ADDR_REF_START, 2);
             requests.read_entry(33);
             requests.read(SHAPE_BASE + 8, 4);
-            requests.read_channel(3, ADDR_REF_START, 2);
             requests.read_channel(3, ADDR_STATUS);
             requests.read(TOP_STATUS, 1);
             wait_replies();
