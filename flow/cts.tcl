@@ -236,7 +236,6 @@ foreach name $rams {
     }
     lassign $best net location advance
 
-    # Buffer 2 um outside the pin edge, toward the core
     set buffer [odb::dbInst_create $block $ram_buffer ${name}_clock_buffer]
     set ram_net [odb::dbNet_create $block ${name}_clock]
     $ram_net setSigType CLOCK
@@ -245,9 +244,13 @@ foreach name $rams {
     foreach entry $pins {
         [lindex $entry 0] connect $ram_net
     }
+    # The buffer stands 7 um out from the pin edge, which in the channel is
+    # on the core's last M5 strap before the keep-out. At 2 um it sat at the
+    # end of a row that the keep-out cuts, fed from one side only, and a
+    # register file's buffer dropped 1.008% of the supply against 1%.
     set box [$inst getBBox]
     set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
-    $buffer setLocation [expr {$x + $side * 2000}] $y
+    $buffer setLocation [expr {$x + $side * 7000}] $y
     $buffer setPlacementStatus PLACED
     utl::info FLW 22 [format "%s on %s through %s, %.1f ps ahead at the fast corner, %.1f um away" \
         $name [$net getName] [$buffer getName] $advance [expr {$best_distance / 1000.0}]]

@@ -31,8 +31,13 @@ report_stage grt_first
 # Clock nets that the tree builder loaded too heavily
 # A buffer that drives a wide spread of loads gave up to 65 ps of routed
 # slew at the slow corner, against 60 ps. Such a net is split in two along
-# its longer side, and a copy of the buffer, fed from the same net, drives
-# the half away from it. The target leaves 10 ps for the detailed route.
+# its longer side, and a copy of the buffer beside it drives the far half.
+# In the channel the copy stays beside the buffer because a clock gate's
+# output can't carry a longer wire: placed at the far half, it gave the gate
+# 92 ps. Even beside it, the second BUFx24 took an ICGx1 to 75 ps, so a gate
+# that feeds a split net becomes an ICGx2. At the top, where tree nets span
+# up to 200 um and their wire sets the slew, the copy goes to the far half.
+# The target leaves 10 ps for the detailed route.
 proc split_clock_nets {target} {
     set block [ord::get_db_block]
     set nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
@@ -69,15 +74,20 @@ proc split_clock_nets {target} {
         lassign [$driver getLocation] driver_x driver_y
         set best_distance -1
         foreach half $halves {
-            set cx [expr {round([tcl::mathop::+ {*}[lmap entry $half {lindex [[lindex $entry 0] getAvgXY] 1}]] / double([llength $half]))}]
-            set cy [expr {round([tcl::mathop::+ {*}[lmap entry $half {lindex [[lindex $entry 0] getAvgXY] 2}]] / double([llength $half]))}]
+            set cx [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex [[lindex $entry 0] getAvgXY] 1}]] / double([llength $half])}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex [[lindex $entry 0] getAvgXY] 2}]] / double([llength $half])}]
             set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
             if {$distance > $best_distance} {
                 set best_distance $distance
-                set far [list $half $cx $cy]
+                set far $half
+                set far_x [expr {round($cx)}]
+                set far_y [expr {round($cy)}]
             }
         }
-        lassign $far half cx cy
+        if {$::level ne "rxeq_top"} {
+            set far_x $driver_x
+            set far_y $driver_y
+        }
 
         set name "[$driver getName]_split"
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
@@ -85,15 +95,20 @@ proc split_clock_nets {target} {
         $output setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm Y] connect $output
-        foreach entry $half {
+        foreach entry $far {
             set iterm [lindex $entry 0]
             $iterm disconnect
             $iterm connect $output
         }
-        $copy setLocation $cx $cy
+        $copy setLocation $far_x $far_y
         $copy setPlacementStatus PLACED
+        set gate [[[$driver findITerm A] getNet] getFirstDriverInst]
+        if {$gate ne "NULL" && [regsub {^ICGx1_} [[$gate getMaster] getName] ICGx2_ stronger]} {
+            $gate swapMaster [[ord::get_db] findMaster $stronger]
+            utl::info FLW 33 "[$gate getName] is now $stronger"
+        }
         utl::info FLW 31 [format "%s split: %.1f ps at the slow corner, %d of %d loads to %s" \
-            [$net getName] $worst [llength $half] [llength $loads] $name]
+            [$net getName] $worst [llength $far] [llength $loads] $name]
         incr split
     }
     utl::info FLW 32 "$split clock nets split"

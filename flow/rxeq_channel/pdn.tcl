@@ -25,11 +25,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Register files
 # Each draws 2 mW through its M4 supply pins. Crossed only by the core's M5
 # straps every 5.4 um, a register file dropped 2.7%, so its own M5 straps run
-# every 1.08 um over it. The core straps stop 1 um short of the macro: with
-# 2 um the strap 1.7 um west of it went too, and the register files' clock
-# buffers in that 7.4 um gap dropped 1.008%.
+# every 1.08 um over it.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
