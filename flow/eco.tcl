@@ -1,5 +1,6 @@
-# ECO on the routed top: names, port buffers, slew, setup and hold on extracted parasitics
+# ECO on the routed top, first step: port buffers, slew and hold
 source flow/setup.tcl
+source flow/eco_route.tcl
 
 # Parasitics from flow/eco_extract.tcl, which renamed the nets and extracted
 # in a session of its own, since extraction drops the router's patches
@@ -13,18 +14,8 @@ set_layers
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_start.electrical.rpt
 report_stage eco_start
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [instance_state]
 global_route -start_incremental
-
-# Setup on the extracted parasitics
-# Only sizing and Vt swaps, which make no new nets, so every net keeps its
-# extracted parasitics. The first ECO repaired setup on placement estimates
-# and lost 24 ps on the link's read pointer.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-report_stage eco_setup
 
 # Port buffers
 # Any output port still driven by a cell other than a buffer gets one
@@ -80,27 +71,5 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# The router keeps the old wires of a net whose pins moved, so those are
-# removed and routed again
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-utl::info FLW 40 "$changed instances added, moved or resized"
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-
-# Detailed route of the changed nets
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-detailed_route -droute_end_iter $end_iteration -save_guide_updates \
-    -output_drc $reports/eco.drc.rpt -verbose 1
-write_db $results/eco.odb
+route_changes $before eco
+write_db $results/eco_repair.odb

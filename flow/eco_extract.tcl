@@ -1,6 +1,8 @@
-# ECO on the routed top, first part: net names, then extracted parasitics
+# Net names, then extracted parasitics, ahead of each ECO step on the routed top
 source flow/setup.tcl
-read_db $results/route.odb
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco_start"}]
+read_db $results/$from.odb
 set block [ord::get_db_block]
 
 # Names
@@ -12,9 +14,9 @@ foreach net [$block getNets] {
         $net rename "[$net getName]_net"
     }
 }
-write_db $results/eco_start.odb
+write_db $results/$to.odb
 
 # Extraction, which leaves the database unusable for routing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_start.spef
+write_spef $results/$to.spef

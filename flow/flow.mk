@@ -85,7 +85,8 @@ $(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl $(call 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
+    flow/eco_route.tcl $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
@@ -94,6 +95,11 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/logs/eco.log 2>&1 \
 	    || (tail -20 $(BUILD)/$(1)/logs/eco.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/eco.log)
+	ECO_FROM=eco_repair ECO_TO=eco_setup_start LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/eco_extract.tcl \
+	    > $(BUILD)/$(1)/logs/eco_setup_extract.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/eco_setup_extract.log; exit 1)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/eco_setup.tcl > $(BUILD)/$(1)/logs/eco_setup.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/eco_setup.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/eco_setup.log)
 
 $(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/$(if $(filter rxeq_top,$(1)),eco,route).odb $(SETUP_FILES) flow/final.tcl \
     $(call sdc_files,$(1)) FORCE

@@ -1,0 +1,33 @@
+# Incremental route of what an ECO step changed. The router keeps the old
+# wires of a net whose pins moved, so those are removed and routed again.
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+proc route_changes {before step} {
+    global reports
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    utl::info FLW 40 "$changed instances added, moved or resized"
+    global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
+
+    set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+    detailed_route -droute_end_iter $end_iteration -save_guide_updates \
+        -output_drc $reports/$step.drc.rpt -verbose 1
+}
