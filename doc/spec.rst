@@ -827,14 +827,18 @@ on M6 in the south band to a clock pin at the middle of each channel's south
 edge, and on an M7 spine at the center up to the north band, where M6 again
 feeds the output stage. Inside a channel an M5 spine climbs from the clock
 pin and M6 ribs branch from it. ``clk_cfg`` runs from the east edge to the
-center along the north band on M6 and M7.
+center along the north band on M6 and M7, driven by a BUFx24 beside its
+port.
 
 The channels are not sinks of the top's register tree. The tree builder
 would hang them on it and delay the top's flops to match their insertion by
 a different amount at each corner. Instead the channel clock pins get a trunk
 of their own: a BUFx24 at the clock port drives the south band to one BUFx24
 between ``channel0`` and ``channel1`` and one between ``channel2`` and
-``channel3``, and each of those feeds two clock pins about 40 um away. The
+``channel3``, and each of those feeds a BUFx24 below each of two clock pins
+about 40 um away. The router keeps a net that ends at a channel's clock pin
+off the clock layers, so only the short drop from that last buffer to the
+pin is such a net. The
 channel's views come with its mean register clock arrival from its pin at
 each corner (232.6 ps at SS for the routed channel). The clock-tree stage
 compares the mean arrival at the top's registers with the channel trunk's
@@ -862,10 +866,10 @@ Rather than several hundred hold buffers, the stores' clock arrives ahead of
 the flops that drive them, by at least 30 ps at the fast corner (about 55 ps
 at the slow one, since a lead built from buffers roughly halves from slow to
 fast). The RAM clock pins are taken off the tree before it is built. Each RAM
-then gets its own BUFx24 beside its pins, fed from the nearest tree net of
+then gets its own BUFx24 7 um out from its pin edge, fed from the nearest tree net of
 its clock that runs 70 to 120 ps ahead of the mean register arrival at the
 fast corner. The buffer and the routed wire take about 30 ps of that, so the
-routed channel's register files lead by 40.9 and 80.0 ps at FF.
+routed channel's register files lead by 37.7 and 77.2 ps at FF (run ``ch_f``).
 
 Power
 -----
@@ -873,7 +877,9 @@ Power
 A channel's grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, and M7
 straps every 5.4 um as its power pins. Each register file draws its 2 mW
 through eight M4 pin rows per supply, so it gets M5 straps of its own every
-1.08 um. The top adds M5 to M7 straps in the bands, the center and
+1.08 um. Its clock buffer stands on the core's last M5 strap before the
+register file's 2 um keep-out, since a BUFx24 at the end of a row cut by the
+keep-out is fed from one side only. The top adds M5 to M7 straps in the bands, the center and
 down every narrow channel, so each top-level row reaches the grid, and M8 and
 M9 straps that carry power only. The static drop limit of 3% per rail is
 shared as 1% in the channel and 2% at the top, because the drops of the two
