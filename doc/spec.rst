@@ -840,13 +840,13 @@ about 40 um away. The router keeps a net that ends at a channel's clock pin
 off the clock layers, so only the short drop from that last buffer to the
 pin is such a net. The
 channel's views come with its mean register clock arrival from its pin at
-each corner (232.6 ps at SS for the routed channel). The clock-tree stage
-compares the mean arrival at the top's registers with the channel trunk's
-arrival plus that insertion, at SS, and adds BUFx24 delay stages ahead of
-whichever side is early until the two means lie within 15 ps. In the routed
-top the trunk reaches the channel pins in 129 ps, so the channel registers
-sit at 362 ps, and two stages ahead of the register tree moved the top's
-registers from 332 ps to 356 ps.
+each corner (231.9 ps at SS for the routed channel, run ``ch_f``). The
+clock-tree stage compares the mean arrival at the top's registers with the
+channel trunk's arrival plus that insertion, at SS, and adds BUFx24 delay
+stages ahead of whichever side is early until the two means lie within
+15 ps. In the routed top (run ``top_f``) the trunk reaches the channel pins
+in 149 ps, so the channel registers sit at 381 ps, and five stages ahead of
+the register tree moved the top's registers from 286 ps to 387 ps.
 
 .. list-table::
    :header-rows: 1

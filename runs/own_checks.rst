@@ -276,6 +276,32 @@ register without a clock.
      - worst -31.9 ps at ``output_stage[0].u_stage.pd_data[9]_reg``, 24 of
        232 registers over 30 ps at SS; at FF worst -24.5 ps: FAIL at SS
 
+The same checks on the layouts of the third pass (``ch_f`` and ``top_f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``slvt_share``
+     - channel 0.2%, top 1.9%: PASS
+   * - ``utilization``
+     - channel 54.1%: PASS
+   * - ``channel_width``
+     - 5.62, 6.05, 6.05 and 5.59 um: PASS
+   * - ``setup`` (func, SS)
+     - +4.4 ps: PASS
+   * - ``hold`` (func and shift, FF)
+     - +0.7 ps: PASS
+   * - ``setup`` (shift, SS)
+     - +148.2 ps: PASS
+   * - ``insertion_delay``
+     - clk_smp 346.4 / 379.0 / 429.2 ps at SS over 10,670 registers, clk_cfg
+       246.9 / 259.5 / 284.2 ps: PASS
+   * - ``port_skew``
+     - worst +42.7 ps at ``output_stage[1].u_stage.pd_shot_reg``, 9 of 232
+       registers over 30 ps at SS; at FF worst +28.5 ps: FAIL at SS
+
 Not done
 ========
 

@@ -182,7 +182,6 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 24,145
      - 3,435
-
    * - ``top_eco``
      - top
      - ECO, final, GDS, sign-off run
@@ -193,6 +192,56 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 24,175
      - 3,438
+   * - ``ch_d``
+     - channel
+     - final (routed, filled, GDS)
+     - +18.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - ``ch_e``
+     - channel
+     - final, sign-off run (only ``ir`` open)
+     - +21.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - ``ch_f``
+     - channel
+     - final, sign-off run: SIGNOFF PASS
+     - +19.4
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_e``
+     - top
+     - final on the views of ``ch_e`` (one-step ECO)
+     - -26.5
+     -
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 25,424
+     -
+   * - ``top_f``
+     - top
+     - two-step ECO, final, GDS, sign-off run
+     - +4.4
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 25,386
+     - 3,562
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -205,5 +254,6 @@ Records:
    trial_place
    first_route
    second_pass
+   third_pass
    own_checks
    scan_shift
