@@ -12,40 +12,42 @@ detector on its north edge.
 
 ![rxeq_top after routing](runs/rxeq_top_route.png)
 
-The picture shows the routed top (run `top_eco`): the four channels as hard
+The picture shows the routed top (run `top_f`): the four channels as hard
 macros (`channel2` and `channel3` mirrored), the shape store (west) and the
 coefficient store (east) at the center, the top's own cells and the M7 to M9
 power straps.
 
 **Status: not signed off.** Both levels are routed to GDS on the frozen RTL
-and have a full sign-off run. The channel fails only its IR-drop limit, by
-0.008 points. The top fails setup by 28.2 ps on one path of the configuration
-link, slew on the scan outputs and the clk_cfg tree, and two checks that
-cannot judge the channels' rewired scan inputs. Every miss stands in
+and have a full sign-off run. The channel signs off (`SIGNOFF PASS`, run
+`ch_f`). The top meets setup and hold at every corner and mode and is open
+on two clock-tree pins over the 90 ps slew limit at SS, and on two checks of
+the command that cannot judge the channels' rewired scan inputs. Our own
+clock-slew, clock-layer and port-skew checks still fail at the top, and the
+channel's clock-layer check fails on short jogs. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +19.6 ps; top -28.2 ps on 10 endpoints of the link's read pointer | `ch_c`, `top_eco` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +6.4 ps; top +2.6 ps (flat timing: -5.5 ps on the read chain from `channel1`) | `ch_c`, `top_eco` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, both corners) | `top_eco` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 24 of 232 port registers over, worst 31.9 ps | `top_eco`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +19.4 ps; top +4.4 ps (flat timing +4.4 ps) | `ch_f`, `top_f` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +7.8 ps; top +9.7 ps (flat timing +0.7 ps) | `ch_f`, `top_f` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_f` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 9 of 232 port registers over at SS, worst 42.7 ps; none at FF | `top_f`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,616 routed, 23,160 synthesized | `ch_c` |
-| cells at the top | about 18,000 | 24,175 routed, 19,929 synthesized | `top_eco` |
-| channel utilization | 52% | 51.2% placed, 54.1% routed (band 49% to 55%) | `ch_c` |
-| plain top-level channels | at most 12 um wide | 5.6 to 6.05 um | `top_eco` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_c`, `top_eco` |
-| max transition, data | 90 ps | channel met; top 53 pins over at SS, worst 158 ps at the scan outputs | `ch_c`, `top_eco` |
-| max transition, clock | 60 ps | channel 4 of 2,869 tree pins up to 65.3 ps at SS; top 16 of 4,616 over at SS, worst 125.2 ps at the clk_cfg root | `ch_c`, `top_eco` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 23 of 140 trunk nets jog off their layers; top 96 of 240, the channel trunk's branches on M4 | `ch_c`, `top_eco` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 1.008% (VDD), 1.005% (VSS); top passes | `ch_c`, `top_eco` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws (97 of 484 at the top), LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_c`, `top_eco` |
+| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_f` |
+| cells at the top | about 18,000 | 25,386 routed, 19,929 synthesized | `top_f` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed (band 49% to 55%) | `ch_f` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_f` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.9% | `ch_f`, `top_f` |
+| max transition, data | 90 ps | channel met; top met on data pins, 2 clock-tree pins over at SS (100.9 and 94.0 ps) | `ch_f`, `top_f` |
+| max transition, clock | 60 ps | channel met (worst 49.2 ps at SS); top 9 of 4,629 tree pins over at SS, worst 100.9 ps | `ch_f`, `top_f` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 21 of 142 trunk nets jog off their layers; top 92 of 243, the channel trunk and the clk_cfg root on M6-M7 | `ch_f`, `top_f` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_f`, `top_f` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_f`, `top_f` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
@@ -77,9 +79,9 @@ The runs are recorded in [runs/](runs/runs.rst).
 ## Tools
 
 The project needs the installed Yosys, OpenROAD, OpenSTA, Verilator, Icarus
-Verilog, Python 3 and KLayout, the ASAP7 platform under `$FLOW_HOME`, and the
-`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` is
-signed off.
+Verilog, SBY with z3 (for `make proof` only), Python 3 and KLayout, the
+ASAP7 platform under `$FLOW_HOME`, and the `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` is signed off.
 
 The command can't judge one part of the top. Its `equiv` and `rtl` checks
 compare the channels' `scan_in` pins, which the scan stitch rewires from the
@@ -103,6 +105,7 @@ make check-layout            # SLVT share, channel utilization, top-level channe
 make flat-timing             # both levels flat in sta, with port-register skew
 make scan-shift              # shift through every scan chain of the routed netlists
 make xcheck                  # four-state check of control outputs after reset
+make proof                   # k-induction proof that the averager never sees a shot without valid (SBY)
 make cases                   # regenerate tests/cases from the model
 ```
 
