@@ -31,3 +31,10 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_channel_samples_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: the frozen netlist's cell area, with room for the
+# buffers that placement and repair add, at the specification's 52%
+# utilization in a 364-row channel (77.33 x 98.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7600

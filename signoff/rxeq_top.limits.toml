@@ -74,3 +74,10 @@ max = 9
 [[goal]]
 figure = "bench_lms_pass_cycles"
 max = 576
+
+# Outline at RTL freeze: a 4:1 strip as tall as the channel and both bands
+# (434.16 x 108.54 um), holding four channels at 52% utilization, the center
+# and plain channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 47124

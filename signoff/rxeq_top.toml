@@ -35,10 +35,10 @@ gds = "build/rxeq_channel/final.gds"
 lib = { slow = "build/rxeq_channel/views/rxeq_channel_slow.lib", typical = "build/rxeq_channel/views/rxeq_channel_typical.lib", fast = "build/rxeq_channel/views/rxeq_channel_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "channel*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and each channel's scan_in low, and a channel reads scan_in only with scan_en high"
 
 [[crossing]]
 scheme = "other"
