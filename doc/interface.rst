@@ -395,6 +395,22 @@ Every accepted ``READ`` gets exactly length reply words, in request order. A
 read's reply words are released to ``cfg_rsp`` all together when the read has
 been carried out.
 
+A packet that finds the decoder idle starts a fixed number of edges after its
+last word. Take the ``clk_cfg`` edge that accepts the last word as edge 0, let
+W be the packet's words including the header, and let S be the first
+``clk_smp`` edge after ``clk_cfg`` edge W. The decoder takes the header at
+``clk_smp`` edge S + 3. A ``READ`` of L top registers then raises
+``cfg_rsp_valid`` with its first reply word at ``clk_cfg`` edge C + 3 at the
+latest, where C is the first ``clk_cfg`` edge after ``clk_smp`` edge S + 7 + L.
+Where the two edges that fix S, or the two that fix C, lie within 50 ps of
+each other, the synchronizer may take the next edge, and S or C is then one
+edge later. The decoder is idle when every earlier packet has been carried out
+or dropped by ``rst_cfg_n``. Neither reset may be asserted from edge 0 until
+the reply, and the reply bound also needs every earlier reply word taken from
+``cfg_rsp``. Both bounds hold at any ratio of the two clocks, and also while an
+LMS pass runs. For example, at 500 MHz and 1 GHz a read of ``ID`` shows its
+reply at ``clk_cfg`` edge 9, or at edge 10 when the reply's crossing slips.
+
 Address map
 -----------
 

@@ -13,6 +13,12 @@ module rxeq_top_tb;
     localparam int EVENT_MARGIN = 16;
     localparam int LMS_CYCLES_LIMIT = 576;
 
+    // Top register read timing
+    localparam int READ_SMP_EDGES = 7;
+    localparam int REPLY_CFG_EDGES = 3;
+    localparam real SYNC_WINDOW_NS = 0.05;
+    localparam int REPLY_WAIT_EDGES = 64;
+
 
     real period_ns = 1.0;
     string test_name = "workload";
@@ -334,6 +340,7 @@ module rxeq_top_tb;
             smp_model_edge();
             @(posedge clk_smp);
             edge_count++;
+            read_timing_smp_edge();
             @(negedge clk_smp);
             check_pd(edge_count);
             -> smp_cycle;
@@ -584,6 +591,154 @@ module rxeq_top_tb;
     int        smp_release_edges_cfg = 100;
     bit        host_in_reset = 1;
 
+    // Packets known to be carried out: every packet up to a read whose
+    // last reply word has come back
+    int        packets_accepted = 0;
+    int        packets_done = 0;
+    int        read_numbers[$];
+    int        read_words_left[$];
+
+    // One top register read at a time is timed, from the clk_cfg edge that
+    // accepts its header to the rise of cfg_rsp_valid. Steps: 1 accepted at
+    // the coming edge, 2 wait for clk_cfg edge 1, 3 wait for the first
+    // clk_smp edge S after it, 4 count to S + 7 + L, 5 wait for the first
+    // clk_cfg edge C after that, 6 wait for the reply by edge C + 3.
+    int        timing_step = 0;
+    bit [31:0] timing_header;
+    int        timing_length;
+    int        timing_accept_edge;
+    realtime   timing_mark;
+    int        timing_count;
+    int        timing_limit_edge;
+    int        timing_reply_edge;
+    int        timed_reads = 0;
+    int        timed_fastest = 0;
+    int        timed_slowest = 0;
+
+    function automatic void packet_accepted(bit [31:0] first_word);
+        int opcode;
+        int length;
+        bit idle;
+        opcode = first_word[31:28];
+        length = first_word[27:24];
+        idle = packets_done == packets_accepted && timing_step == 0;
+        packets_accepted++;
+        if (opcode != OP_READ)
+            return;
+        read_numbers.push_back(packets_accepted);
+        read_words_left.push_back(length);
+        if (idle && rst_smp_n && packet_legal(first_word) && target_of(first_word[15:0]) == 0) begin
+            timing_step = 1;
+            timing_header = first_word;
+            timing_length = length;
+            timing_reply_edge = 0;
+        end
+    endfunction
+
+    function automatic void read_reply_word();
+        while (read_words_left.size() && read_words_left[0] == 0) begin
+            packets_done = read_numbers.pop_front();
+            void'(read_words_left.pop_front());
+        end
+        if (!read_words_left.size())
+            return;
+        read_words_left[0]--;
+        if (read_words_left[0] == 0) begin
+            packets_done = read_numbers.pop_front();
+            void'(read_words_left.pop_front());
+        end
+    endfunction
+
+    // A reset ends the timing, but a reply already late still counts
+    function automatic void read_timing_cancel();
+        if (timing_step == 6 && timing_reply_edge == 0 && cfg_edges > timing_limit_edge)
+            fail($sformatf("read %08h accepted at clk_cfg edge %0d: no reply word by the reset, %0d clk_cfg edges allowed",
+                           timing_header, timing_accept_edge, timing_limit_edge - timing_accept_edge));
+        timing_step = 0;
+    endfunction
+
+    // An edge of the other clock inside the window may be missed by the
+    // synchronizer, so the crossing is then allowed one edge more
+    function automatic void read_timing_smp_edge();
+        if (timing_step < 3)
+            return;
+        if (!rst_smp_n || !rst_cfg_n) begin
+            read_timing_cancel();
+            return;
+        end
+        if (timing_step == 3) begin
+            timing_count = READ_SMP_EDGES + timing_length;
+            if ($realtime - timing_mark < SYNC_WINDOW_NS)
+                timing_count++;
+            timing_step = 4;
+        end
+        else if (timing_step == 4) begin
+            timing_count--;
+            if (timing_count == 0) begin
+                timing_mark = $realtime;
+                timing_step = 5;
+            end
+        end
+    endfunction
+
+    function automatic void read_timing_cfg_edge();
+        if (timing_step == 0)
+            return;
+        if (!rst_smp_n || !rst_cfg_n) begin
+            read_timing_cancel();
+            return;
+        end
+        case (timing_step)
+            1: begin
+                timing_accept_edge = cfg_edges;
+                timing_step = 2;
+            end
+            2: begin
+                timing_mark = $realtime;
+                timing_step = 3;
+            end
+            5: begin
+                timing_limit_edge = cfg_edges + REPLY_CFG_EDGES;
+                if ($realtime - timing_mark < SYNC_WINDOW_NS)
+                    timing_limit_edge++;
+                timing_step = 6;
+            end
+            default: ;
+        endcase
+    endfunction
+
+    function automatic void read_timing_reply();
+        int measured;
+        int allowed;
+        if (timing_step < 2)
+            return;
+        if (timing_reply_edge == 0 && cfg_rsp_valid === 1'b1)
+            timing_reply_edge = cfg_edges;
+        if (timing_step != 6)
+            return;
+
+        allowed = timing_limit_edge - timing_accept_edge;
+        if (timing_reply_edge == 0) begin
+            if (cfg_edges - timing_accept_edge < allowed + REPLY_WAIT_EDGES)
+                return;
+            fail($sformatf("read %08h accepted at clk_cfg edge %0d: no reply word after %0d clk_cfg edges, %0d allowed",
+                           timing_header, timing_accept_edge, allowed + REPLY_WAIT_EDGES, allowed));
+            measured = allowed + REPLY_WAIT_EDGES;
+        end
+        else begin
+            measured = timing_reply_edge - timing_accept_edge;
+            if (measured > allowed)
+                fail($sformatf("read %08h accepted at clk_cfg edge %0d: first reply word after %0d clk_cfg edges, %0d allowed",
+                               timing_header, timing_accept_edge, measured, allowed));
+        end
+        if (!timed_reads || measured < timed_fastest)
+            timed_fastest = measured;
+        if (measured > timed_slowest)
+            timed_slowest = measured;
+        timed_reads++;
+        timing_step = 0;
+    endfunction
+
     function automatic void host_flush();
         requests.queue.delete();
         packet_words.delete();
@@ -594,10 +749,15 @@ module rxeq_top_tb;
         expected_mask.delete();
         expected_capture.delete();
         expected_header.delete();
+        read_numbers.delete();
+        read_words_left.delete();
+        packets_done = packets_accepted;
+        read_timing_cancel();
     endfunction
 
     function automatic void receive(bit [31:0] word);
         replies_received++;
+        read_reply_word();
         if (!expected_reply.size()) begin
             fail($sformatf("reply word %08h with no read outstanding", word));
             return;
@@ -639,6 +799,7 @@ module rxeq_top_tb;
                     pending_words.push_back(packet_words[i]);
                 pending_lengths.push_back(packet_words.size());
                 pending_capture.push_back(packet_capture_flag);
+                packet_accepted(packet_words[0]);
                 packet_words.delete();
             end
         end
@@ -692,8 +853,10 @@ module rxeq_top_tb;
             host_drive();
             @(posedge clk_cfg);
             host_edge();
+            read_timing_cfg_edge();
             @(negedge clk_cfg);
             host_check();
+            read_timing_reply();
             -> cfg_cycle;
         end
     end
@@ -2194,6 +2357,10 @@ module rxeq_top_tb;
             fail("requests or replies left over");
 
         $display("edges %0d, reply words %0d, output samples %0d", edge_count, replies_received, pd_samples);
+        $display("read start latency: %0d top register reads checked, %0d to %0d clk_cfg edges", timed_reads,
+                 timed_fastest, timed_slowest);
+        if (!timed_reads)
+            fail("no top register read was timed");
         if (errors)
             $display("BENCH FAIL %0d mismatches", errors);
         else
