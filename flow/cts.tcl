@@ -26,17 +26,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 20 "[llength $ram_clocks] RAM clock pins held off the tree"
 
-# Channel clock pins
-# The tree builder would hang the channels on the register tree and delay
-# the top's flops to match their insertion, a little differently at each
-# corner. The channels are fed by a trunk of our own instead, built below.
-set channel_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "rxeq_channel"} {
-        set iterm [$inst findITerm clk_smp]
-        lappend channel_clocks $iterm
-        $iterm disconnect
-    }
+# Channel and output-stage clock pins
+if {$level eq "rxeq_top"} {
+    source flow/rxeq_top/clock.tcl
+    lassign [hold_off_tree] channel_clocks output_clocks
 }
 
 # Clock tree
@@ -44,115 +37,25 @@ set root_buffer BUFx24_ASAP7_75t_L
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cluster_size [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 16}]
 set cluster_diameter [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 30}]
+# The tree builder puts the clock gates on a tree of their own and by
+# default clusters them up to 200 um apart. At the top, where they spread
+# over the center and the north band, a leaf wire that long gave a gate's
+# clock pin 100 ps at SS, so they are clustered like the registers there.
+set gate_clusters [expr {$level eq "rxeq_top" ? [list -macro_clustering_size 4 -macro_clustering_max_diameter $cluster_diameter] : {}}]
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter \
+    -sink_clustering_max_diameter $cluster_diameter {*}$gate_clusters \
     -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Channel clock trunk
-# A BUFx24 at the clock port drives an M6 trunk along the south band to one
-# BUFx24 between each pair of channels, which feeds a BUFx24 below each
-# channel's clock pin 40 um either side. The router takes a net that ends at
-# a channel's pin as a leaf and keeps it off the clock layers, so only the
-# short drop from the last buffer is such a net. The channels' registers see
-# the trunk's delay plus the channel's own insertion, which the views give.
-# Delay buffers on the trunk or ahead of the register tree bring the two
-# means within half a buffer delay at the slow corner.
-if {[llength $channel_clocks]} {
-    set trunk_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-    set port_net [[$block findBTerm clk_smp] getNet]
-    set south_y 2430
-
-    proc place_clock_buffer {master name x y input_net} {
-        set block [ord::get_db_block]
-        set inst [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block ${name}_net]
-        $output setSigType CLOCK
-        [$inst findITerm A] connect $input_net
-        [$inst findITerm Y] connect $output
-        $inst setLocation [expr {int($x)}] $y
-        $inst setPlacementStatus PLACED
-        return $output
-    }
-
-    # A buffer ahead of the given input pins, fed from the net that they were on
-    proc insert_ahead {master name x y iterms} {
-        set output [place_clock_buffer $master $name $x $y [[lindex $iterms 0] getNet]]
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
-
-    set port_box [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set trunk_net [place_clock_buffer $trunk_buffer channel_clock_root $port_x $south_y $port_net]
-    foreach side {west east} pair {{channel0 channel1} {channel2 channel3}} {
-        set xs [lmap name $pair {lindex [[[$block findInst $name] findITerm clk_smp] getAvgXY] 1}]
-        set side_net [place_clock_buffer $trunk_buffer channel_clock_$side \
-            [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $south_y $trunk_net]
-        foreach name $pair {
-            set pin [[$block findInst $name] findITerm clk_smp]
-            set pin_net [place_clock_buffer $trunk_buffer channel_clock_$name \
-                [lindex [$pin getAvgXY] 1] $south_y $side_net]
-            $pin connect $pin_net
-        }
-    }
-
-    # Balance at the slow corner
-    set file [open build/rxeq_channel/views/rxeq_channel_slow.insertion]
-    set channel_insertion [string trim [read $file]]
-    close $file
-    # Midway between early and late at the slow corner, as mean_clock_arrival counts
-    proc channel_register_arrival {insertion} {
-        set sum 0.0
-        foreach iterm $::channel_clocks {
-            set vertex [lindex [[get_pins [$iterm getName]] vertices] 0]
-            set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk_smp slow]
-            set sum [expr {$sum + [sta::time_sta_ui $arrival]}]
-        }
-        return [expr {$sum / [llength $::channel_clocks] + $insertion}]
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    set step 0
-    while 1 {
-        set top_arrival [mean_clock_arrival clk_smp slow]
-        set channel_arrival [channel_register_arrival $channel_insertion]
-        utl::info FLW 23 [format "Mean clock arrival at SS: top registers %.1f ps, channel registers %.1f ps" \
-            $top_arrival $channel_arrival]
-        if {abs($top_arrival - $channel_arrival) < 15 || $step >= 12} {
-            break
-        }
-        incr step
-        if {$top_arrival > $channel_arrival} {
-            set root_input [[$block findInst channel_clock_root] findITerm A]
-            insert_ahead $trunk_buffer channel_clock_delay_$step $port_x $south_y [list $root_input]
-        } else {
-            set loads [lmap iterm [$port_net getITerms] {
-                expr {[$iterm isInputSignal] && ![string match channel_clock_* [[$iterm getInst] getName]] ? $iterm : [continue]}
-            }]
-            insert_ahead $trunk_buffer register_clock_delay_$step $port_x [expr {$south_y + 1080}] $loads
-        }
-        detailed_placement
-        estimate_parasitics -placement
-    }
-}
-
-# Configuration clock port
-# The clk_cfg tree's root stands among the link's registers, 170 um from the
-# port on the east edge, and the port drove that wire alone with 125 ps of
-# slew at the slow corner. A BUFx24 beside the port drives it now.
+# Trunks of our own, and balance against the channels
 if {$level eq "rxeq_top"} {
-    set bterm [$block findBTerm clk_cfg]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set cfg_loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    insert_ahead [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clk_cfg_port_buffer \
-        [expr {[$box xMin] - 6000}] [expr {([$box yMin] + [$box yMax]) / 2}] $cfg_loads
-    detailed_placement
-    estimate_parasitics -placement
+    set branches [build_channel_trunk $channel_clocks]
+    set flag_pins [build_output_trunk $branches $output_clocks]
+    buffer_cfg_port
+    repeat_long_clock_nets
+    balance_clocks $channel_clocks $flag_pins
 }
 
 # RAM clocks on the register tree

@@ -1,5 +1,7 @@
 # Incremental route of what an ECO step changed. The router keeps the old
 # wires of a net whose pins moved, so those are removed and routed again.
+source flow/clock_trunks.tcl
+
 proc instance_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -26,6 +28,7 @@ proc route_changes {before step} {
     }
     utl::info FLW 40 "$changed instances added, moved or resized"
     global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
+    keep_trunks_on_layers
 
     set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
     detailed_route -droute_end_iter $end_iteration -save_guide_updates \

@@ -6,10 +6,13 @@ export TMPDIR := /tmp
 
 LEVELS   := rxeq_channel rxeq_top
 STAGES   := synth floorplan pdn place cts grt route eco final
-KLAYOUT  := klayout
 BUILD    := build
-OPENROAD := openroad -exit -no_splash
-YOSYS    := yosys
+# Each tool run adds its wall time to $(STAGE_TIMES)
+STAGE_TIMES ?= $(BUILD)/stage_times.log
+export STAGE_TIMES
+KLAYOUT  := scripts/timed.sh klayout
+OPENROAD := scripts/timed.sh openroad -exit -no_splash
+YOSYS    := scripts/timed.sh yosys
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
 SETUP_FILES := flow/setup.tcl constraints/grade.sdc
@@ -76,17 +79,18 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	    || (tail -20 $(BUILD)/$(1)/logs/place.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
 
-$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) flow/cts.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
+    $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
-    flow/eco_route.tcl $(call sdc_files,$(1)) FORCE
+    flow/eco_route.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
@@ -154,7 +158,7 @@ $(1)-check-clock-layers: $(BUILD)/$(1)/final.odb
 	@grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/logs/check_clock_layers.log
 
 $(1)-check-clock-slew: $(BUILD)/$(1)/final.odb
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
 	    log=$(BUILD)/$(1)/logs/check_clock_slew_$$$${mode}_$$$$corner.log; \
 	    MODE=$$$$mode CORNER=$$$$corner LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) scripts/check_clock_slew.tcl \
 	        > $$$$log 2>&1 || status=1; \

@@ -1,5 +1,6 @@
 # Global route, repair on routed estimates, and the gate for detailed routing
 source flow/setup.tcl
+source flow/clock_trunks.tcl
 read_db $results/cts.odb
 set_parasitics
 estimate_parasitics -placement
@@ -137,6 +138,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_timing.rpt
+keep_trunks_on_layers
 
 # Antennas
 # The kit has no antenna rules, so this normally changes nothing

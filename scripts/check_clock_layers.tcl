@@ -6,57 +6,18 @@ set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS)/fi
 read_db $database
 set block [ord::get_db_block]
 
-set trunk_layers [expr {$level eq "rxeq_top" ? {M6 M7} : {M5 M6}}]
+source flow/clock_trunks.tcl
+set trunk_layers [trunk_layer_names]
 # A trunk net drops through the lower layers only to reach its buffers' M1
 # pins, so a wire on another layer may be no longer than a pin access.
 set access_length 1.0
 
-# Cells that carry the clock on, as against the registers, RAMs and channel
-# clock pins that it ends at. A channel's own trunk starts at its pin and is
-# checked in the channel's database.
-proc carries_clock {master} {
-    return [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]
-}
-
-# Clock tree nets, from the clock ports through buffers and gates
-set pending {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {clk_smp clk_cfg}} {
-        lappend pending [$bterm getNet]
-    }
-}
-set trunks {}
-set leaves 0
-set seen {}
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    set trunk 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![carries_clock [$inst getMaster]]} {
-            set trunk 0
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    if {$trunk} {
-        lappend trunks $net
-    } else {
-        incr leaves
-    }
-}
+# Clock trunk nets as the specification defines them: from the clock ports
+# through buffers and gates, every net whose loads all carry the clock on.
+# A channel's own trunk starts at its pin and is checked in the channel's
+# database.
+set trunks [clock_trunk_nets]
+set leaves [expr {[llength [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]] - [llength $trunks]}]
 
 # Wire on each layer of every trunk net
 set failures 0

@@ -9,6 +9,10 @@ passed=0
 failed=0
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
+# Wall time of every tool run that make starts below; stages whose inputs
+# are unchanged by content are not run again and do not appear
+export STAGE_TIMES=$log_dir/stage_times.log
+: > "$STAGE_TIMES"
 
 step() {
     local name=$1
@@ -47,5 +51,7 @@ step layout make check-layout
 step flat_timing make -j 4 flat-timing
 step scan_shift make scan-shift
 
+echo "Tool runs and their wall times:"
+cat "$STAGE_TIMES"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
