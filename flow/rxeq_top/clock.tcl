@@ -176,6 +176,9 @@ proc build_output_trunk {branches stages} {
             }
             dict set flag_pins $stage $flags
 
+            # An ICGx1 gave its data buffer's input 59.8 ps at SS from 4 um
+            # away (run top_g), so the gate is an ICGx2, as in the channel
+            $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
             set data_net [[$gate findITerm GCLK] getNet]
             $data_net setSigType CLOCK
             set data_pins [lmap iterm [$data_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
