@@ -18,8 +18,9 @@ set before [instance_state]
 global_route -start_incremental
 
 # Port buffers
-# Any output port still driven by a cell other than a buffer gets one
-# beside it.
+# Any output port still driven by a cell other than a buffer, or by a buffer
+# more than 10 um away, gets one beside it. A BUFx4 45 um from its port gave
+# cfg_rsp_data[7] 95.8 ps at SS (run top_g).
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
@@ -32,10 +33,20 @@ foreach bterm [$block getBTerms] {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
         continue
     }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+        if {abs($driver_x - [$box xMin]) + abs($driver_y - [$box yMin]) <= 10000} {
+            continue
+        }
+    }
     set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+    if {[$block findInst $name] ne "NULL"} {
+        set name ${name}_eco
+    }
     set buffer [odb::dbInst_create $block $port_buffer $name]
     set port_net [odb::dbNet_create $block "${name}_out"]
     if {[$net getWire] ne "NULL"} {
@@ -45,7 +56,6 @@ foreach bterm [$block getBTerms] {
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [expr {max([$box yMin], 600)}]
     $buffer setPlacementStatus PLACED
     utl::info FLW 41 "[$bterm getName] now driven by $name"

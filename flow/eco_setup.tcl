@@ -16,9 +16,12 @@ report_stage eco_setup_start
 # repaired on placement estimates lost 24 ps on the link's read pointer, and
 # the slew repair's wire buffers on estimates lost another 33 ps after the
 # sizing had brought it to +6 ps, so this step comes last.
+# The margin covers what the reroute of the resized cells' nets costs: the
+# link's read pointer went from +2.6 ps on these parasitics to -16.6 ps
+# after the reroute (run top_g).
 set before [instance_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 report_stage eco_setup
 detailed_placement
 check_placement -verbose
