@@ -20,8 +20,6 @@ VIEWS       := $(BUILD)/rxeq_channel/views
 VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(foreach corner,slow typical fast,$(VIEWS)/rxeq_channel_$(corner).lib $(VIEWS)/rxeq_channel_$(corner).insertion)
 
 sdc_files = $(wildcard constraints/$(1).*.sdc)
-# The stages that time and repair the top read the channel's timing views
-view_libs = $(if $(filter rxeq_top,$(1)),$(VIEW_FILES))
 
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -62,7 +60,7 @@ $(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $(SETUP_FILES) flow/$(1)/floo
 $(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.odb $(SETUP_FILES) flow/$(1)/pdn.tcl FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $(SETUP_FILES) $(call view_libs,$(1)) flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl \
     $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
@@ -81,17 +79,17 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	    || (tail -20 $(BUILD)/$(1)/logs/place.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
 
-$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) $(call view_libs,$(1)) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
     $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) $(call view_libs,$(1)) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) $(call view_libs,$(1)) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
+$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
     flow/eco_route.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
 	$$(signature)
 
