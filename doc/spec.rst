@@ -824,29 +824,45 @@ Clock plan
 
 ``clk_smp`` enters at the center of the south edge. At the top its trunk runs
 on M6 in the south band to a clock pin at the middle of each channel's south
-edge, and on an M7 spine at the center up to the north band, where M6 again
-feeds the output stage. Inside a channel an M5 spine climbs from the clock
-pin and M6 ribs branch from it. ``clk_cfg`` runs from the east edge to the
-center along the north band on M6 and M7, driven by a BUFx24 beside its
-port.
+edge, on M7 up the center and up the narrow channels to the north band, and
+on M6 again along the north band to the output stage. Inside a channel an M5
+spine climbs from the clock pin and M6 ribs branch from it. ``clk_cfg`` runs
+from the east edge to the center along the north band on M6 and M7, driven
+by a BUFx24 beside its port.
 
-The channels are not sinks of the top's register tree. The tree builder
-would hang them on it and delay the top's flops to match their insertion by
-a different amount at each corner. Instead the channel clock pins get a trunk
-of their own: a BUFx24 at the clock port drives the south band to one BUFx24
-between ``channel0`` and ``channel1`` and one between ``channel2`` and
-``channel3``, and each of those feeds a BUFx24 below each of two clock pins
-about 40 um away. The router keeps a net that ends at a channel's clock pin
-off the clock layers, so only the short drop from that last buffer to the
-pin is such a net. The
-channel's views come with its mean register clock arrival from its pin at
-each corner (231.9 ps at SS for the routed channel, run ``ch_f``). The
-clock-tree stage compares the mean arrival at the top's registers with the
-channel trunk's arrival plus that insertion, at SS, and adds BUFx24 delay
-stages ahead of whichever side is early until the two means lie within
-15 ps. In the routed top (run ``top_f``) the trunk reaches the channel pins
-in 149 ps, so the channel registers sit at 381 ps, and five stages ahead of
-the register tree moved the top's registers from 286 ps to 387 ps.
+The channels and the output stage are not sinks of the top's register tree.
+The tree builder would hang the channels on it and delay the top's flops to
+match their insertion by a different amount at each corner, and it would
+reach the output stage, up to 175 um from the center, through long leaf
+wires. Both get a trunk of our own instead:
+
+* A BUFx24 at the clock port drives a repeater 65 um along the south band,
+  which drives a branch buffer in the narrow channel between ``channel0``
+  and ``channel1`` (and between ``channel2`` and ``channel3``), 130 um from
+  the port. Each branch buffer feeds a BUFx24 below each of its two clock
+  pins about 40 um away.
+* Each branch buffer also feeds a riser up its narrow channel: a BUFx24 at
+  half height and one in the north band, about 50 um apart. That buffer
+  feeds one tap BUFx24 at the centroid of each of its two output stages,
+  about 40 um away, so the output stages are served in channel order. A tap
+  drives the stage's clock gate and a small buffer for the two ungated
+  flags, and the gate drives one buffer at the centroid of the 24 data flops.
+
+Each stage of these trunks drives at most about 65 um of wire, which keeps
+its far end under the 60 ps clock limit at SS. The router keeps a net that
+ends at a channel's clock pin off the clock layers, so only the short drop
+from the last buffer to the pin is such a net.
+
+The channel's views come with its mean register clock arrival from its pin
+at each corner (231.9 ps at SS for the routed channel, run ``ch_f``). The
+clock-tree stage compares three means at SS: the channel registers (the
+trunk's arrival plus that insertion), the output stage and the registers of
+the tree builder's tree. It adds BUFx24 delay stages (about 25 ps each)
+ahead of a group's own part of the tree while that brings the group closer
+to the channel registers, which are most of the design's registers. The
+output stage is brought to the channels first, by delay stages at the foot
+of each riser. Each group then lies within 12.5 ps of the channel registers,
+which keeps the port registers inside the 30 ps port skew.
 
 .. list-table::
    :header-rows: 1
@@ -860,6 +876,11 @@ the register tree moved the top's registers from 286 ps to 387 ps.
    * - top
      - M6, M7
      - M1 to M7
+
+A clock trunk net is any net of a clock from its port through buffers and
+gates whose loads all carry the clock on. Leaf nets, which reach registers,
+RAMs and channel clock pins, may use any layer. A trunk net leaves its layers
+only to reach a pin, in pieces of at most 1 um.
 
 The RAM pins need 50 ps of hold at all corners on their typical-only model.
 Rather than several hundred hold buffers, the stores' clock arrives ahead of

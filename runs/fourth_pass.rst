@@ -1,0 +1,228 @@
+==================================================
+Fourth pass: closure of the top by violation class
+==================================================
+
+The third pass signed off the channel (run ``ch_f``) and left the top open
+on clock-tree slew and on the ``equiv`` and ``rtl`` rows, with three of our
+own checks failing. This pass worked through those classes one at a time.
+The RTL is still the frozen RTL of commit ``956f2f5``. Every build ran
+through ``make`` at 8 threads, trial runs of single stages at 4.
+
+Locked limits
+=============
+
+The locked limits now carry the outline frozen at RTL freeze as a goal on
+``die_area_um2``: at most 7,600 um\ :sup:`2` for the channel and 47,124 um\
+:sup:`2` for the top. Both files were copied from the lock unchanged. The
+outlines were kept (7,599.8 and 47,123.7 um\ :sup:`2`), and the ``goals``
+item passes at both levels.
+
+equiv and rtl at the top
+========================
+
+Both checks compared the channels' ``scan_in`` pins, which the scan stitch
+rewires from the RTL's ties to the last flop of a top chain segment, and
+failed on eight points::
+
+    differs macros channel3/scan_in[0]
+    ...
+    differs macros channel0/scan_in[1]
+
+The ``[[inserted]]`` table's ``hold`` also takes ``INSTANCE/PIN``. The top's
+table now holds ``channel*/scan_in*`` at 0 for the functional comparison,
+which is the RTL's value, and a channel reads ``scan_in`` only while
+``scan_en`` is high. Run alone on the routed ``top_f``
+(``--only equiv,rtl``)::
+
+    PASS  equiv        6 of 6 items passed, 31 s
+            note: compared only with scan_en = 0, scan_mode = 0, channel*/scan_in* = 0
+    PASS  rtl          6 of 6 items passed, 97 s
+
+Both ``tool:`` rows left ``signoff/pending``. The scan shift simulation
+still checks the chains themselves in shift mode.
+
+Decoder start latency
+=====================
+
+The interface gave no bound from a packet's commit to its start, so the
+surviving mutant (``rtl/rxeq_decoder.v``, the decrement of
+``reads_outstanding`` inverted, which only delays a start) had nothing to
+fail against. The interface specification now states the bound (section
+"Configuration link"): with edge 0 the ``clk_cfg`` edge that accepts a
+packet's last word and S the first ``clk_smp`` edge after ``clk_cfg`` edge
+W, the decoder takes the header at ``clk_smp`` edge S + 3, and a read of L
+top registers shows its first reply word by ``clk_cfg`` edge C + 3, where C
+is the first ``clk_cfg`` edge after ``clk_smp`` edge S + 7 + L. Either
+crossing may take one edge more where the two edges that fix it lie within
+50 ps.
+
+The top bench times every top-register read that is accepted while every
+earlier packet is known to be done, from the ports only, and prints the
+count. Over the 10 runs 305 reads are timed, all at 8 or 9 ``clk_cfg``
+edges. The check was seen to fail three ways: on a copy of the RTL with the
+mutant (7 of 10 runs fail, for example ``first reply word after 10 clk_cfg
+edges, 9 allowed``), with the allowed latency cut by one edge (all runs
+fail), and on a run in which no read could be timed. The mutants check now
+catches the mutant (30 of 30 caught over the design, 19 of 20 in control
+logic). The one survivor is ``rtl/rxeq_ch_refavg.v`` line 64
+(``pair_valid`` stuck at 1), which ``make proof`` shows to be redundant.
+
+Weak points: a packet counts as done only once a later read's reply is
+back, so reads queued right behind writes are not timed (three runs time
+two reads each), the start of a write can't be seen at the ports, store and
+channel reads are not timed, and every run uses one clock ratio.
+
+Clock trunks on their layers
+============================
+
+``scripts/check_clock_layers.tcl`` failed on 21 of 142 trunk nets in
+``ch_f`` (worst piece 12.0 um on M4) and 92 of 243 in ``top_f`` (39.9 um on
+M5). Reading the route guides and wires of the failing nets showed three
+causes.
+
+* The global router gives the clock layers only to clock nets that reach no
+  register clock pin, and a clock gate's CLK pin counts as one. Nets that
+  feed clock gates were routed on the signal layers (``clknet_leaf_1_clk_smp``
+  to four gates of the coefficient shadows, ``delaynet_8_clk_smp``).
+* Seven channel nets that feed buffers only came back from the first
+  global route with segments on M4 (``clknet_1_0__leaf_clk_smp`` 12.5 um,
+  ``delaynet_4_clk_smp`` and ``clknet_3_3_0_u_fir.u_history.gated_clk``
+  8.0 um). The router's log gives no reason.
+* The detailed router joins pins that lie a few microns apart on M2 to M4,
+  outside the net's guides (``clknet_0_u_regs.u_deskew_k0.gated_clk``: three
+  BUFx24 within 2.5 um, routed on M2 only).
+
+The fix rewrites the route guides of every trunk net after the last global
+route (``keep_trunks_on_layers`` in ``flow/clock_trunks.tcl``): segments on
+lower layers move to the trunk layer of their direction, and below the trunk
+layers only a box 0.25 um around each pin is left. The check and the flow
+now share the definition of a trunk net. A second attempt rerouted the
+failing nets alone with the signal layers set to the trunk layers; the
+detailed router could not reach the M1 pins (``DRT-0255 Maze Route cannot
+find path``). A third was the plain clock layer range of the earlier passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trunk nets off their layers
+     - longest piece off
+   * - ``ch_f``
+     - 21 of 142
+     - 12.0 um on M4
+   * - ``ch_g`` (guides rewritten)
+     - 26 of 142
+     - 2.79 um on M3 (``delaynet_1_clk_smp``)
+   * - ``top_f``
+     - 92 of 243
+     - 39.9 um on M5
+   * - ``top_t1`` (trial route, guides rewritten)
+     - 98 of 247
+     - 7.86 um on M4
+
+The long segments are gone, but the detailed router still leaves pieces of
+1 to 3 um in the channel and up to 8 um in the crowded north band of the
+top, where it takes M4 beside full M6 tracks. The check stays failing. The
+definition (a trunk net leaves its layers only to reach a pin, in pieces of
+at most 1 um) was kept.
+
+Channel
+=======
+
+The channel was rebuilt from its clock tree (``ch_g``), since the clock-tree
+stage's script changed (for the top only; the channel's tree came out
+identical) and the guides changed its routing. ``signoff run
+signoff/rxeq_channel.toml -j 4``::
+
+    SIGNOFF PASS rxeq_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +21.0 ps at SS, hold +7.4 ps at FF, IR drop 0.61% (VDD) and 0.55%
+(VSS), 25,618 cells, 0.2% SLVT, worst clock pin 50.1 ps at SS and 42.0 ps at
+FF in both modes, 0 routing violations. The mean register clock arrival
+from the pin is 230.7 ps at SS (231.9 ps in ``ch_f``).
+
+Top clock tree
+==============
+
+In ``top_f`` two clock-tree pins were over the command's 90 ps at SS and
+nine over our 60 ps, all on long wires: the output stage's clock gates at
+the end of leaf wires of the tree builder's gate tree (it clusters gates up
+to 197 um apart by default), the channel trunk's branch buffers 130 um from
+their root, and five ``clk_cfg`` link registers 93 um from their leaf
+buffer. The tree is now designed to the limit at SS
+(``flow/rxeq_top/clock.tcl``):
+
+* The channel trunk gets a repeater halfway along the south band.
+* The output stage leaves the tree builder's trees. A riser up each narrow
+  channel (two BUFx24 about 50 um apart) feeds one tap per output stage in
+  channel order, and each tap drives its stage's clock gate and a buffer
+  for the two flags, each gate a buffer for its 24 data flops.
+* The tree builder clusters clock gates like registers (4 within 30 um).
+* A clock net that reaches more than 80 um from its driver gets a repeater
+  for its far loads. In ``top_g`` that caught exactly the two ``clk_cfg``
+  nets (108.4 and 92.8 um). Every routed net that reached at most 70 um
+  stayed under 60 ps.
+* The three register groups are balanced at SS with BUFx24 delay stages::
+
+    [INFO FLW-0023] Mean clock arrival at SS: channel registers 429.9 ps, output stage 340.1 ps, center 254.7 ps
+    ...
+    [INFO FLW-0023] Mean clock arrival at SS: channel registers 397.5 ps, output stage 387.3 ps, center 403.5 ps
+
+  This took three stages at the foot of each riser, two ahead of each
+  stage's flags and seven ahead of the tree builder's tree.
+
+The split of heavily loaded clock nets after global route stays as it was,
+and still splits four nets of the tree builder's first levels (estimated
+53.8 to 80.3 ps), so the tree is not yet built to the limit by
+construction everywhere.
+
+``top_g`` was built from its clock tree on the views of ``ch_g`` (its
+placement is that of ``top_f``, made on the views of ``ch_f``, because the
+placement stage's signature does not list the channel's timing views; see
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (own scripts on the routed top)
+     - ``top_f``
+     - ``top_g``
+   * - clock slew at SS, func and shift (60 ps)
+     - 9 of 4,629 over, worst 100.9 ps
+     - 0 of 4,644, worst 59.2 ps at ``output_clock_data2/A``
+   * - clock slew at TT and FF
+     - 4 over at FF
+     - 0, worst 53.6 ps (TT) and 52.1 ps (FF)
+   * - port-register skew, flat (30 ps)
+     - 9 of 232 over at SS, worst +42.7 ps
+     - 0 of 232 at SS (worst -27.5 ps) and at FF (worst -20.0 ps)
+   * - clock trunk layers
+     - 92 of 243 nets off, worst piece 39.9 um
+     - 105 of 249 nets off, worst piece 8.0 um on M4
+   * - flat setup at SS / hold at FF
+     - +4.4 / +0.7 ps
+     - -16.6 / -0.5 ps
+
+The 59.2 ps pin is the input of an output stage's data buffer, 4 um from an
+ICGx1. The output-stage gates are now ICGx2, as the channel's gates that
+drive split nets are.
+
+``signoff run signoff/rxeq_top.toml -j 8`` on ``top_g`` passed ``clocks``,
+``electrical`` on every clock pin, ``equiv``, ``rtl``, ``ir``, ``lvs`` and
+``routing``, and failed on data paths that the ECO left::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst cfg_rsp_data[7] 0.09584 ns (at most 0.09)
+            fail slew/func/FF: 1 pins over; worst place7868/A 0.09005 ns (at most 0.09)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.016622 ns (at least 0), u_cfg_link.u_smp_side.read_position[2]_reg/QN to u_cfg_link.u_smp_side.read_committed[3]_reg/D; 5 of 7120 endpoints miss
+
+The ECO's setup step had brought the link's read pointer to +2.6 ps on its
+own extraction, and the reroute of the 53 resized and moved cells' nets lost
+19.3 ps. It now repairs to a 20 ps margin. ``cfg_rsp_data[7]`` was driven by
+a BUFx4 45 um from its port, and the ECO's port rule now puts a buffer
+beside any output port whose driver stands more than 10 um away (six ports
+in ``top_g``). Both changes are in the clean rebuild below. The flat hold
+miss of 0.5 ps is on ``adc_data[46]`` into ``channel2``'s capture register,
+whose clock arrives 60 ps after the register at the mean that the port
+budget counts from.
