@@ -31,6 +31,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
+            set driver_pin $iterm
         }
     }
     if {$driver eq ""} {
@@ -47,15 +48,19 @@ foreach bterm [$block getBTerms] {
     if {[$block findInst $name] ne "NULL"} {
         set name ${name}_eco
     }
+    # The port keeps its net, whose name the netlist gives the port, and the
+    # driver moves to a new net into the buffer. With the port moved to a new
+    # net instead, the netlist joined the old net to the port by name, which
+    # shorted the buffer's input to its output.
     set buffer [odb::dbInst_create $block $port_buffer $name]
-    set port_net [odb::dbNet_create $block "${name}_out"]
+    set driver_net [odb::dbNet_create $block "${name}_in"]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    $driver_pin disconnect
+    $driver_pin connect $driver_net
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
     $buffer setLocation [$box xMin] [expr {max([$box yMin], 600)}]
     $buffer setPlacementStatus PLACED
     utl::info FLW 41 "[$bterm getName] now driven by $name"
