@@ -80,8 +80,8 @@ covers it. Bench runs are named as ``bench:run`` (top bench) and
      - 1.177 late and 0.87 early on RAM instances, and a lead of at least 30 ps
        at the fast corner.
      - the grade file in the timing reports of both levels; hold at every RAM
-       input in the sign-off runs of both levels (run ``ch_f`` of the third pass: the
-       register files lead their drivers by 37.7 and 77.2 ps at FF)
+       input in the sign-off runs of both levels (run ``ch_g`` of the fourth pass: the
+       register files lead their drivers by 38.8 and 76.3 ps at FF)
    * - R10
      - No top-level rows lay west of ``channel0`` for the ties on its outer
        chain inputs.

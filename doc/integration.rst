@@ -148,7 +148,7 @@ the shape store and 6 mW for the coefficient store, 25 mW in all. The logic's
 power comes from the activity of the sustained-workload testbench run and is
 reported with the sign-off results. On that run the block draws 121.8 mW at
 TT, of which each channel takes 26.0 mW with its register files (runs
-``ch_f`` and ``top_f``).
+``ch_h`` and ``top_h``).
 
 Placement
 =========

@@ -854,7 +854,7 @@ ends at a channel's clock pin off the clock layers, so only the short drop
 from the last buffer to the pin is such a net.
 
 The channel's views come with its mean register clock arrival from its pin
-at each corner (231.9 ps at SS for the routed channel, run ``ch_f``). The
+at each corner (230.7 ps at SS for the routed channel, run ``ch_g``). The
 clock-tree stage compares three means at SS: the channel registers (the
 trunk's arrival plus that insertion), the output stage and the registers of
 the tree builder's tree. It adds BUFx24 delay stages (about 25 ps each)
@@ -890,7 +890,7 @@ fast). The RAM clock pins are taken off the tree before it is built. Each RAM
 then gets its own BUFx24 7 um out from its pin edge, fed from the nearest tree net of
 its clock that runs 70 to 120 ps ahead of the mean register arrival at the
 fast corner. The buffer and the routed wire take about 30 ps of that, so the
-routed channel's register files lead by 37.7 and 77.2 ps at FF (run ``ch_f``).
+routed channel's register files lead by 38.8 and 76.3 ps at FF (run ``ch_g``).
 
 Power
 -----

@@ -226,3 +226,99 @@ in ``top_g``). Both changes are in the clean rebuild below. The flat hold
 miss of 0.5 ps is on ``adc_data[46]`` into ``channel2``'s capture register,
 whose clock arrives 60 ps after the register at the mean that the port
 budget counts from.
+
+Clean rebuild
+=============
+
+``make signoff`` (``JOBS=8``) was started from a fresh clone of commit
+``74538fd`` with an empty build folder. Three later commits reached the
+clone before the stages that they change ran: the output-stage gates as
+ICGx2 (``cea9801``) before the top's clock tree, the ECO's port rule and
+setup margin (``de5e7f0``) before the top's ECO, and the pending list before
+the sign-off command. The first part built both levels (channel 2,657 s, top
+5,375 s) and signed off the channel::
+
+    SIGNOFF PASS rxeq_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The channel of the clean run (``ch_h``) is identical to ``ch_g``: the same
+synthesized netlist and the same final figures. The top's sign-off run then
+showed that the new port rule wrote a broken netlist::
+
+    FAIL  structure    4 of 6 items passed
+            fail loop: 6 combinational loops not listed under [[allow]] what = "loop": (cfg_ready_buffer), ...
+    FAIL  equiv        5 of 7 items passed
+            fail outputs: 6 of 138 outputs differ from the synthesised netlist: cfg_ready, cfg_rsp_data[1], ...
+
+The rule moved the port to a new net and left the driver on the old one,
+which kept the port's name, so the written netlist joined the old net to
+the port and shorted each new buffer. The port now keeps its net and the
+driver moves to a new one (commit ``f87fb68``). The run was stopped and
+``make signoff`` started again in the same clone and build folder after the
+fix reached it. It resumed: the channel and the top up to detailed routing
+were not run again, and the top was rebuilt from its ECO.
+
+Results of the clean rebuild (channel ``ch_h``, top ``top_h``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ch_h``
+     - ``top_h``
+   * - setup WNS at SS, sign-off
+     - +21.0 ps
+     - +13.8 ps
+   * - hold WNS at FF, sign-off
+     - +7.4 ps
+     - +10.6 ps
+   * - flat timing, setup at SS / hold at FF
+     - top only
+     - +13.8 / -2.2 ps
+   * - worst clock-tree pin at SS (60 ps)
+     - 50.1 ps
+     - 56.6 ps (``u_cfg_link.u_cfg_side.u_response_data_gate.u_icg/CLK``)
+   * - port-register skew, flat (30 ps)
+     - top only
+     - 0 of 232 over; worst +20.9 ps at SS, +14.9 ps at FF
+   * - trunk nets off their layers
+     - 26 of 142, worst 2.79 um
+     - 100 of 249, worst 9.94 um on M4
+   * - cells (routed)
+     - 25,618
+     - 25,111
+   * - SLVT share
+     - 0.2%
+     - 1.9%
+
+The three register groups of the top balanced as in ``top_g``, and the
+output stage now sits 3 ps after the channel registers::
+
+    [INFO FLW-0023] Mean clock arrival at SS: channel registers 397.5 ps, output stage 400.6 ps, center 402.8 ps
+
+The top's sign-off run passed ``structure``, ``equiv``, ``rtl``, ``slack``,
+``clocks``, ``ir`` and ``lvs`` and left ``electrical`` open on one data net::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst wire8877/A 0.3382 ns (at most 0.09)
+
+The ECO's slew repair put a wire buffer (``wire8877``) in the narrow channel
+between ``channel2`` and ``channel3``, 19 um below the north band. Global
+routing found no room at the channel's north end and routed the net from
+``wire11869`` 321 um round ``channel3``, through the east channel and the
+south band (180 um of M3 and 141 um of M2). The repair works on placement
+estimates and does not see that detour. ``top_g`` did not have it. The fix
+(keeping repair buffers out of the narrow channels, or a slew repair on the
+extracted parasitics after the ECO's reroute) was not made in this pass.
+
+Flat hold misses by 2.2 ps at FF on ``channel2``'s ``read_out_data[19]``
+into the top's ``east_read_data[19]`` and by up to 1.2 ps on four ADC inputs
+into channel capture registers. The channel's own sign-off meets hold on
+both with its views, and flat timing costs 4 to 6 ps inside a block, as the
+closing notes of the command warn; the channel's 8 ps hold margin did not
+cover it here.
+
+Not done in this pass: the data net detour above, the clock trunk layers,
+flat hold, and the dependency of the top's placement and later stages on
+the channel's timing views (the top's signatures list only its floorplan
+as depending on them; see the flow notes). The split of clock nets after
+global route still acts on four nets of the tree builder's first levels.

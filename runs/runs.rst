@@ -242,6 +242,56 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 25,386
      - 3,562
+   * - ``ch_g``
+     - channel
+     - rebuilt from its clock tree with trunk guides rewritten, sign-off run: SIGNOFF PASS
+     - +21.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_t1``
+     - top
+     - trial of the designed clock tree, from the placement of ``top_f``, routed, no ECO
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - ``top_g``
+     - top
+     - designed clock tree on the views of ``ch_g``, ECO, final, GDS, sign-off run
+     - -16.6
+     - -35.5
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 25,045
+     - 3,527
+   * - ``ch_h``
+     - channel
+     - clean rebuild (``make signoff``), sign-off run: SIGNOFF PASS
+     - +21.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_h``
+     - top
+     - clean rebuild (``make signoff``), resumed at the ECO, sign-off run: open on one data slew
+     - +13.8
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 25,111
+     - 3,534
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -255,5 +305,6 @@ Records:
    first_route
    second_pass
    third_pass
+   fourth_pass
    own_checks
    scan_shift

@@ -12,42 +12,46 @@ detector on its north edge.
 
 ![rxeq_top after routing](runs/rxeq_top_route.png)
 
-The picture shows the routed top (run `top_f`): the four channels as hard
-macros (`channel2` and `channel3` mirrored), the shape store (west) and the
-coefficient store (east) at the center, the top's own cells and the M7 to M9
-power straps.
+The picture shows the routed top of the clean rebuild (run `top_h`): the
+four channels as hard macros (`channel2` and `channel3` mirrored), the shape
+store (west) and the coefficient store (east) at the center, the top's own
+cells and the M7 to M9 power straps.
 
-**Status: not signed off.** Both levels are routed to GDS on the frozen RTL
-and have a full sign-off run. The channel signs off (`SIGNOFF PASS`, run
-`ch_f`). The top meets setup and hold at every corner and mode and is open
-on two clock-tree pins over the 90 ps slew limit at SS, and on two checks of
-the command that cannot judge the channels' rewired scan inputs. Our own
-clock-slew, clock-layer and port-skew checks still fail at the top, and the
-channel's clock-layer check fails on short jogs. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Status: not signed off.** `make signoff` was run from a fresh clone with
+an empty build folder (runs `ch_h` and `top_h`, see
+[runs/fourth_pass.rst](runs/fourth_pass.rst)). The channel signs off
+(`SIGNOFF PASS`). The top meets setup and hold at every corner and mode on
+the channel's views (flat timing misses hold by 2.2 ps at FF), every clock-tree pin is under the 60 ps clock limit at SS, TT and FF, but
+one data net that global routing detoured round `channel3` has 338 ps of
+slew, so the command leaves the top open on `electrical` (`SIGNOFF OPEN`,
+28 passed). Our own
+clock-layer check still fails at both levels on short pieces of trunk nets
+off their layers. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +19.4 ps; top +4.4 ps (flat timing +4.4 ps) | `ch_f`, `top_f` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +7.8 ps; top +9.7 ps (flat timing +0.7 ps) | `ch_f`, `top_f` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_f` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 9 of 232 port registers over at SS, worst 42.7 ps; none at FF | `top_f`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.0 ps; top +13.8 ps (flat timing +13.8 ps) | `ch_h`, `top_h` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +7.4 ps; top +10.6 ps (flat timing -2.2 ps, a channel read into the top and four ADC inputs) | `ch_h`, `top_h` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_h` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst +20.9 ps) and at FF (worst +14.9 ps) | `top_h`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_f` |
-| cells at the top | about 18,000 | 25,386 routed, 19,929 synthesized | `top_f` |
-| channel utilization | 52% | 51.2% placed, 54.1% routed (band 49% to 55%) | `ch_f` |
-| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_f` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.9% | `ch_f`, `top_f` |
-| max transition, data | 90 ps | channel met; top met on data pins, 2 clock-tree pins over at SS (100.9 and 94.0 ps) | `ch_f`, `top_f` |
-| max transition, clock | 60 ps | channel met (worst 49.2 ps at SS); top 9 of 4,629 tree pins over at SS, worst 100.9 ps | `ch_f`, `top_f` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 21 of 142 trunk nets jog off their layers; top 92 of 243, the channel trunk and the clk_cfg root on M6-M7 | `ch_f`, `top_f` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_f`, `top_f` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_f`, `top_f` |
+| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_h` |
+| cells at the top | about 18,000 | 25,111 routed, 19,929 synthesized | `top_h` |
+| channel utilization | 52% | 51.2% placed, 54.6% routed | `ch_h` |
+| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_h`, `top_h` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_h` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.9% | `ch_h`, `top_h` |
+| max transition, data | 90 ps | channel met; top 1 pin over at every corner (338 ps at `wire8877/A`, a net detoured round `channel3`) | `ch_h`, `top_h` |
+| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 50.1 ps, top worst 56.6 ps at SS | `ch_h`, `top_h` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 26 of 142 trunk nets with pieces of 1.0 to 2.8 um off their layers; top 100 of 249, pieces up to 9.9 um on M4 in the north band | `ch_h`, `top_h` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_h`, `top_h` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_h`, `top_h` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
@@ -83,12 +87,12 @@ Verilog, SBY with z3 (for `make proof` only), Python 3 and KLayout, the
 ASAP7 platform under `$FLOW_HOME`, and the `signoff` command, which is the
 project's sign-off. Only `SIGNOFF PASS` is signed off.
 
-The command can't judge one part of the top. Its `equiv` and `rtl` checks
-compare the channels' `scan_in` pins, which the scan stitch rewires from the
-RTL's ties to top flops, and its `[[inserted]]` list takes top ports only.
-Those two items stay open in `signoff/pending` as `tool:` rows, and the scan
-shift simulation (`make scan-shift`), which shifts through every chain of the
-routed netlists, stands in for them.
+`make signoff` builds both levels, runs the command at each level and then
+our own scripts, and ends with the wall time of every tool run that it
+started. It resumes: a stage whose inputs are unchanged by content since
+the last run is not run again, so a run that a session's end cut short is
+continued by starting `make signoff` again in the same checkout and build
+folder.
 
 ## Use
 
