@@ -322,3 +322,47 @@ flat hold, and the dependency of the top's placement and later stages on
 the channel's timing views (the top's signatures list only its floorplan
 as depending on them; see the flow notes). The split of clock nets after
 global route still acts on four nets of the tree builder's first levels.
+
+The resumed run ended ``signoff: 7 passed, 2 failed``: both builds, both
+sign-off runs (``SIGNOFF PASS rxeq_channel: 28 passed``; ``SIGNOFF OPEN
+rxeq_top (not signed off): 28 passed; open: electrical``), clock slew at
+both levels (every mode and corner), the layout check and the scan shift
+passed; the clock-layer check and flat timing failed. ``make
+check-clock-layers`` stops at the channel's failure, so the top's layers
+were read with the same script outside the run (100 of 249). ``lock`` is not
+applicable in a clone outside the project tree. The four-state check was not
+part of ``make signoff`` (CI runs it and it passes); it is now. The
+wall time of every tool run, from the run's logs (the first part, then the
+resumed part; sign-off and own checks not listed)::
+
+    2026-12-26T14:16:54Z    49 s  rxeq_channel yosys flow/synth.tcl
+    2026-12-26T14:17:15Z    20 s  rxeq_channel openroad flow/rxeq_channel/floorplan.tcl
+    2026-12-26T14:17:49Z    34 s  rxeq_channel openroad flow/rxeq_channel/pdn.tcl
+    2026-12-26T14:19:59Z   130 s  rxeq_channel openroad flow/place.tcl
+    2026-12-26T14:23:25Z   206 s  rxeq_channel openroad flow/cts.tcl
+    2026-12-26T14:26:52Z   207 s  rxeq_channel openroad flow/grt.tcl
+    2026-12-26T14:57:30Z  1838 s  rxeq_channel openroad flow/route.tcl
+    2026-12-26T14:58:44Z    74 s  rxeq_channel openroad flow/final.tcl
+    2026-12-26T14:58:51Z     7 s  klayout flow/stream_gds.py
+    2026-12-26T14:59:22Z    31 s  rxeq_channel openroad flow/views.tcl
+    2026-12-26T14:59:50Z    28 s  rxeq_channel openroad flow/views.tcl
+    2026-12-26T15:00:22Z    32 s  rxeq_channel openroad flow/views.tcl
+    2026-12-26T15:01:00Z    38 s  rxeq_top yosys flow/synth.tcl
+    2026-12-26T15:01:33Z    31 s  rxeq_top openroad flow/rxeq_top/floorplan.tcl
+    2026-12-26T15:02:46Z    73 s  rxeq_top openroad flow/rxeq_top/pdn.tcl
+    2026-12-26T15:06:48Z   242 s  rxeq_top openroad flow/place.tcl
+    2026-12-26T15:12:42Z   354 s  rxeq_top openroad flow/cts.tcl
+    2026-12-26T15:18:50Z   368 s  rxeq_top openroad flow/grt.tcl
+    2026-12-26T15:50:58Z  1928 s  rxeq_top openroad flow/route.tcl
+    2026-12-26T15:51:25Z    27 s  rxeq_top openroad flow/eco_extract.tcl
+    2026-12-26T16:10:30Z  1145 s  rxeq_top openroad flow/eco.tcl
+    2026-12-26T16:10:59Z    29 s  rxeq_top openroad flow/eco_extract.tcl
+    2026-12-26T16:28:27Z  1048 s  rxeq_top openroad flow/eco_setup.tcl
+    2026-12-26T16:29:37Z    69 s  rxeq_top openroad flow/final.tcl
+    2026-12-26T16:29:57Z    19 s  klayout flow/stream_gds.py
+    2026-12-26T16:52:40Z    25 s  rxeq_top openroad flow/eco_extract.tcl
+    2026-12-26T17:11:08Z  1108 s  rxeq_top openroad flow/eco.tcl
+    2026-12-26T17:11:36Z    28 s  rxeq_top openroad flow/eco_extract.tcl
+    2026-12-26T17:30:59Z  1163 s  rxeq_top openroad flow/eco_setup.tcl
+    2026-12-26T17:32:06Z    67 s  rxeq_top openroad flow/final.tcl
+    2026-12-26T17:32:20Z    14 s  klayout flow/stream_gds.py

@@ -50,6 +50,7 @@ step clock_slew make check-clock-slew
 step layout make check-layout
 step flat_timing make -j 4 flat-timing
 step scan_shift make scan-shift
+step xcheck make xcheck
 
 echo "Tool runs and their wall times:"
 cat "$STAGE_TIMES"
