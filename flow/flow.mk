@@ -20,6 +20,8 @@ VIEWS       := $(BUILD)/rxeq_channel/views
 VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(foreach corner,slow typical fast,$(VIEWS)/rxeq_channel_$(corner).lib $(VIEWS)/rxeq_channel_$(corner).insertion)
 
 sdc_files = $(wildcard constraints/$(1).*.sdc)
+# Every top stage that times reads the channel's views
+view_files = $(if $(filter rxeq_top,$(1)),$(VIEW_FILES))
 
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -54,14 +56,14 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 	python3 flow/cell_report.py $(BUILD)/$(1)/synth.json > $(BUILD)/$(1)/reports/synth_cells.txt
 
 $(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $(SETUP_FILES) flow/$(1)/floorplan.tcl \
-    flow/scan_replace.tcl $(call sdc_files,$(1)) $(if $(filter rxeq_top,$(1)),$(VIEW_FILES)) FORCE
+    flow/scan_replace.tcl $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.odb $(SETUP_FILES) flow/$(1)/pdn.tcl FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl \
-    $(call sdc_files,$(1)) FORCE
+    $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sig
@@ -80,17 +82,18 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
 
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
-    $(call sdc_files,$(1)) FORCE
+    $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) \
+    $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
-    flow/eco_route.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) FORCE
+    flow/eco_route.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
@@ -106,7 +109,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
 	$$(call check_log,$(BUILD)/$(1)/logs/eco_setup.log)
 
 $(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/$(if $(filter rxeq_top,$(1)),eco,route).odb $(SETUP_FILES) flow/final.tcl \
-    $(call sdc_files,$(1)) FORCE
+    $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/gds.sig: $(BUILD)/$(1)/final.odb flow/stream_gds.py \

@@ -162,6 +162,25 @@ if {$level eq "rxeq_channel"} {
         chain_sink "scan_out\[$chain\]" [place_buffer scan_channel_buffer_$chain $pin_x [expr {$pin_y - 2500}] $channel_out]
         incr chain
     }
-    chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] [snake $config_flops]]
+    # Chain 8 runs from the north band down to the center, because its ports
+    # lie at the middle of the south edge. Snaking from the south ended it at
+    # the north-east corner, and repair carried its last net 300 um round
+    # through the narrow channel beside channel3 (run top_h).
+    set bands [dict create]
+    foreach inst $config_flops {
+        dict lappend bands [expr {[lindex [$inst getLocation] 1] / 10000}] $inst
+    }
+    set config_order {}
+    set index 0
+    foreach band [lsort -integer -decreasing [dict keys $bands]] {
+        set keyed [lmap inst [dict get $bands $band] {list [lindex [$inst getLocation] 0] $inst}]
+        set keyed [lsort -integer -index 0 $keyed]
+        if {$index % 2} {
+            set keyed [lreverse $keyed]
+        }
+        lappend config_order {*}[lmap entry $keyed {lindex $entry 1}]
+        incr index
+    }
+    chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] $config_order]
 }
 utl::info FLW 3 "Scan chains stitched over [llength $scan_flops] flops"

@@ -63,6 +63,25 @@ proc read_constraints {{tree_built 0}} {
     set_parasitics
     set ::clock_tree_built $tree_built
     read_sdc constraints/$level.func.sdc
+
+    # Channel pins
+    # A channel's timing view holds one delay for each arc, its slowest
+    # nominal path, and the top's derates act on that alone. In flat timing of
+    # run top_h hold across a channel pin was up to 15 ps worse than the
+    # view showed for paths out of a channel and 22 ps worse for paths into
+    # one, which is the OCV on the channel's own tree and cells. The top's
+    # repairs therefore see the channels' arcs derated early to 0.85 and the
+    # checks inside a channel with 25 ps more hold uncertainty. A pin's
+    # uncertainty replaces its clock's, so setup is given again. The SDC
+    # leaves this out, because the sign-off command reads a pin's
+    # uncertainty against every clock.
+    if {$level eq "rxeq_top"} {
+        set channels [get_cells {channel0 channel1 channel2 channel3}]
+        set clock_pins [get_pins -of_objects $channels -filter "name == clk_smp"]
+        set_timing_derate -early -cell_delay 0.85 $channels
+        set_clock_uncertainty -setup 30 $clock_pins
+        set_clock_uncertainty -hold 33 $clock_pins
+    }
 }
 
 # Signal and clock layers of the level
