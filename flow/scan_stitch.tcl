@@ -89,9 +89,14 @@ proc chain_sink {port net} {
 # One chain from a source net through the flops; returns the last net
 proc stitch {source flops} {
     set block [ord::get_db_block]
-    # No chain may end on a synchronizer's first stage
-    if {[llength $flops] > 1 && [string match *stage1* [[lindex $flops end] getName]]} {
-        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    # No chain may end on a synchronizer's first stage, so the last flop that
+    # is not one moves to the end
+    set last [llength $flops]
+    while {$last > 0 && [string match *stage1* [[lindex $flops [expr {$last - 1}]] getName]]} {
+        incr last -1
+    }
+    if {$last > 0 && $last < [llength $flops]} {
+        set flops [concat [lrange $flops 0 $last-2] [lrange $flops $last end] [lindex $flops $last-1]]
     }
     set previous $source
     foreach inst $flops {
@@ -162,25 +167,32 @@ if {$level eq "rxeq_channel"} {
         chain_sink "scan_out\[$chain\]" [place_buffer scan_channel_buffer_$chain $pin_x [expr {$pin_y - 2500}] $channel_out]
         incr chain
     }
-    # Chain 8 runs from the north band down to the center, because its ports
-    # lie at the middle of the south edge. Snaking from the south ended it at
-    # the north-east corner, and repair carried its last net 300 um round
-    # through the narrow channel beside channel3 (run top_h).
-    set bands [dict create]
+    # Chain 8 holds the clk_cfg flops, which lie along the north band east of
+    # the center, while its ports lie at the middle of the south edge. The
+    # chain runs out along the northern half of its flops and back along the
+    # rest, so that both ends lie on the side nearer the ports. A snake from
+    # the south ended at the north-east corner, and repair carried its last
+    # net 300 um round through the narrow channel beside channel3 (run top_h).
+    set heights [lsort -integer [lmap inst $config_flops {lindex [$inst getLocation] 1}]]
+    set middle_y [lindex $heights [expr {[llength $heights] / 2}]]
+    set outward {}
+    set back {}
     foreach inst $config_flops {
-        dict lappend bands [expr {[lindex [$inst getLocation] 1] / 10000}] $inst
-    }
-    set config_order {}
-    set index 0
-    foreach band [lsort -integer -decreasing [dict keys $bands]] {
-        set keyed [lmap inst [dict get $bands $band] {list [lindex [$inst getLocation] 0] $inst}]
-        set keyed [lsort -integer -index 0 $keyed]
-        if {$index % 2} {
-            set keyed [lreverse $keyed]
+        lassign [$inst getLocation] x y
+        if {$y >= $middle_y} {
+            lappend outward [list $x $inst]
+        } else {
+            lappend back [list $x $inst]
         }
-        lappend config_order {*}[lmap entry $keyed {lindex $entry 1}]
-        incr index
     }
+    set port_box [[lindex [[$block findBTerm "scan_out\[8\]"] getBPins] 0] getBBox]
+    set xs [lmap entry [concat $outward $back] {lindex $entry 0}]
+    set west_nearer [expr {abs([tcl::mathfunc::min {*}$xs] - [$port_box xMin]) \
+        <= abs([tcl::mathfunc::max {*}$xs] - [$port_box xMin])}]
+    set out_order [expr {$west_nearer ? "-increasing" : "-decreasing"}]
+    set back_order [expr {$west_nearer ? "-decreasing" : "-increasing"}]
+    set config_order [lmap entry [concat [lsort -integer $out_order -index 0 $outward] \
+        [lsort -integer $back_order -index 0 $back]] {lindex $entry 1}]
     chain_sink "scan_out\[8\]" [stitch [chain_source "scan_in\[8\]"] $config_order]
 }
 utl::info FLW 3 "Scan chains stitched over [llength $scan_flops] flops"
