@@ -22,6 +22,7 @@ global_route -start_incremental
 # more than 10 um away, gets one beside it. A BUFx4 45 um from its port gave
 # cfg_rsp_data[7] 95.8 ps at SS (run top_g).
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffer_nets {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
         continue
@@ -54,6 +55,7 @@ foreach bterm [$block getBTerms] {
     # shorted the buffer's input to its output.
     set buffer [odb::dbInst_create $block $port_buffer $name]
     set driver_net [odb::dbNet_create $block "${name}_in"]
+    lappend port_buffer_nets "${name}_in"
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -67,17 +69,47 @@ foreach bterm [$block getBTerms] {
 }
 
 # Slew and hold repairs
+# Only the nets over a limit on the extracted parasitics, and the nets into
+# new port buffers, are open to the slew repair. With every net open it also
+# rebuffered nets that had routed within the limits, and one new net that
+# found no room in the north band was routed 340 um through the south band
+# (315 ps, trial run top_t2). The test controls are freed first, because
+# case analysis hides the slew of scan_en and of the shift paths.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set violators $reports/eco_repair.violators.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set repair_nets [dict create]
+foreach name $port_buffer_nets {
+    dict set repair_nets $name 1
+}
+set file [open $violators]
+foreach line [split [read $file] \n] {
+    if {![string match *VIOLATED* $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        utl::error FLW 42 "unparsed line in $violators: $line"
+    }
+    set pattern [string map {[ \\[ ] \\]} $pin_name]
+    set object [expr {[string first / $pin_name] >= 0 ? [get_pins $pattern] : [get_ports $pattern]}]
+    dict set repair_nets [get_full_name [get_nets -of_objects $object]] 1
+}
+close $file
+set held_nets [lmap net [get_nets *] {
+    expr {[dict exists $repair_nets [get_full_name $net]] ? [continue] : $net}
+}]
+utl::info FLW 43 "[dict size $repair_nets] nets open to the slew repair, [llength $held_nets] held"
+
 # The resizer has no parasitics for the nets that it makes, and with only the
 # extracted ones its first ECO fell back on wire-load models, inserted 55
 # buffers and lost 65 ps on the link's read pointer. It works on placement
-# estimates for every net here, as in the clock-tree stage, with the margins
-# of the global-route stage. The test controls are freed for the slew
-# repair, because case analysis hides the slew of scan_en and of the shift
-# paths.
+# estimates here, as in the clock-tree stage, with the margins of the
+# global-route stage.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_clock_nets
+set_dont_touch $held_nets
 repair_design -slew_margin 30 -cap_margin 10
+unset_dont_touch $held_nets
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
 unset_case_analysis [get_ports scan_en]
