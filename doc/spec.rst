@@ -819,6 +819,14 @@ the capture flops' clock latency plus hold. The capture flops sit next to the
 channel's clock pin to keep that latency small, and the remainder is made up
 with hold buffers on the 88 inputs.
 
+A channel's timing view holds one delay for each arc, its slowest nominal
+path, so the top's derates can't show the OCV inside a channel. Flat timing
+found hold across a channel pin 15 ps worse than the view on paths out of a
+channel and 22 ps worse on paths into one (run ``top_h``). The top's flow
+therefore derates the channels' arcs early to 0.85 and gives the checks
+inside a channel 33 ps of hold uncertainty, and flat timing of both
+netlists judges the result.
+
 Clock plan
 ----------
 
