@@ -292,6 +292,16 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 25,111
      - 3,534
+   * - ``top_t2``
+     - top
+     - trial of the boundary hold margins and chain 8's order, 6 threads, routed; ECO stopped at its setup step (-513.7 ps, a rebuffered net detoured)
+     - -0.3 (global route)
+     - -0.3
+     - +12.0 (FF, global route)
+     - 0
+     - 0
+     - 25,008
+     - 3,521
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
