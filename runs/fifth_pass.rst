@@ -72,9 +72,9 @@ repair placed its buffers on placement estimates, and the reroute then found
 no room at the north end of the narrow channel and took 321 um round
 ``channel3``.
 
-The ``clk_cfg`` flops lie along the north band east of the center (533 of
-619 in its top 10 um, the rest below it and 14 in that narrow channel), and
-both chain 8 ports lie at the middle of the south edge. A snake from either
+The ``clk_cfg`` flops lie along the north band east of the center (in the
+trial placement 533 of 619 above y = 100 um, the rest below it and 14 in
+that narrow channel), and both chain 8 ports lie at the middle of the south edge. A snake from either
 end leaves one end of the chain 100 to 200 um east. Chain 8 now runs east
 along the northern half of its flops and back west along the rest, so that
 both ends lie at the west end of the band, beside the center. A trial
@@ -106,3 +106,130 @@ The slew repair is now open only to the nets that are over a limit on the
 extracted parasitics, with the test controls freed, and to the nets into new
 port buffers. Every other net is held with ``set_dont_touch`` while it runs.
 On ``top_t2``'s database that opens two nets and holds 25,754.
+
+Clean rebuild
+=============
+
+``make signoff`` (``JOBS=8``, 8 threads a stage) ran from a fresh clone of
+commit ``61743f5`` with an empty build folder. It was stopped once, during
+the top's detailed route, when the trial showed the ECO's churn, and resumed
+in the same folder at commit ``d2e3279`` (the ECO fix), which reran the
+top's detailed route and everything after it. The channel came out
+identical to ``ch_h`` (same netlist, views and summary), as the channel's
+flow did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - channel (s)
+     - top (s)
+   * - synthesis
+     - about 40
+     - 27
+   * - floorplan, power grid
+     - 58
+     - 88
+   * - placement and scan stitch
+     - 150
+     - 179
+   * - clock tree
+     - 234
+     - 401
+   * - global route and repair
+     - 239
+     - 421
+   * - detailed route
+     - about 2,000
+     - 2,077 (after the resume)
+   * - ECO (extraction, repairs, reroute, setup step)
+     -
+     - 2,314
+   * - fill, GDS, views
+     - about 170
+     - 77
+   * - sign-off run
+     - 559
+     - 1,276
+
+Every tool run's wall time is in ``build/signoff_logs/stage_times.log``. The
+resume rewrote that file, so the channel's and the top's first stages above
+are from the first invocation's lines as they were printed. ``make signoff``
+now appends to the file after a line that marks each start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top_h``
+     - ``top_i``
+   * - setup at SS, top's view
+     - +13.8 ps
+     - +16.9 ps
+   * - hold at FF, top's view
+     - +10.6 ps
+     - +11.3 ps
+   * - ECO setup step start (SS)
+     - -130.6 ps
+     - -0.2 ps
+   * - data slew over 90 ps
+     - 1 pin (338 ps)
+     - none
+   * - flat setup at SS
+     - +13.8 ps
+     - -8.4 ps
+   * - flat hold at FF (func, shift)
+     - -2.2 ps, -2.2 ps
+     - +8.6 ps, +8.6 ps
+   * - port-register skew, worst
+     - +20.9 ps
+     - +20.6 ps
+   * - clock slew, worst clock-tree pin
+     - 56.6 ps
+     - 50.8 ps
+   * - clock trunk nets off their layers
+     - 100 of 249, 9.94 um
+     - 95 of 248, 39.84 um
+   * - cells
+     - 25,111
+     - 25,125
+
+The top's sign-off run failed only its ``electrical`` item, on the pending
+row of the old detour::
+
+    fail pending/slew/*: nothing fails under the pending row rxeq_top:electrical:slew/*: remove the row
+
+The row was removed and the top's sign-off run repeated on the same build,
+with the same command that ``make signoff`` uses::
+
+    PASS  electrical   13 of 13 items passed, 131 s
+    SIGNOFF PASS rxeq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The channel's run gave ``SIGNOFF PASS rxeq_channel: 28 passed``. Both
+``record`` items passed, so ``runs/signoff.csv`` was not renewed. Static IR
+drop is 0.95% (VDD) and 0.74% (VSS) at the top, 0.61% and 0.55% in the
+channel, and the top draws 121.74 mW.
+
+Our own checks: clock slew, layout, scan shift and the four-state check
+pass. Flat timing fails at SS on setup::
+
+    FAIL setup func slow WNS -8.4 ps, TNS -85.1 ps
+
+Every failing endpoint is a ``sample0`` capture register behind an ADC pin
+(``channel3/sample0[7]_reg`` worst). The top's hold repair gave these inputs
+an HB4xp67 (113 ps at SS) for the boundary hold margin, on top of the
+channel's own two on the same path, and the top's view didn't see the setup
+cost, because the channel view's setup arc leaves out the late derate on the
+channel's 254 ps of internal path (about 30 ps). The same margin is needed
+on the setup side of the checks inside a channel, with a smaller delay cell
+for the hold fix. Not done in this pass.
+
+The clock-layer check now runs at both levels even when the channel fails
+(``make -k``). The channel's 26 nets are the same as ``ch_h``'s. At the top
+the east output-stage riser came out on M5 for 39.8 um of the narrow channel
+between ``channel2`` and ``channel3``. The three attempts of the fourth pass
+stand, and this pass made no new one.
+
+CI (``.ci/run`` on a clean clone of ``a017d8d`` with an empty ``HOME``, run
+beside the top's repeated sign-off run): 8 passed, 0 failed, 1,262 s of
+steps. The later commits change documents and ``scripts/signoff.sh`` only.

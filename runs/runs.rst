@@ -302,6 +302,26 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 25,008
      - 3,521
+   * - ``ch_i``
+     - channel
+     - clean rebuild (``make signoff``) of the fifth pass, sign-off run: SIGNOFF PASS (identical to ``ch_h``)
+     - +21.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_i``
+     - top
+     - clean rebuild (``make signoff``) of the fifth pass, resumed at the detailed route, sign-off run: SIGNOFF PASS (29 passed) once the stale slew row left pending
+     - +16.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 25,125
+     - 3,533
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -316,5 +336,6 @@ Records:
    second_pass
    third_pass
    fourth_pass
+   fifth_pass
    own_checks
    scan_shift

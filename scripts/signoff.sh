@@ -9,10 +9,11 @@ passed=0
 failed=0
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
-# Wall time of every tool run that make starts below; stages whose inputs
-# are unchanged by content are not run again and do not appear
+# Wall time of every tool run that make starts below. A resumed run appends
+# to the times of the runs before it, after a line that marks its start.
+# Stages whose inputs are unchanged by content are not run again.
 export STAGE_TIMES=$log_dir/stage_times.log
-: > "$STAGE_TIMES"
+echo "# make signoff started $(date -u +%Y-%m-%dT%H:%M:%SZ) at $(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> "$STAGE_TIMES"
 
 step() {
     local name=$1
@@ -45,9 +46,9 @@ step signoff_channel verdict signoff_channel signoff run signoff/rxeq_channel.to
 step signoff_top verdict signoff_top signoff run signoff/rxeq_top.toml -j "$jobs"
 
 # Own checks
-step clock_layers make check-clock-layers
-step clock_slew make check-clock-slew
-step layout make check-layout
+step clock_layers make -k check-clock-layers
+step clock_slew make -k check-clock-slew
+step layout make -k check-layout
 step flat_timing make -j 4 flat-timing
 step scan_shift make scan-shift
 step xcheck make xcheck

@@ -12,46 +12,45 @@ detector on its north edge.
 
 ![rxeq_top after routing](runs/rxeq_top_route.png)
 
-The picture shows the routed top of the clean rebuild (run `top_h`): the
+The picture shows the routed top of the clean rebuild (run `top_i`): the
 four channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
 **Status: not signed off.** `make signoff` was run from a fresh clone with
-an empty build folder (runs `ch_h` and `top_h`, see
-[runs/fourth_pass.rst](runs/fourth_pass.rst)). The channel signs off
-(`SIGNOFF PASS`). The top meets setup and hold at every corner and mode on
-the channel's views (flat timing misses hold by 2.2 ps at FF), every clock-tree pin is under the 60 ps clock limit at SS, TT and FF, but
-one data net that global routing detoured round `channel3` has 338 ps of
-slew, so the command leaves the top open on `electrical` (`SIGNOFF OPEN`,
-28 passed). Our own
-clock-layer check still fails at both levels on short pieces of trunk nets
-off their layers. Every miss stands in `signoff/pending` with its figure and
-cause.
+an empty build folder (runs `ch_i` and `top_i`, see
+[runs/fifth_pass.rst](runs/fifth_pass.rst)). The sign-off command gives
+`SIGNOFF PASS` at both levels: the channel with 28 checks passed, the top
+with 29 on a repeat of its run after a stale pending row was removed. Two of
+our own checks still fail. Flat timing of both netlists misses setup by
+8.4 ps at SS on ADC inputs into the channels' capture registers, and the
+clock-layer check finds pieces of trunk nets off their layers at both
+levels. Both misses stand in `signoff/pending` with their figures and
+causes.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.0 ps; top +13.8 ps (flat timing +13.8 ps) | `ch_h`, `top_h` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +7.4 ps; top +10.6 ps (flat timing -2.2 ps, a channel read into the top and four ADC inputs) | `ch_h`, `top_h` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_h` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst +20.9 ps) and at FF (worst +14.9 ps) | `top_h`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.0 ps; top +16.9 ps (flat timing -8.4 ps on ADC inputs into the channels) | `ch_i`, `top_i` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +7.4 ps; top +11.3 ps (flat timing +8.6 ps in both modes) | `ch_i`, `top_i` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_i` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst +20.6 ps) and at FF (worst +14.9 ps) | `top_i`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_h` |
-| cells at the top | about 18,000 | 25,111 routed, 19,929 synthesized | `top_h` |
-| channel utilization | 52% | 51.2% placed, 54.6% routed | `ch_h` |
-| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_h`, `top_h` |
-| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_h` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.9% | `ch_h`, `top_h` |
-| max transition, data | 90 ps | channel met; top 1 pin over at every corner (338 ps at `wire8877/A`, a net detoured round `channel3`) | `ch_h`, `top_h` |
-| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 50.1 ps, top worst 56.6 ps at SS | `ch_h`, `top_h` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 26 of 142 trunk nets with pieces of 1.0 to 2.8 um off their layers; top 100 of 249, pieces up to 9.9 um on M4 in the north band | `ch_h`, `top_h` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_h`, `top_h` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_h`, `top_h` |
+| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_i` |
+| cells at the top | about 18,000 | 25,125 routed, 19,929 synthesized | `top_i` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed | `ch_i` |
+| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_i`, `top_i` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_i` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.6% | `ch_i`, `top_i` |
+| max transition, data | 90 ps | met at both levels, every corner | `ch_i`, `top_i` |
+| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 50.1 ps, top worst 50.8 ps at SS | `ch_i`, `top_i` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 26 of 142 trunk nets with pieces of 1.0 to 2.8 um off their layers; top 95 of 248, up to 39.8 um of M5 on the east output-stage riser | `ch_i`, `top_i` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_i`, `top_i` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_i`, `top_i` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
@@ -92,7 +91,8 @@ our own scripts, and ends with the wall time of every tool run that it
 started. It resumes: a stage whose inputs are unchanged by content since
 the last run is not run again, so a run that a session's end cut short is
 continued by starting `make signoff` again in the same checkout and build
-folder.
+folder. Each start appends a marked section to
+`build/signoff_logs/stage_times.log`.
 
 ## Use
 
