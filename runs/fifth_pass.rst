@@ -51,8 +51,8 @@ its ``sdc`` item::
 
     fail uncertainty/func: clk_cfg setup: 0.03 ns (above 0 and at least 0.06)
 
-It reads a pin's uncertainty against every clock, though only ``clk_smp``
-reaches a channel's clock pin. The margins therefore stay in the flow, and
+It judged the pin's 30 ps against ``clk_cfg``'s limit, though only
+``clk_smp`` reaches a channel's clock pin. The margins therefore stay in the flow, and
 flat timing judges the result.
 
 The scan_out net round channel3
