@@ -179,7 +179,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 # scan_en is freed so that the shift paths into SI are repaired too. A flat
 # timing run costs 4 to 6 ps inside a block, which the channel's margin
 # covers, and 8 ps at the top's paths from the channels.
-unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
+allow_hold_buffers
 set hold_margin [expr {$level eq "rxeq_top" ? 12 : 8}]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -111,7 +111,7 @@ set_dont_touch $held_nets
 repair_design -slew_margin 30 -cap_margin 10
 unset_dont_touch $held_nets
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
+allow_hold_buffers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12 -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]

@@ -16,6 +16,8 @@ YOSYS    := scripts/timed.sh yosys
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
 SETUP_FILES := flow/setup.tcl constraints/grade.sdc
+# Stages that time a level also read its own margins, where it has them
+level_setup = $(SETUP_FILES) $(wildcard flow/$(1)/boundary.tcl)
 VIEWS       := $(BUILD)/rxeq_channel/views
 VIEW_FILES  := $(VIEWS)/rxeq_channel.lef $(foreach corner,slow typical fast,$(VIEWS)/rxeq_channel_$(corner).lib $(VIEWS)/rxeq_channel_$(corner).insertion)
 
@@ -62,7 +64,7 @@ $(BUILD)/$(1)/floorplan.sig: $(BUILD)/$(1)/synth.v $(SETUP_FILES) flow/$(1)/floo
 $(BUILD)/$(1)/pdn.sig: $(BUILD)/$(1)/floorplan.odb $(SETUP_FILES) flow/$(1)/pdn.tcl FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/pdn.odb $(call level_setup,$(1)) flow/place.tcl flow/scan_stitch.tcl \
     $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
@@ -81,18 +83,18 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	    || (tail -20 $(BUILD)/$(1)/logs/place.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
 
-$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(SETUP_FILES) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(call level_setup,$(1)) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
     $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(SETUP_FILES) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) \
+$(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(call level_setup,$(1)) flow/grt.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) \
     $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(SETUP_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
+$(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(call level_setup,$(1)) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
     flow/eco_route.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
@@ -108,7 +110,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
 	    || (tail -20 $(BUILD)/$(1)/logs/eco_setup.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/eco_setup.log)
 
-$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/$(if $(filter rxeq_top,$(1)),eco,route).odb $(SETUP_FILES) flow/final.tcl \
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/$(if $(filter rxeq_top,$(1)),eco,route).odb $(call level_setup,$(1)) flow/final.tcl \
     $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 

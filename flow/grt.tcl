@@ -129,7 +129,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
+allow_hold_buffers
 set hold_margin [expr {$level eq "rxeq_top" ? 12 : 8}]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing

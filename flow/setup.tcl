@@ -64,23 +64,24 @@ proc read_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     read_sdc constraints/$level.func.sdc
 
-    # Channel pins
-    # A channel's timing view holds one delay for each arc, its slowest
-    # nominal path, and the top's derates act on that alone. In flat timing of
-    # run top_h hold across a channel pin was up to 15 ps worse than the
-    # view showed for paths out of a channel and 22 ps worse for paths into
-    # one, which is the OCV on the channel's own tree and cells. The top's
-    # repairs therefore see the channels' arcs derated early to 0.85 and the
-    # checks inside a channel with 25 ps more hold uncertainty. A pin's
-    # uncertainty replaces its clock's, so setup is given again. The SDC
-    # leaves this out, because the sign-off command reads a pin's
-    # uncertainty against every clock.
+    # Margins at the channels' pins
+    if {[file exists flow/$level/boundary.tcl]} {
+        source flow/$level/boundary.tcl
+    }
+}
+
+# Hold buffers
+# The hold repair takes one buffer for the whole run, the one with the most
+# delay per area, which is HB4xp67 (113 ps at SS, 34 ps at FF). At the top
+# the ADC paths into the channels need a few picoseconds of hold at FF and
+# have little setup room at SS, so the top gets HB1xp67 alone and adds as
+# many as a path needs.
+proc allow_hold_buffers {} {
+    global level
     if {$level eq "rxeq_top"} {
-        set channels [get_cells {channel0 channel1 channel2 channel3}]
-        set clock_pins [get_pins -of_objects $channels -filter "name == clk_smp"]
-        set_timing_derate -early -cell_delay 0.85 $channels
-        set_clock_uncertainty -setup 30 $clock_pins
-        set_clock_uncertainty -hold 33 $clock_pins
+        unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+    } else {
+        unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_*]
     }
 }
 
