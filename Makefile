@@ -14,6 +14,7 @@ help:
 	@echo "make ci        checks that CI runs (about 20 minutes)"
 	@echo "make bench     both testbenches on the RTL"
 	@echo "make signoff   every level from a clean checkout to sign-off (hours)"
+	@echo "make handoff   hand-off views of the routed levels, each read back"
 
 # Reference model cases
 cases:
@@ -41,6 +42,7 @@ proof:
 include flow/flow.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/handoff.mk
 
 # Both levels to GDS, the sign-off command and the project's own checks
 signoff:

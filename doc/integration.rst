@@ -2,98 +2,224 @@
 rxeq integration notes
 =======================
 
-rxeq is a hard block of 434.16 x 108.54 um that equalizes four lidar channels. The
-16-channel receiver places four of them. Each block sits in a strip with the
-ADC on its south long edge and the peak detector on its north long edge, and
-takes its configuration link on the east edge. The behaviour at the pins is
-given in *rxeq interface* and the design in *rxeq specification*. This page
-lists what the receiver gets from us and what it must provide.
+``rxeq_top`` is a hard block of 434.16 x 108.54 um on ASAP7 that equalizes
+four APD lidar receive channels at 1.0 GHz. The 16-channel receiver places
+four of them. Each block takes two 10-bit samples per cycle for each channel
+from the ADC along its south edge and hands two 12-bit samples per cycle for
+each channel to the peak detector along its north edge, exactly 8 cycles
+later. It is configured over a 32-bit valid/ready link on its east edge. The
+behaviour at the pins is given in *rxeq interface* and the design in *rxeq
+specification*.
 
-Views
-=====
+The figures on this page come from the clean rebuild of the channel (run
+``ch_i``) and of the top (run ``top_i``). Flat figures time the routed
+netlists and parasitics of both runs in one session and are marked ``top_i``
+(flat). The sign-off command passed at both levels, but the block is not
+signed off, because flat timing misses setup on the ADC inputs and the clock
+trunks leave their layers in places (see `Open items`_).
 
-``make`` builds every view from a clean checkout. Each level has its own
-folder under ``build/``, and the top's views include the channel as a hard
-macro.
+Outline and orientation
+=======================
+
+The block is a 4:1 strip. From west to east it holds a narrow channel,
+``channel0``, a narrow channel, ``channel1``, the center with the two stores,
+``channel2``, a narrow channel, ``channel3`` and a last narrow channel. A band
+of 5.13 um runs along the south and the north edge for the port buffers, the
+clock trunks and the output stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - level
-     - content
-   * - GDS
-     - ``rxeq_top``
-     - full layout, channels and SRAM abstracts merged from the kit
-   * - LEF abstract
-     - ``rxeq_top``
-     - outline, pins with their layers, obstructions on M1 to M9
-   * - Liberty, slow and fast
-     - ``rxeq_top``
-     - timing models at the slow corner (SS, 0.63 V, 100 C) and at the fast
-       corner
-   * - netlist
-     - ``rxeq_top``, ``rxeq_channel``
-     - scan-inserted, with the nine chains stitched
-   * - SPEF
-     - ``rxeq_top``, ``rxeq_channel``
-     - extracted parasitics of the routed database
-   * - SDC
-     - ``rxeq_top``
-     - ``func`` and ``shift`` modes, as used for sign-off
+   * - item
+     - value
+     - run
+   * - outline
+     - 434.16 x 108.54 um, origin at the south-west corner
+     - ``top_i``
+   * - channel partitions
+     - ``rxeq_channel``, 77.33 x 98.28 um each, lower-left corners at
+       x = 6.048, 89.424, 267.432 and 350.808 um, y = 5.136 um
+     - ``ch_i``, ``top_i``
+   * - channel orientation
+     - ``channel0`` and ``channel1`` in R0, ``channel2`` and ``channel3`` in
+       MY, so that every channel's chain edge faces the center
+     - ``top_i``
+   * - center
+     - 100.68 um wide, full height
+     - ``top_i``
+   * - narrow channels
+     - 5.62, 6.05, 6.05 and 5.59 um from west to east (limit 12 um)
+     - ``top_i``
+   * - layers
+     - signals on M1 to M7, power straps on M8 and M9 over the whole area
+     - ``top_i``
 
-Figures on paths through the SRAMs rest on the kit's typical-only RAM models
-with a 10% derate. They are estimates, and the Liberty views carry them as
-such.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - faces
+     - pins
+   * - south
+     - ADC
+     - ADC inputs under their channels in channel order, and ``clk_smp``,
+       ``rst_smp_n`` and the test ports at the middle
+   * - north
+     - peak detector
+     - peak-detector outputs above their channels in channel order
+   * - east
+     - configuration link
+     - the link, ``clk_cfg`` and ``rst_cfg_n`` at the north end
+   * - west
+     -
+     - none
+
+The block was built and checked in R0 only, with the ADC to the south. Our
+documents state no rule for flipping it in the receiver. A flip takes the
+edges with it. MX puts the ADC pins on the north edge and the peak-detector
+pins on the south edge, and MY puts the configuration link on the west edge
+and reverses the channel order along both long edges. In every orientation
+a channel's ADC and peak-detector pins stay in one column.
+
+The block uses every layer from M1 to M9 over its whole area, so the
+receiver routes nothing over it. The coefficient store stands upright
+(84 um) in the center and sets the height, which cannot drop below 98 um
+without a change of the design.
 
 Pins
 ====
 
+All positions are pin centres in the routed DEF of run ``top_i``, in um from
+the south-west corner.
+
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - edge
      - pins
-     - edge
-     - clock
-     - budget outside the block
-   * - ADC
-     - ``adc_valid[3:0]``, ``adc_shot[3:0]``, ``adc_data[79:0]``
-     - south, under each channel in channel order
+     - count
+     - layer
+     - position
+     - pitch
+   * - south
+     - ``adc_valid[k]``, ``adc_shot[k]``, ``adc_data[20k+19:20k]`` of
+       channel k
+     - 22 a channel, 88
+     - M5
+     - under channel k (table below)
+     - 0.96
+   * - south
      - ``clk_smp``
-     - data valid at most 450 ps and at least 0 ps after the clock edge at
-       the pin
-   * - peak detector
-     - ``pd_valid[3:0]``, ``pd_shot[3:0]``, ``pd_data[95:0]``
-     - north, above each channel in channel order
-     - ``clk_smp``
-     - 400 ps required before the next edge, 0 ps hold
-   * - configuration
-     - ``cfg_*`` (34 in, 34 out)
-     - east
-     - ``clk_cfg``
-     - 1.0 ns each way
-   * - clocks
-     - ``clk_smp``, ``clk_cfg``
-     - south center, east
+     - 1
+     - M5
+     - x = 217.116
      -
-     - see below
-   * - resets
-     - ``rst_smp_n``, ``rst_cfg_n``
-     - south center, east
-     - async
-     - see below
-   * - test
-     - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - south center, beside the clock
-     -
-     - ``shift`` mode only
+   * - south
+     - ``rst_smp_n``, ``scan_en``, ``scan_mode``, ``scan_in[0:8]``,
+       ``scan_out[0:8]``, in that order from the west
+     - 21
+     - M5
+     - x = 219.516 to 238.716
+     - 0.96
+   * - north
+     - ``pd_valid[k]``, ``pd_shot[k]``, ``pd_data[24k+23:24k]`` of
+       channel k
+     - 26 a channel, 104
+     - M5
+     - above channel k (table below)
+     - 0.96
+   * - east
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_valid``, ``cfg_ready``,
+       ``cfg_data[0:31]``, ``cfg_rsp_valid``, ``cfg_rsp_ready``,
+       ``cfg_rsp_data[0:31]``, in that order from the north
+     - 70
+     - M4
+     - y = 107.964 down to 98.028
+     - 0.144
+   * - top face
+     - ``VDD``, ``VSS``
+     - 2
+     - M9
+     - see `Power`_
+     - 21.6
 
-Channel k of the ADC bus is bits 20k+19 to 20k, earlier sample low, and
-channel k of the peak-detector bus is bits 24k+23 to 24k. Sign-off assumes a
-``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. A stronger
-load or weaker driver than that must be checked again against the Liberty
-views.
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ADC pins, x
+     - peak-detector pins, x
+   * - 0
+     - 21.180 to 41.340
+     - 32.220 to 56.220
+   * - 1
+     - 104.556 to 124.716
+     - 115.596 to 139.596
+   * - 2
+     - 309.468 to 329.628
+     - 294.588 to 318.588
+   * - 3
+     - 392.844 to 413.004
+     - 377.964 to 401.964
+
+Signal pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4. Each
+channel's ports stand directly under or over the channel's own pins. In
+``channel0`` and ``channel1`` a group therefore runs from west to east as
+valid, shot and data bit 0 upward, and in the mirrored ``channel2`` and
+``channel3`` it runs the other way, with valid at the east end. The bit
+assignment of the buses is given in *rxeq interface*, section "Top ports".
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay (max)
+     - external delay (min)
+   * - ``adc_valid``, ``adc_shot``, ``adc_data`` (in)
+     - ``clk_smp``
+     - 450 ps
+     - 0 ps
+   * - ``pd_valid``, ``pd_shot``, ``pd_data`` (out)
+     - ``clk_smp``
+     - 400 ps
+     - 0 ps
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_rsp_ready`` (in)
+     - ``clk_cfg``
+     - 1.0 ns
+     - 0 ns
+   * - ``cfg_ready``, ``cfg_rsp_valid``, ``cfg_rsp_data`` (out)
+     - ``clk_cfg``
+     - 1.0 ns
+     - 0 ns
+   * - ``scan_in[0:7]`` (in), ``scan_out[0:7]`` (out)
+     - ``clk_smp``
+     - 450 ps in, 400 ps out
+     - 0 ps
+   * - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
+     - ``clk_cfg``
+     - 1.0 ns
+     - 0 ns
+   * - ``rst_smp_n``, ``rst_cfg_n``
+     - asynchronous
+     -
+     -
+   * - ``scan_en``, ``scan_mode``
+     - constant in each mode
+     -
+     -
+
+The delays count from the clock's mean arrival at the block's registers, not
+from the edge at the clock pin. The ADC, the peak detector and the
+configuration host must therefore be clocked so that their edges line up
+with that mean arrival, which is given under `Clocks`_. Sign-off assumes a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output, and a
+weaker driver or a larger load must be checked again against the Liberty
+views. The share of each budget that is left inside the block is derived in
+*rxeq specification*, section "Port budgets".
 
 Clocks
 ======
@@ -104,87 +230,693 @@ Clocks
    * - clock
      - functional
      - shift
-     - at the pin
+     - enters
+     - uncertainty
    * - ``clk_smp``
-     - 1.0 GHz, setup uncertainty 30 ps
+     - 1.0 GHz
      - 100 MHz
-     - south center, transition at most 60 ps
+     - south edge, middle
+     - setup 30 ps, hold 8 ps
    * - ``clk_cfg``
-     - 500 MHz, asynchronous, setup uncertainty 60 ps
+     - 500 MHz, asynchronous to ``clk_smp``
      - 100 MHz
-     - east edge, transition at most 60 ps
+     - east edge, north end
+     - setup 60 ps, hold 8 ps
 
-The block builds its own trees from these pins. The insertion delay of
-``clk_smp`` to the port flops is in the Liberty views, and the receiver
-balances the ``clk_smp`` of the ADC and the peak detector against it. Hold
-uncertainty is 8 ps on both clocks.
+The transition at either clock pin must stay within the grade's clock limit
+of 60 ps. The block builds its own trees from the pins. ``clk_smp`` runs on
+M6 along the south band to each channel's clock pin, and on M7 up the center
+and the narrow channels to the output stage in the north band. ``clk_cfg``
+runs from the east edge along the north band to the link.
+
+The insertion delay is the clock arrival at every register, counted from the
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - registers
+     - run
+   * - ``clk_smp``
+     - SS
+     - 374.4
+     - 394.7
+     - 417.4
+     - 10,670 (8,112 in the channels)
+     - ``top_i`` (flat)
+   * - ``clk_smp``
+     - FF
+     - 233.4
+     - 246.5
+     - 262.7
+     - 10,670
+     - ``top_i`` (flat)
+   * - ``clk_cfg``
+     - SS
+     - 260.7
+     - 275.6
+     - 310.8
+     - 619
+     - ``top_i`` (flat)
+   * - ``clk_cfg``
+     - FF
+     - 163.3
+     - 171.0
+     - 202.9
+     - 619
+     - ``top_i`` (flat)
+
+The mean is the reference of every port budget. Inside a channel the mean
+register arrival from the channel's own clock pin is 230.7 ps at SS and
+143.9 ps at FF (run ``ch_i``, the channel's insertion views), and the top's
+trunk is balanced against it.
+
+The registers behind the ADC pins and ahead of the peak-detector pins must
+lie within 30 ps of the ``clk_smp`` mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port registers
+     - count
+     - arrival at SS (ps)
+     - offset at SS (ps)
+     - arrival at FF (ps)
+     - offset at FF (ps)
+     - run
+   * - capture, behind ``adc_*``
+     - 128
+     - 403.0 to 407.2
+     - +8.3 to +12.5
+     - 251.2 to 259.8
+     - +4.7 to +13.3
+     - ``top_i`` (flat)
+   * - output stage, ahead of ``pd_*``
+     - 104
+     - 374.5 to 415.3
+     - -20.2 to +20.6
+     - 236.0 to 261.4
+     - -10.5 to +14.9
+     - ``top_i`` (flat)
+
+The worst register at both corners is ``output_stage[2].u_stage.pd_valid_reg``.
+The flat check does not measure ``clk_cfg``. In the top's sign-off run the
+link's 568 ``clk_cfg`` port registers lie within 35.2 ps of the ``clk_cfg``
+mean at SS, against a limit of 100 ps (run ``top_i``).
 
 Resets and start-up
 ===================
 
-Both resets are active low and may be asserted and released at any time. The
-block synchronizes them. At power-up both must be asserted. ``rst_smp_n``
-must be held for at least 32 ``clk_smp`` cycles and ``rst_cfg_n`` for at
-least 16 ``clk_cfg`` cycles, with the clocks running. After scan the block is
-reset before functional use.
+Both resets are active low and asynchronous at the pins, and they may be
+asserted and released at any time. Each passes a two-flop synchronizer in its
+own domain and then clears it synchronously, at the third edge of its clock
+after the pin falls. Each reset must be held for at least its minimum length
+with both clocks running.
 
-The host sees the link open when ``cfg_ready`` rises. A channel's output stays
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_smp_n``
+     - 32 ``clk_smp`` cycles (32 ns)
+     - the sample domain, which is every channel register, both coefficient
+       banks and their written flags, the averager, the chains, the decoder,
+       the chain masters and the LMS engine. A pass in progress is abandoned.
+       ``pd_valid`` is 0 from the third edge, and ``cfg_ready`` falls within
+       4 ``clk_cfg`` edges of the pin.
+     - the link's committed pointers, so the packet being carried out runs
+       again from its header, and the SRAM contents
+   * - ``rst_cfg_n``
+     - 16 ``clk_cfg`` cycles (32 ns)
+     - the configuration half of the link, and then the link by request and
+       acknowledge. Requests and replies in flight are dropped.
+       ``cfg_ready`` and ``cfg_rsp_valid`` are 0 from the third edge.
+     - the equalizer, which keeps running, and the SRAM contents
+
+The edge counts at the ports are given in *rxeq interface*, section "Resets",
+and the minimum lengths are derived in *rxeq specification*, section
+"Resets".
+
+Both resets must be asserted at power-up, and the SRAM contents are undefined
+until written. The host sees the link open when ``cfg_ready`` rises, which
+happens only once the link's clear has completed. A channel's output stays
 invalid after ``rst_smp_n`` until the host has loaded a tap set and armed its
 swap and the next shot has arrived. Each channel must receive ``adc_shot`` on
-the first valid pair of each laser shot, or its swap never happens. In
-functional use ``scan_en`` and ``scan_mode`` must be 0.
+the first valid pair of every laser shot, or its swap never happens. In
+functional use ``scan_en`` and ``scan_mode`` must be 0, and after scan the
+block must be reset before functional use.
+
+Scan
+====
+
+Every flop of both levels is a scan flop on one of nine chains. ``scan_en``
+selects the scan input of every flop and is the test enable of every clock
+gate. ``scan_mode`` bypasses the reset synchronizers, so that the tester
+controls the resets. In the shift mode both clocks run at 100 MHz,
+``scan_en`` and ``scan_mode`` are 1 and both resets are held inactive. No
+chain crosses between the clocks, so the two clocks may run in phase.
+
+Chains 0 to 7 start at their ``scan_in`` port, pass an eighth of the top's
+``clk_smp`` flops (chain 0 the westmost column, chain 7 the eastmost) and
+then one chain of a channel, whose ``scan_out`` drives the port. Chain 8
+holds the top's ``clk_cfg`` flops. Each channel chain holds 1,014 flops (run
+``ch_i``). The scan flops have only an inverting output, so a chain with an
+odd number of stages returns its stream inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+     - flops
+     - inverted
+   * - 0
+     - ``clk_smp``
+     - top, then ``channel0`` chain 0
+     - 1,333
+     - yes
+   * - 1
+     - ``clk_smp``
+     - top, then ``channel0`` chain 1
+     - 1,334
+     - no
+   * - 2
+     - ``clk_smp``
+     - top, then ``channel1`` chain 0
+     - 1,334
+     - no
+   * - 3
+     - ``clk_smp``
+     - top, then ``channel1`` chain 1
+     - 1,334
+     - no
+   * - 4
+     - ``clk_smp``
+     - top, then ``channel2`` chain 0
+     - 1,333
+     - yes
+   * - 5
+     - ``clk_smp``
+     - top, then ``channel2`` chain 1
+     - 1,334
+     - no
+   * - 6
+     - ``clk_smp``
+     - top, then ``channel3`` chain 0
+     - 1,334
+     - no
+   * - 7
+     - ``clk_smp``
+     - top, then ``channel3`` chain 1
+     - 1,334
+     - no
+   * - 8
+     - ``clk_cfg``
+     - top's ``clk_cfg`` flops
+     - 619
+     - yes
+
+Lengths and inversions were traced on the routed netlists of runs ``top_i``
+and ``ch_i``, and the chains hold all 11,289 scan flops. Chain k uses
+``scan_in[k]`` and ``scan_out[k]``, and the scan ports are timed in the shift
+mode with the budgets above at a 10 ns period.
 
 Power
 =====
 
-The block's power pins are the ``VDD`` and ``VSS`` straps on M8 and M9, which
-carry power only. The receiver's grid connects to them. The static drop
-inside the block is held to 3% of the rail (1% in each channel, 2% at the
-top), counted from those straps. The drop in the receiver's grid down to
-the straps comes on top of that and must be budgeted by the receiver.
+The block's supply pins are ``VDD`` and ``VSS`` on M9, 20 straps each, 1.6 um
+wide and running the full height of the block (y = 0.531 to 108.009 um) at a
+pitch of 21.6 um. The ``VDD`` straps are centred at x = 7.632 + 21.6 n um
+(n = 0 to 19) and each ``VSS`` strap lies 3.2 um west of its ``VDD`` strap
+(run ``top_i``). The receiver's grid connects to these straps. M8 and M9
+carry power only.
 
-The SRAMs are counted at 2 mW for each of the eight register files, 3 mW for
-the shape store and 6 mW for the coefficient store, 25 mW in all. The logic's
-power comes from the activity of the sustained-workload testbench run and is
-reported with the sign-off results. On that run the block draws 121.8 mW at
-TT, of which each channel takes 26.0 mW with its register files (runs
-``ch_h`` and ``top_h``).
+.. list-table::
+   :header-rows: 1
 
-Placement
-=========
+   * - layer
+     - channel
+     - top
+   * - M1, M2
+     - rails
+     - rails
+   * - M5
+     - 0.12 um straps at 5.4 um, and at 1.08 um over the register files
+     - 0.12 um straps at 2.7 um in the bands, the center and the narrow
+       channels
+   * - M6
+     - 0.288 um straps at 5.4 um
+     - 0.288 um straps at 2.7 um
+   * - M7
+     - 0.544 um straps at 5.4 um, the channel's supply pins
+     - 0.544 um straps at 5.4 um
+   * - M8
+     -
+     - 1.6 um straps at 10.8 um over the whole block
+   * - M9
+     -
+     - 1.6 um straps at 21.6 um, the block's supply pins
+
+Pitches are per net. The channels connect from their M7 pins to the top's
+M8, and the stores from their M4 pins to the top's M5.
+
+Static IR drop
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supplies at
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - channel
+     - its M7 pins
+     - 1%
+     - 0.61% (4.29 mV)
+     - 0.55% (3.85 mV)
+     - ``ch_i``
+   * - top
+     - the M9 pins
+     - 2%
+     - 0.95% (6.65 mV)
+     - 0.74% (5.16 mV)
+     - ``top_i``
+   * - block, both levels added
+     - the M9 pins
+     - 3%
+     - 1.56%
+     - 1.29%
+     - ``ch_i``, ``top_i``
+
+Each analysis is static with ideal supplies at the level's own pins, and the
+top sees each channel through its abstract, so the drops of the two levels
+add. The sum is an upper bound, since the worst points differ (at the top
+``channel0`` for VDD and ``channel2`` for VSS, inside the channel a register
+file for VDD).
+
+The limits of 1% and 2% give the whole 3% per rail to the block and leave
+nothing for the receiver's grid down to the M9 straps. Against the
+receiver's 3% per rail the block therefore takes its measured drop, 1.56% of
+VDD and 1.29% of VSS, which leaves 1.44% and 1.71% to the receiver's grid.
+A later run may use more of each level's limit, so these shares hold for
+the runs named.
+
+Block power
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power at TT (mW)
+     - run
+   * - block, workload test, ``func`` mode
+     - 121.7
+     - ``top_i``
+   * - four channels, 25.97 mW each from the channel's own stream test
+     - 103.9
+     - ``ch_i``
+   * - of which the eight register files, 7.5 mW each
+     - 60.1
+     - ``ch_i``
+   * - coefficient and shape stores
+     - 14.6
+     - ``top_i``
+   * - the top's own cells (clock 1.8, sequential 0.7, combinational 0.7)
+     - 3.2
+     - ``top_i``
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Each SRAM counts with the power set for it in the sign-off
+configuration (2 mW per register file, 3 mW for the shape store and 6 mW for
+the coefficient store) plus the power of the kit's typical Liberty view
+(5.5 mW per register file, 2.8 mW per store). The 74.7 mW of the ten SRAMs
+are therefore an estimate, and so are the block's power and both IR drops.
+
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - count
+     - size (um)
+     - placement
+   * - ``rxeq_channel``
+     - ``channel0`` to ``channel3``
+     - 4
+     - 77.33 x 98.28
+     - see `Outline and orientation`_
+   * - ``fakeregfile_64x64``
+     - ``channelK/u_refavg.u_bank0.u_macro`` and ``u_bank1.u_macro``
+     - 8
+     - 8.36 x 28
+     - two in each channel, R0 at its inner edge
+   * - ``fakeram_256x64`` (shape store)
+     - ``u_shape_ram.u_macro``
+     - 1
+     - 16.72 x 42
+     - west side of the center, MY
+   * - ``fakeram7_256x256`` (coefficient store)
+     - ``u_coef_ram.u_macro``
+     - 1
+     - 33.25 x 84
+     - east side of the center, R0
+
+The kit gives the ten SRAMs typical timing views only and no layout. These
+figures rest on those views and are estimates:
+
+* the timing of every path into or out of an SRAM, which carries a 10%
+  derate in place of 5% (1.177 late at SS, 0.87 early at FF),
+* the early clock at the SRAMs that covers their 50 ps of hold, which
+  arrives 48.5 ps ahead of the mean register arrival at the coefficient
+  store and 52.9 ps ahead at the shape store at FF (run ``top_i``), and
+  38.8 and 76.3 ps ahead at a channel's register files (run ``ch_i``),
+* the SRAM power, and with it the block power and the IR drops under
+  `Power`_.
+
+The GDS holds the SRAMs as empty cells, and DRC and LVS took them as their
+LEF pins.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+one folder for ``rxeq_channel`` and one for ``rxeq_top``, from the routed
+results that ``make signoff`` leaves in ``build/``. It neither rebuilds nor
+re-times a level. It ends by reading every view back in the tool that uses
+it, and fails, naming the file, when a view is missing or can't be read.
+``manifest.csv`` gives every file with its size, its sha256 checksum and the
+command and database that made it, and a copy of this page goes with them.
+In the names below, ``LEVEL`` is ``rxeq_channel`` or ``rxeq_top``, ``MODE``
+is ``func`` or ``shift`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C) or
+``fast`` (FF, 0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``LEVEL.gds``
+     - the flow's ``final.gds``, with the kit's cells, tap cells and
+       fillers, and at the top the four channels from the channel's own GDS
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M7 in the
+       channel and on M9 at the top, and obstructions on M1 to M7 in the
+       channel and M1 to M9 at the top
+   * - Liberty
+     - ``LEVEL_MODE_CORNER.lib``
+     - timing model of the mode at the corner, with every port's setup and
+       hold or clock-to-output arcs to its clock
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - scan-inserted gate-level netlist with the chains stitched.
+       ``LEVEL_pg.v`` also connects ``VDD`` and ``VSS`` and keeps the
+       fillers and tap cells, which ``LEVEL.v`` leaves out
+   * - SPEF
+     - ``LEVEL.spef``
+     - parasitics of the routed database, for both corners
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - constraints of the mode as sign-off timed them, with the grade
+
+The read-back loads each abstract with the kit's LEF in OpenROAD, and each
+timing model in OpenROAD and in OpenSTA with the other corner's model of
+the same mode. It links each netlist in OpenSTA with the kit's Liberty at
+one corner (at the top with the channel's models of the mode), reads the
+SPEF onto it at that corner, then the SDC, and loads each GDS in KLayout.
+Any error fails the file. So does any warning, except those that the kit
+causes in the netlist with supplies (see below).
+
+Timing models
+-------------
+
+``write_timing_model`` sets the SDC's timing derates and clock uncertainties
+aside while it times the arcs, so the models carry neither, and the comment
+at the head of each library says so. The receiver applies the grade on top
+of them, as sign-off did at both corners: late cell delays times 1.1235,
+late net delays times 1.05, early cell delays times 0.92 on data and 0.95
+on clocks, and early net delays times 0.95. The RAMs take 1.177 late and
+0.87 early, because the kit has only typical views of them, so paths
+through a RAM are estimates at both corners.
+
+The models are written without the ``BUFx4_ASAP7_75t_R`` that the SDC
+assumes at every input, so that the receiver's own driver is counted once.
+Setup and hold arcs are single values, and clock-to-output arcs depend on the
+load only, so a slow edge at a pin is not reflected in them. ``VDD`` and
+``VSS`` are plain input pins without arcs, because ``write_timing_model``
+writes no supply pins. ``scan_mode`` has no arcs in either mode, and
+``scan_en`` none in ``func``, because the modes hold them constant.
+
+In the ``shift`` models ``scan_en`` is not held at 1. OpenSTA passes no clock
+edge through a clock gate whose test enable is constant, which would leave
+every gated register without arcs. The ``shift`` models therefore have the
+SI, SE and D arcs of every register. The ``shift`` SDC keeps ``scan_en`` at
+1, as sign-off read it, so timing the netlist in OpenSTA in that mode needs
+``unset_case_analysis [get_ports scan_en]`` as well. At the top both modes
+time the channels through the channel's ``func`` views, as sign-off does.
+
+SPEF and SDC
+------------
+
+The kit has one set of extraction rules, so one SPEF serves both corners, as
+it does in our own timing. The SDC is written by ``write_sdc`` after the
+mode's constraints are read on the routed database with the clock tree
+built. The port budgets therefore appear as fixed figures, each with the
+register nearest the tree's mean arrival as its reference pin, and the
+grade's derates and transition limits are included. The top's repair
+margins at the channel pins are not, because sign-off times without them.
+Times are in ps and capacitances in fF, the units of the kit's Liberty, and
+the file has no ``set_units``.
+
+Layout and netlists
+-------------------
+
+The kit's RAMs (``fakeram7_256x256``, ``fakeram_256x64`` and
+``fakeregfile_64x64``) have no layout. Their cells are empty in both GDS
+files and are only placed, so the receiver must merge real macro layout
+before DRC or LVS of the full chip. The rows are filled with the kit's
+filler cells. There is no metal fill, since the kit has no fill rules.
+
+``write_abstract_lef -bloat_occupied_layers`` covers each metal from M1 up
+with one rectangle over the whole outline, pins included, and does the same
+on the Vt implant layers. Cut layers are not obstructed. The top's supply
+pins are its M9 straps only, and the M8 straps lie under the obstruction.
+
+The kit's RAM Liberty has no supply pins, and fillers and tap cells have no
+Liberty at all. A reader of ``LEVEL_pg.v`` therefore reports ``VDD`` and
+``VSS`` of each RAM instance as unknown ports and makes the fillers and tap
+cells black boxes.
+
+Checks
+======
+
+Both levels were built from a clean clone and went through the sign-off
+command and our own checks in one ``make signoff`` run (runs ``ch_i`` and
+``top_i``). The top's sign-off run failed once on a stale row of the pending
+list alone, and it passed when repeated on the same build after the row was
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - result
+     - run
+   * - sign-off command
+     - channel
+     - SIGNOFF PASS, 28 items passed
+     - ``ch_i``
+   * - sign-off command
+     - top
+     - SIGNOFF PASS, 29 items passed
+     - ``top_i``
+   * - testbench on the RTL, the synthesized and the routed netlists
+     - both
+     - pass, with latency 8 cycles, 8 output samples per cycle, LMS pass
+       553 cycles (top) and 2 samples per cycle (channel)
+     - ``ch_i``, ``top_i``
+   * - line and branch coverage
+     - both
+     - channel 100% and 100%, top 100% and 99.4%
+     - ``ch_i``, ``top_i``
+   * - mutants caught
+     - both
+     - channel 30 of 30, top 30 of 30, control mutants 20 of 20 (channel)
+       and 19 of 20 (top)
+     - ``ch_i``, ``top_i``
+   * - equivalence of the routed netlist with synthesis and RTL
+     - both
+     - pass with ``scan_en`` and ``scan_mode`` at 0, scan outputs not
+       compared
+     - ``ch_i``, ``top_i``
+   * - clock-domain crossings
+     - both
+     - pass on structure, with Gray coding and data stability left to the
+       testbench
+     - ``ch_i``, ``top_i``
+   * - setup at SS, ``func``
+     - both
+     - channel +21.0 ps, top +16.9 ps with the channels as timing views
+     - ``ch_i``, ``top_i``
+   * - hold at FF
+     - both
+     - channel +7.4 ps, top +11.3 ps
+     - ``ch_i``, ``top_i``
+   * - setup at SS, ``shift``
+     - both
+     - channel +65.2 ps, top +158.7 ps
+     - ``ch_i``, ``top_i``
+   * - data slew (90 ps) and capacitance
+     - both
+     - pass, worst slew 89.0 ps (channel) and 87.5 ps (top) at SS
+     - ``ch_i``, ``top_i``
+   * - port-register skew in sign-off
+     - both
+     - pass, channel 16.6 ps at SS (limit 50 ps), top under `Clocks`_
+     - ``ch_i``, ``top_i``
+   * - static IR drop
+     - both
+     - pass, figures under `Power`_
+     - ``ch_i``, ``top_i``
+   * - DRC
+     - both
+     - pass on the windows drawn (36 of 80 in the channel, 97 of 484 at the
+       top). Markers of rules that stock blocks also break are not judged.
+     - ``ch_i``, ``top_i``
+   * - LVS
+     - both
+     - pass as a trace of metal and vias to the cells' pins, because ASAP7
+       has no LVS deck. No devices were extracted.
+     - ``ch_i``, ``top_i``
+   * - antenna
+     - both
+     - not checked, the kit has no antenna rules
+     - ``ch_i``, ``top_i``
+   * - setup at SS, ``func``
+     - block (flat)
+     - fails on the ADC inputs, see `Open items`_
+     - ``top_i`` (flat)
+   * - hold at FF, ``func`` and ``shift``
+     - block (flat)
+     - +8.6 ps
+     - ``top_i`` (flat)
+   * - setup at SS, ``shift``
+     - block (flat)
+     - +158.7 ps
+     - ``top_i`` (flat)
+   * - insertion delay and port-register skew
+     - block (flat)
+     - pass, figures under `Clocks`_
+     - ``top_i`` (flat)
+   * - clock slew at every clock-tree pin (60 ps), SS, TT and FF, both
+       modes
+     - both
+     - pass, worst 50.1 ps (channel) and 50.8 ps (top) at SS
+     - ``ch_i``, ``top_i``
+   * - clock trunks on their layers
+     - both
+     - fails, see `Open items`_
+     - ``ch_i``, ``top_i``
+   * - SLVT share (35%)
+     - both
+     - channel 0.2%, top 1.6%
+     - ``ch_i``, ``top_i``
+   * - channel utilization (52% within 3 points)
+     - channel
+     - 54.1%
+     - ``ch_i``
+   * - plain top-level channel width (12 um)
+     - top
+     - pass, widths under `Outline and orientation`_
+     - ``top_i``
+   * - scan shift simulation through every chain
+     - both
+     - pass, chains under `Scan`_
+     - ``ch_i``, ``top_i``
+   * - four-state check of control outputs after reset (RTL)
+     - top
+     - pass, no control output unknown in 334 samples
+     - ``top_i``
+   * - scan capture
+     - both
+     - not checked. The constraints hold only the ``func`` and ``shift``
+       modes, and capture was not simulated.
+     -
+
+Open items
+==========
+
+These items stand in ``signoff/pending``. Each figure is that of the named
+run and is replaced by the figure of the next run of record.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
-   * - outline
-     - 434.16 x 108.54 um, 4:1, long edges south and north
-   * - orientation
-     - R0 with the ADC to the south. A mirrored placement also mirrors the
-       channel order of the pins
-   * - signal layers inside
-     - M1 to M7, no routing over the block
-   * - power layers
-     - M8 and M9, straps only
-   * - neighbours
-     - ADC along the south edge, peak detector along the north edge,
-       configuration link from the east
+     - figure
+     - run
+     - cause
+   * - flat setup at SS on the ADC inputs
+     - WNS -8.4 ps, TNS -85.1 ps. Every failing endpoint is a ``sample0``
+       capture register, the worst ``channel3/sample0[7]_reg`` from
+       ``adc_data[67]``.
+     - ``top_i`` (flat)
+     - The top's hold repair put an HB4xp67 (113 ps at SS) on these inputs
+       for the boundary hold margin, and the channel view's setup arc leaves
+       out the late derate on the channel's own path (about 30 ps).
+   * - clock trunk layers, channel
+     - 26 of 142 trunk nets have pieces off M5 and M6 longer than 1 um, the
+       worst 2.79 um of M3 on ``delaynet_1_clk_smp``
+     - ``ch_i``
+     - The detailed router joins pins a few microns apart on M2 to M4
+       outside the trunk guides.
+   * - clock trunk layers, top
+     - 95 of 248 trunk nets have pieces off M6 and M7, the worst 39.84 um of
+       M5 on ``output_clock_riser_east_net`` between ``channel2`` and
+       ``channel3``
+     - ``top_i``
+     - as for the channel
 
-The coefficient store (84 um tall) sets the height of the block, so the strip
-cannot be made lower than 98 um without changing the design.
+Until the first item closes, the ADC input budget of 450 ps is 8.4 ps short
+at the slow corner. Since ``top_i`` the top's flow gives the checks inside a
+channel 40 ps more setup uncertainty and allows only HB1xp67 among the hold
+buffers at the top. No run of record has been made with that change yet. The
+clock-layer items change nothing at the pins.
 
 What the receiver provides
 ==========================
 
-* The clocks ``clk_smp`` and ``clk_cfg`` at their pins within the transitions above, with
-  the ADC and peak detector timed to the ``clk_smp`` budgets above.
-* Both resets asserted at power-up, each for at least its minimum length.
-* A shot mark (``adc_shot``) on the first valid pair of each shot, and no backpressure
-  expected from the block.
-* A configuration host that follows the packet rules of *rxeq interface*
-  and stops LMS adaptation before it writes new Wiener seeds to an entry.
-* The power grid down to the M8 and M9 straps, with its share of the drop budgeted
-  separately.
-* Test controls (``scan_en``, ``scan_mode``) tied low in functional mode, and the nine
-  chains connected to the tester in ``shift`` mode.
+* ``clk_smp`` and ``clk_cfg`` at their pins within 60 ps of transition, with
+  the ADC, the peak detector and the configuration host clocked to the mean
+  arrivals under `Clocks`_ and timed to the budgets under `Port budgets`_.
+* Both resets asserted at power-up, each for at least its minimum length
+  with both clocks running.
+* A shot mark (``adc_shot``) on the first valid pair of each shot. The block
+  applies no backpressure to the ADC and expects none from the peak
+  detector.
+* A configuration host that follows the packet rules of *rxeq interface*,
+  section "Configuration link", and stops LMS adaptation before it writes new
+  Wiener seeds to an entry.
+* A power grid down to the M9 straps whose own static drop fits in the share
+  of 3% per rail that the block leaves, as given under `Power`_.
+* ``scan_en`` and ``scan_mode`` tied low in functional use, and the nine
+  chains connected to the tester in the shift mode.

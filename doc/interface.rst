@@ -94,8 +94,8 @@ Top ports
      - in, out
      - 9, 9
      -
-     - scan chains; chains 0 to 7 run through channel ``k/2`` chain ``k%2``
-       and then top ``clk_smp`` flops, chain 8 holds the top's ``clk_cfg``
+     - scan chains; chains 0 to 7 run through top ``clk_smp`` flops and
+       then channel ``k/2`` chain ``k%2``, chain 8 holds the top's ``clk_cfg``
        flops. ``scan_out`` is tied low in the RTL and stitched by the flow.
 
 A transfer on a valid/ready port happens at a rising edge where both are 1.

@@ -824,8 +824,12 @@ path, so the top's derates can't show the OCV inside a channel. Flat timing
 found hold across a channel pin 15 ps worse than the view on paths out of a
 channel and 22 ps worse on paths into one (run ``top_h``). The top's flow
 therefore derates the channels' arcs early to 0.85 and gives the checks
-inside a channel 33 ps of hold uncertainty, and flat timing of both
-netlists judges the result.
+inside a channel 33 ps of hold uncertainty. Setup into a channel is
+optimistic in the view too, by 37.5 ps on the ADC inputs (run ``top_i``),
+so those checks also carry 70 ps of setup uncertainty, and the top's hold
+repair adds HB1xp67 cells, a few picoseconds each at FF, to keep the ADC
+paths inside their setup budget. Flat timing of both netlists judges the
+result.
 
 Clock plan
 ----------

@@ -103,6 +103,7 @@ make rxeq_channel-final      # channel through clock tree, routing, fill and GDS
 make channel-views           # channel abstract and timing views, one corner a session
 make rxeq_top-final          # top through routing, its ECO, fill and GDS
 make signoff                 # both levels, the sign-off command and the own checks (hours)
+make handoff                 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff, read back
 make check-clock-slew        # clock slew at every clock-tree pin, 60 ps limit
 make check-clock-layers      # clock trunks on their assigned layers
 make check-layout            # SLVT share, channel utilization, top-level channel widths
