@@ -10,13 +10,24 @@ proc instance_state {} {
     return $state
 }
 
+proc vt_base {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
 proc route_changes {before step} {
     global reports
     set changed 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] location old_master
+            # A Vt swap keeps every pin shape, since the kit's L, R and SL
+            # cells differ only in their implant layers, so its wires stay.
+            if {$location eq [$inst getLocation] && [vt_base $old_master] eq [vt_base $master]} {
+                continue
+            }
         }
         incr changed
         foreach iterm [$inst getITerms] {

@@ -11,17 +11,17 @@ read_constraints 1
 set_layers
 report_stage eco_setup_start
 
-# Sizing and Vt swaps only
-# They make no new nets, so every net keeps its extracted parasitics. Setup
-# repaired on placement estimates lost 24 ps on the link's read pointer, and
-# the slew repair's wire buffers on estimates lost another 33 ps after the
-# sizing had brought it to +6 ps, so this step comes last.
-# The margin covers what the reroute of the resized cells' nets costs: the
-# link's read pointer went from +2.6 ps on these parasitics to -16.6 ps
-# after the reroute (run top_g).
+# Vt swaps only
+# They make no new nets and move no cell, so every net keeps its extracted
+# parasitics and its wires. Setup repaired on placement estimates lost 24 ps
+# on the link's read pointer, and the slew repair's wire buffers on estimates
+# lost another 33 ps after the sizing had brought it to +6 ps, so this step
+# comes last. In trial top_t3 this step also sized 20 cells up, which moved
+# 169 cells, and the incremental global route sent their nets round the
+# channels (76 fF on one net, -547.7 ps at SS after the reroute).
 set before [instance_state]
 global_route -start_incremental
-repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -sequence vt_swap
 report_stage eco_setup
 detailed_placement
 check_placement -verbose
