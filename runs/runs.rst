@@ -322,6 +322,36 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 25,125
      - 3,533
+   * - ``top_t3``
+     - top
+     - trial of the setup margin at the channel pins and HB1xp67 hold buffers, 7 threads, routed; the ECO's setup step sized 20 cells up and the reroute detoured their nets (-547.7 ps); rerun with Vt swaps only
+     - +9.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 27,091
+     - 3,547
+   * - ``ch_j``
+     - channel
+     - clean rebuild (``make signoff``) of the sixth pass, sign-off run: SIGNOFF PASS, 28 passed (identical to ``ch_i``)
+     - +21.0
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_j``
+     - top
+     - clean rebuild (``make signoff``) of the sixth pass, sign-off run: SIGNOFF PASS, 29 passed; flat timing passes; clock layers open
+     - +9.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 27,091
+     - 3,547
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -337,5 +367,6 @@ Records:
    third_pass
    fourth_pass
    fifth_pass
+   sixth_pass
    own_checks
    scan_shift

@@ -12,45 +12,52 @@ detector on its north edge.
 
 ![rxeq_top after routing](runs/rxeq_top_route.png)
 
-The picture shows the routed top of the clean rebuild (run `top_i`): the
+The picture shows the routed top of the clean rebuild (run `top_j`): the
 four channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
-**Status: not signed off.** `make signoff` was run from a fresh clone with
-an empty build folder (runs `ch_i` and `top_i`, see
-[runs/fifth_pass.rst](runs/fifth_pass.rst)). The sign-off command gives
-`SIGNOFF PASS` at both levels: the channel with 28 checks passed, the top
-with 29 on a repeat of its run after a stale pending row was removed. Two of
-our own checks still fail. Flat timing of both netlists misses setup by
-8.4 ps at SS on ADC inputs into the channels' capture registers, and the
-clock-layer check finds pieces of trunk nets off their layers at both
-levels. Both misses stand in `signoff/pending` with their figures and
-causes.
+**Release 1.0, not signed off.** `make signoff` was run once from a fresh
+clone with an empty build folder (runs `ch_j` and `top_j`, see
+[runs/sixth_pass.rst](runs/sixth_pass.rst)), and the sign-off command gave
+`SIGNOFF PASS` at both levels in that run: the channel with 28 checks
+passed, the top with 29. Our own checks pass (flat timing with
+port-register skew, clock slew, layout, scan shift, four-state) except the
+clock-layer check, which finds pieces of clock trunk nets off their assigned
+layers at both levels. The design is signed off only when every own check
+passes as well, so it is not signed off yet. The miss stands in
+`signoff/pending` with its figures, its cause and the attempts that missed
+it. The release, its hand-off views and its open items are described in
+[doc/release_notes.rst](doc/release_notes.rst), and the integration notes in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
+Every figure comes from runs `ch_j` and `top_j`, built from commit
+`ecc9738` (the channel is identical to `ch_i`).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.0 ps; top +16.9 ps (flat timing -8.4 ps on ADC inputs into the channels) | `ch_i`, `top_i` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +7.4 ps; top +11.3 ps (flat timing +8.6 ps in both modes) | `ch_i`, `top_i` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_i` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst +20.6 ps) and at FF (worst +14.9 ps) | `top_i`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.0 ps; top +9.9 ps; flat timing +9.9 ps | `ch_j`, `top_j` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +7.4 ps; top +8.6 ps; flat timing +8.6 ps in both modes | `ch_j`, `top_j` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_j` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -20.1 ps) and at FF (worst +14.1 ps) | `top_j`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_i` |
-| cells at the top | about 18,000 | 25,125 routed, 19,929 synthesized | `top_i` |
-| channel utilization | 52% | 51.2% placed, 54.1% routed | `ch_i` |
-| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_i`, `top_i` |
-| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_i` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.6% | `ch_i`, `top_i` |
-| max transition, data | 90 ps | met at both levels, every corner | `ch_i`, `top_i` |
-| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 50.1 ps, top worst 50.8 ps at SS | `ch_i`, `top_i` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 26 of 142 trunk nets with pieces of 1.0 to 2.8 um off their layers; top 95 of 248, up to 39.8 um of M5 on the east output-stage riser | `ch_i`, `top_i` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_i`, `top_i` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_i`, `top_i` |
+| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_j` |
+| cells at the top | about 18,000 | 27,091 routed (4,221 of them hold buffers from the clock-tree stage), 19,929 synthesized | `top_j` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed | `ch_j` |
+| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_j`, `top_j` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_j` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.6% | `ch_j`, `top_j` |
+| max transition, data | 90 ps | met at both levels, every corner | `ch_j`, `top_j` |
+| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 50.1 ps, top worst 56.1 ps at SS | `ch_j`, `top_j` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | open: channel 26 of 142 trunk nets with pieces of 1.0 to 2.8 um off their layers; top 93 of 248, up to 39.8 um of M5 on the east output-stage riser | `ch_j`, `top_j` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_j`, `top_j` |
+| block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_j` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_j`, `top_j` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
