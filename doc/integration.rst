@@ -896,8 +896,8 @@ the figure of the next run of record.
      - as for the channel
 
 Run ``top_j`` was made with 40 ps more setup uncertainty for the checks
-inside a channel and with HB1xp67 as the only hold buffer at the top (all
-4,312 of them). With these margins flat setup on the ADC inputs passes, so
+inside a channel and with HB1xp67 as the only HB cell allowed at the top
+(4,312 of its 4,400 hold buffers, the other 88 are BUFx2). With these margins flat setup on the ADC inputs passes, so
 the ADC input budget of 450 ps holds at the slow corner. The clock-layer
 items change nothing at the pins.
 

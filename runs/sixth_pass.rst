@@ -204,3 +204,46 @@ now has about 2,000 more cells than in ``top_i``, almost all HB1xp67 on scan
 paths, for 0.4% more cell area. The clock-layer check still fails at both
 levels with the figures of the fifth pass, and no new attempt was made on
 it in this pass.
+
+Hand-off views
+==============
+
+``make handoff`` ran on the build of ``ch_j`` and ``top_j`` in the same
+clone, at two threads beside other runs, in about 14 minutes. It wrote 23
+views and the manifest and read every view back::
+
+    PASS handoff: every view read back, logs in build/handoff_logs
+
+The netlists with supply pins each give 11 warnings that come from the kit
+(filler and tap cells without Liberty, RAMs without supply pins in their
+Liberty), which the read-back lists by name and counts. Its timing of the
+views matches the sign-off figures: the top's func SDC on the hand-off
+netlist and SPEF gives +9.9 ps at SS and +8.6 ps at FF. The read-back was
+seen to fail on a copy of the channel's slow func model cut short::
+
+    FAIL .../rxeq_channel_func_slow.lib: [ERROR STA-0164] ... line 3002, syntax error
+    FAIL handoff: a view is missing or could not be read
+
+Record
+======
+
+``runs/signoff.csv`` was renewed from this build with ``--record`` on the
+checks that give its figures (bench, size, placement, routing, power,
+slack, constrained, exceptions), one run at each level. The lock item is
+not applicable in a clone outside the project's folder, so it was run
+separately in the project's checkout, where it passed at both levels.
+
+Release runs
+============
+
+``signoff run --release`` ran at both levels on the same build, each into a
+folder of its own::
+
+    SIGNOFF PASS rxeq_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxeq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The command judges its own checks only, so the clock-layer check stays
+open beside this verdict.
+
+CI (``.ci/run`` on a clean clone of ``5ef4345`` with an empty ``HOME``, run
+beside the release runs at six jobs): 8 passed, 0 failed, about 28 minutes.
