@@ -736,7 +736,8 @@ Both levels were built from a clean clone in one ``make signoff`` run (runs
 first pass. The run was stopped in its own-check step, which found the ECO's
 signature stale and began to rebuild the ECO, so the signature was rewritten
 and our own checks were run again separately with the same make targets on
-the unchanged databases.
+the unchanged databases. ``make signoff`` was then resumed in the same
+folder, ran no stage again, and gave the same verdicts and results.
 
 .. list-table::
    :header-rows: 1

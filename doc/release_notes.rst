@@ -14,7 +14,9 @@ recorded in *Sixth pass*), and the views from ``make handoff`` on that
 build. The rebuild was started at commit ``0296adf``, and the fix of the
 ECO's setup step (``ecc9738``) reached its clone before that step ran, so
 the top's first ECO step ran the older scripts, which differ from
-``ecc9738`` only where a cell keeps its place and changes its Vt. Later
+``ecc9738`` only where a cell keeps its place and changes its Vt. The run
+was stopped once in its own checks and resumed in the same folder, which
+ran no stage again and gave the same verdicts. Later
 commits up to the one that declares the release in the README change
 documents, run records, the pending list and ``runs/signoff.csv`` only.
 

@@ -153,6 +153,22 @@ signoff`` uses (``build/signoff_logs``). No stage ran again::
     PASS scan_shift (206 s)
     PASS xcheck (11 s)
 
+``make signoff`` was then started again in the same clone (at commit
+``5ef4345``, which changes documents only), as the README describes for a
+resume. No stage ran again (1 s and 2 s for the two build steps), both
+sign-off runs passed again (567 s and 1,405 s), and the own checks gave the
+same results::
+
+    PASS signoff_channel (567 s)
+    PASS signoff_top (1405 s)
+    FAIL clock_layers (4 s)
+    PASS clock_slew (247 s)
+    PASS layout (51 s)
+    PASS flat_timing (111 s)
+    PASS scan_shift (184 s)
+    PASS xcheck (6 s)
+    signoff: 9 passed, 1 failed
+
 .. list-table::
    :header-rows: 1
 

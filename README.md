@@ -21,7 +21,8 @@ cells and the M7 to M9 power straps.
 clone with an empty build folder (runs `ch_j` and `top_j`, see
 [runs/sixth_pass.rst](runs/sixth_pass.rst)), and the sign-off command gave
 `SIGNOFF PASS` at both levels in that run: the channel with 28 checks
-passed, the top with 29. Our own checks pass (flat timing with
+passed, the top with 29. The run was stopped once in its own checks and
+resumed in the same folder, which ran no stage again. Our own checks pass (flat timing with
 port-register skew, clock slew, layout, scan shift, four-state) except the
 clock-layer check, which finds pieces of clock trunk nets off their assigned
 layers at both levels. The design is signed off only when every own check
