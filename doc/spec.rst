@@ -890,9 +890,40 @@ which keeps the port registers inside the 30 ps port skew.
      - M1 to M7
 
 A clock trunk net is any net of a clock from its port through buffers and
-gates whose loads all carry the clock on. Leaf nets, which reach registers,
-RAMs and channel clock pins, may use any layer. A trunk net leaves its layers
-only to reach a pin, in pieces of at most 1 um.
+gates whose loads all carry the clock on and whose pins span at least the
+shortest trunk span (half the perimeter of the box around its pins). Leaf
+nets, which reach registers, RAMs and channel clock pins, may use any layer,
+and so may local nets, whose pins lie closer together than that span. A
+trunk net leaves its layers only to reach a pin, in pieces of at most 1 um.
+
+The shortest trunk span is the length at which the resistance that a climb
+to the trunk layers saves equals the resistance of the climb itself. A net
+with two pins needs two via stacks from the M1 pins, and the saving is
+counted against M2, the most resistive signal layer, which gives the
+shortest span of any lower layer. With the kit's extraction figures (V1 to
+V3 17.2 ohm, V4 and V5 11.8 ohm, M2 46.2 ohm/um, M5 19.3 ohm/um, M6
+11.9 ohm/um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - two via stacks
+     - saved per um
+     - shortest trunk span
+   * - channel (to M5)
+     - 126.8 ohm
+     - 26.9 ohm
+     - 4.7 um
+   * - top (to M6)
+     - 150.4 ohm
+     - 34.4 ohm
+     - 4.3 um
+
+The top's figure is rounded down from 4.38 um. The capacitance per um of M2
+and of the trunk layers differs by under 8%, so the via stacks' own
+capacitance only adds to the case for a short net staying low. The flow's
+guide rewrite and the clock-layer check read the same rule.
 
 The RAM pins need 50 ps of hold at all corners on their typical-only model.
 Rather than several hundred hold buffers, the stores' clock arrives ahead of

@@ -91,7 +91,7 @@ $(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(call level_setup,$(1)) flow/grt.t
     $(call view_files,$(1)) FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl FORCE
+$(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route.tcl flow/clock_trunks.tcl FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(call level_setup,$(1)) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \

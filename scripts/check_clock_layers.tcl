@@ -13,11 +13,12 @@ set trunk_layers [trunk_layer_names]
 set access_length 1.0
 
 # Clock trunk nets as the specification defines them: from the clock ports
-# through buffers and gates, every net whose loads all carry the clock on.
-# A channel's own trunk starts at its pin and is checked in the channel's
-# database.
+# through buffers and gates, every net whose loads all carry the clock on
+# and whose pins span at least the shortest trunk span. A channel's own
+# trunk starts at its pin and is checked in the channel's database.
 set trunks [clock_trunk_nets]
-set leaves [expr {[llength [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]] - [llength $trunks]}]
+set locals [llength $::trunk_local_nets]
+set leaves [expr {[llength [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]] - [llength $trunks] - $locals}]
 
 # Wire on each layer of every trunk net
 set failures 0
@@ -68,7 +69,7 @@ foreach net $trunks {
     }
 }
 
-puts "[llength $trunks] trunk nets checked, $leaves leaf nets left to any layer"
+puts "[llength $trunks] trunk nets checked, $locals local nets under [trunk_shortest_span] um and $leaves leaf nets left to any layer"
 if {$failures || ![llength $trunks]} {
     puts "FAIL  $failures trunk nets off [join $trunk_layers -]"
     exit 1
