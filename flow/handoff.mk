@@ -7,6 +7,10 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_LOGS    := $(BUILD)/handoff_logs
 HANDOFF_THREADS ?= 2
+# Models as write_timing_model leaves them, before the grade is put on
+HANDOFF_RAW     := $(BUILD)/handoff_raw
+MODEL_CHECK     = BUILD=$(BUILD) CHECKS=$(HANDOFF_LOGS)/model_check THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) \
+    bash flow/handoff_model_check.sh
 HANDOFF_INPUTS  := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.odb final.spef final.gds)) \
     $(VIEWS)/rxeq_channel.lef $(VIEWS)/rxeq_channel_slow.lib $(VIEWS)/rxeq_channel_fast.lib
 
@@ -17,10 +21,12 @@ handoff-inputs:
 
 # GDS and SPEF are copied. Each model is written in an OpenROAD session of
 # its own, because with both corners loaded the fast model gets the slow
-# delays.
+# delays. write_timing_model sets the grade's derates aside, so every arc is
+# then timed through the model and through the graded netlist, shifted by
+# the difference, and timed again. The corrected model must pass.
 define handoff_level
 handoff-$(1): handoff-inputs
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
+	@rm -rf $(HANDOFF)/$(1) $(HANDOFF_RAW)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF_RAW)/$(1) $(HANDOFF_LOGS)
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
 	THREADS=$(HANDOFF_THREADS) LEVEL=$(1) RESULTS=$(BUILD)/$(1) HANDOFF=$(HANDOFF)/$(1) \
@@ -33,8 +39,10 @@ handoff-$(1): handoff-inputs
 	    for corner in slow fast; do \
 	        log=$(HANDOFF_LOGS)/$(1)_model_$$$${mode}_$$$$corner.log; \
 	        THREADS=$(HANDOFF_THREADS) MODE=$$$$mode CORNER=$$$$corner LEVEL=$(1) RESULTS=$(BUILD)/$(1) \
-	            HANDOFF=$(HANDOFF)/$(1) $(OPENROAD) flow/handoff_model.tcl > $$$$log 2>&1 \
+	            HANDOFF=$(HANDOFF_RAW)/$(1) $(OPENROAD) flow/handoff_model.tcl > $$$$log 2>&1 \
 	            || { tail -20 $$$$log; exit 1; }; \
+	        $(MODEL_CHECK) $(1) $$$$mode $$$$corner $(HANDOFF_RAW)/$(1)/$(1)_$$$${mode}_$$$$corner.lib \
+	            $(HANDOFF)/$(1)/$(1)_$$$${mode}_$$$$corner.lib || exit 1; \
 	    done; \
 	done
 	$$(call check_log,$(HANDOFF_LOGS)/$(1)_*.log)
@@ -59,4 +67,15 @@ handoff: handoff-manifest
 handoff-check:
 	$(HANDOFF_CHECK)
 
-.PHONY: handoff handoff-inputs handoff-manifest handoff-check
+# The model check alone, on the models in MODELS (the hand-off's by
+# default, or the raw ones with MODELS=$(HANDOFF_RAW)), without correction.
+# Every model is checked before the target fails.
+MODELS ?= $(HANDOFF)
+handoff-model-check:
+	@failed=0; for level in $(LEVELS); do for mode in func shift; do for corner in slow fast; do \
+	    $(MODEL_CHECK) $$level $$mode $$corner $(MODELS)/$$level/$${level}_$${mode}_$$corner.lib || failed=1; \
+	done; done; done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL handoff-model-check: a model of $(MODELS) is optimistic or was not checked"; \
+	else echo "PASS handoff-model-check: every model of $(MODELS) holds the grade"; fi; exit $$failed
+
+.PHONY: handoff handoff-inputs handoff-manifest handoff-check handoff-model-check

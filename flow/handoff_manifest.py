@@ -31,8 +31,10 @@ origins = [
      "MODE={mode} openroad flow/handoff_sdc.tcl: read_sdc constraints/{level}.{mode}.sdc, write_sdc",
      "{build}/{level}/final.odb, {build}/{level}/final.spef"),
     (r"(?P<level>\w+)/(?P=level)_(?P<mode>func|shift)_(?P<corner>slow|fast)\.lib",
-     "MODE={mode} CORNER={corner} openroad flow/handoff_model.tcl: write_timing_model",
-     "{build}/{level}/final.odb, {build}/{level}/final.spef, constraints/{level}.{mode}.sdc"),
+     "MODE={mode} CORNER={corner} openroad flow/handoff_model.tcl: write_timing_model;"
+     " flow/handoff_model_check.sh: each arc shifted onto the graded netlist's timing and checked",
+     "{build}/{level}/final.odb, {build}/{level}/final.spef, {build}/{level}/final.v, constraints/{level}.{mode}.sdc,"
+     " constraints/grade.sdc"),
     (r"integration\.rst",
      "cp doc/integration.rst",
      "the checkout"),
