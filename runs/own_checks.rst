@@ -45,7 +45,7 @@ Checks
    * - ``setup``, ``hold``
      - ``scripts/flat_timing.tcl``
      - as above, with ``constraints/rxeq_top.MODE.sdc``
-     - WNS and TNS, setup at the slow corner and hold at the fast one
+     - WNS and TNS, setup at the slow corner and hold at both
      - no negative slack
    * - ``insertion_delay``
      - ``scripts/flat_timing.tcl``

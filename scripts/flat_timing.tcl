@@ -114,22 +114,19 @@ verdict [expr {$leaf_cells > 0 && $unannotated <= $allowed}] parasitics \
     "$unannotated loaded drivers without parasitics, at most $allowed (0.2% of $leaf_cells cells)"
 
 # Slack
-# Setup is judged at the slow corner and hold at the fast one.
-if {$corner eq "slow"} {
-    set side max
-    set check setup
-} else {
-    set side min
-    set check hold
-}
-report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} \
-    -format full_clock_expanded > $reports/$check.rpt
-set worst [worst_slack -$side]
-set total [total_negative_slack -$side]
-if {![string is double -strict $worst] || ![string is double -strict $total] || abs($worst) > 1e6} {
-    verdict 0 $check "no constrained path ($worst, $total)"
-} else {
-    verdict [expr {$worst >= 0.0}] $check [format "%s %s WNS %.1f ps, TNS %.1f ps" $mode $corner $worst $total]
+# Setup is judged at the slow corner and hold at both. The channels' views
+# miss more hold at SS than at FF (48 against 26 ps at the ADC inputs), more
+# than the top's boundary margin allows for, so hold at SS is judged here too.
+foreach {side check} [expr {$corner eq "slow" ? {max setup min hold} : {min hold}}] {
+    report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} \
+        -format full_clock_expanded > $reports/$check.rpt
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    if {![string is double -strict $worst] || ![string is double -strict $total] || abs($worst) > 1e6} {
+        verdict 0 $check "no constrained path ($worst, $total)"
+    } else {
+        verdict [expr {$worst >= 0.0}] $check [format "%s %s WNS %.1f ps, TNS %.1f ps" $mode $corner $worst $total]
+    }
 }
 
 # Clock arrival at every register
