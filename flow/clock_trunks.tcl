@@ -395,44 +395,76 @@ proc route_trunks_first {} {
         }
     }
 
-    # Keep-out shapes row by row, between the M2 rails
+    # Keep-out shapes band by band on the row grid
+    # The bands cover the whole core, since at the top the strips between
+    # the channels and the first rows of the bands have no rows. On M2 they
+    # stay a spacing clear of the rails, and along a band edge without rows,
+    # where a trunk net ran 10.7 um of M2 in that gap, a strip closes it.
     set keepout [odb::dbNet_create $block trunk_keepout]
     $keepout setSpecial
     set swire [odb::dbSWire_create $keepout ROUTED]
     set rail_clearance [expr {round(0.027 * [$block getDbUnitsPerMicron])}]
     set shapes 0
+    set core [$block getCoreArea]
+    set first_row [[lindex [$block getRows] 0] getBBox]
+    set row_height [$first_row dy]
+    set rails {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set y0 [expr {[$box yMin] + $rail_clearance}]
-        set y1 [expr {[$box yMax] - $rail_clearance}]
-        set row_open {}
-        foreach span $open {
-            lassign $span ox0 oy0 ox1 oy1
-            if {$oy0 < $y1 && $oy1 > $y0} {
-                lappend row_open [list $ox0 $ox1]
-            }
-        }
+        dict lappend rails [$box yMin] [list [$box xMin] [$box xMax]]
+        dict lappend rails [$box yMax] [list [$box xMin] [$box xMax]]
+    }
+    set band [expr {[$first_row yMin] - (([$first_row yMin] - [$core yMin]) / $row_height) * $row_height}]
+    if {$band > [$core yMin]} {
+        incr band -$row_height
+    }
+    for {} {$band < [$core yMax]} {incr band $row_height} {
+        set band_top [expr {min($band + $row_height, [$core yMax])}]
+        set band_bottom [expr {max($band, [$core yMin])}]
         for {set level 2} {$level < $lowest} {incr level} {
             set layer [$tech findRoutingLayer $level]
-            set layer_open $row_open
-            foreach span [dict get $straps $level] {
-                lassign $span ox0 oy0 ox1 oy1
-                if {$oy0 < $y1 && $oy1 > $y0} {
-                    lappend layer_open [list $ox0 $ox1]
+            set pieces [list [list $band_bottom $band_top {}]]
+            if {$level == 2} {
+                set gap {}
+                foreach span [expr {[dict exists $rails $band] ? [dict get $rails $band] : {}}] {
+                    lappend gap $span
                 }
+                set pieces [list [list [expr {$band_bottom + $rail_clearance}] [expr {$band_top - $rail_clearance}] {}] \
+                    [list [expr {$band - $rail_clearance}] [expr {$band + $rail_clearance}] $gap]]
             }
-            set x [$box xMin]
-            foreach span [lsort -integer -index 0 $layer_open] {
-                lassign $span ox0 ox1
-                if {$ox0 > $x} {
-                    odb::dbSBox_create $swire $layer $x $y0 $ox0 $y1 NONE
+            foreach piece $pieces {
+                lassign $piece y0 y1 closed_by_rows
+                set y0 [expr {max($y0, [$core yMin])}]
+                set y1 [expr {min($y1, [$core yMax])}]
+                if {$y1 <= $y0} {
+                    continue
+                }
+                set layer_open $closed_by_rows
+                foreach span $open {
+                    lassign $span ox0 oy0 ox1 oy1
+                    if {$oy0 < $y1 && $oy1 > $y0} {
+                        lappend layer_open [list $ox0 $ox1]
+                    }
+                }
+                foreach span [dict get $straps $level] {
+                    lassign $span ox0 oy0 ox1 oy1
+                    if {$oy0 < $y1 && $oy1 > $y0} {
+                        lappend layer_open [list $ox0 $ox1]
+                    }
+                }
+                set x [$core xMin]
+                foreach span [lsort -integer -index 0 $layer_open] {
+                    lassign $span ox0 ox1
+                    if {$ox0 > $x} {
+                        odb::dbSBox_create $swire $layer $x $y0 $ox0 $y1 NONE
+                        incr shapes
+                    }
+                    set x [expr {max($x, $ox1)}]
+                }
+                if {$x < [$core xMax]} {
+                    odb::dbSBox_create $swire $layer $x $y0 [$core xMax] $y1 NONE
                     incr shapes
                 }
-                set x [expr {max($x, $ox1)}]
-            }
-            if {$x < [$box xMax]} {
-                odb::dbSBox_create $swire $layer $x $y0 [$box xMax] $y1 NONE
-                incr shapes
             }
         }
     }
