@@ -647,7 +647,7 @@ is ``func`` or ``shift`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C) or
    * - Liberty
      - ``LEVEL_MODE_CORNER.lib``
      - timing model of the mode at the corner, with every port's setup and
-       hold or clock-to-output arcs to its clock
+       hold or clock-to-output arcs to its clock, graded
    * - netlist
      - ``LEVEL.v``, ``LEVEL_pg.v``
      - scan-inserted gate-level netlist with the chains stitched.
@@ -671,14 +671,30 @@ causes in the netlist with supplies (see below).
 Timing models
 -------------
 
-``write_timing_model`` sets the SDC's timing derates and clock uncertainties
-aside while it times the arcs, so the models carry neither, and the comment
-at the head of each library says so. The receiver applies the grade on top
-of them, as sign-off did at both corners: late cell delays times 1.1235,
+The models hold the grade. ``write_timing_model`` sets the SDC's derates
+aside, so each model is timed arc by arc against the routed netlist and
+SPEF with the kit's Liberty and the grade (late cell delays times 1.1235,
 late net delays times 1.05, early cell delays times 0.92 on data and 0.95
-on clocks, and early net delays times 0.95. The RAMs take 1.177 late and
-0.87 early, because the kit has only typical views of them, so paths
-through a RAM are estimates at both corners.
+on clocks, early net delays times 0.95, and 1.177 late and 0.87 early on
+the RAMs, whose views are typical only), and shifted by the difference.
+The corrected model is checked again, and no arc may be more than 2 ps
+optimistic. Clock-to-output arcs come twice, the late delay under the
+condition ``VDD`` and the early delay under ``!VSS``, which OpenSTA keeps
+apart. The comment at the head of each library says what it holds.
+Release 1.0's models were written before this correction and carry no
+grade. Against the graded netlist they are up to 113.0 ps optimistic (see
+*rxeq release notes*), so they should be replaced by models from the
+current ``make handoff``.
+
+The receiver adds its own clock uncertainty and its own on-chip variation
+for the wires and cells outside the block, and must not apply the grade to
+these models again (that counts it twice, on the safe side). The models are
+exact at ideal input transitions and a 10 fF output load, where the check
+measures them. At a 40 fF load a max delay can be up to 3.9 ps optimistic,
+and at a 30 ps input transition a setup or hold arc up to 4.8 ps and a max
+delay up to 9.9 ps, so the receiver should keep that much margin at the
+block's pins or drive them faster. Paths through a RAM rest on its typical
+view and are estimates at both corners.
 
 The models are written without the ``BUFx4_ASAP7_75t_R`` that the SDC
 assumes at every input, so that the receiver's own driver is counted once.

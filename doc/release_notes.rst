@@ -207,3 +207,21 @@ The whole run takes about 3 hours 15 minutes.
 A run that stops can be started again in the same checkout and build
 folder, and it resumes from the first stage whose inputs changed by
 content. ``make handoff`` takes about 11 minutes at two threads.
+
+After release 1.0
+=================
+
+Main has moved on since release 1.0 in two ways that the next release will
+carry. Neither is in the release 1.0 views or figures above.
+
+* The clock trunk nets are routed first, on guides kept off the power
+  straps and with the lower layers closed except at their pins, and a clock
+  net whose pins lie closer together than the via stacks' break-even span
+  is local (*Clock trunks on layers*). On trial builds from release 1.0's
+  placement the clock-layer check still fails at both levels.
+* ``make handoff`` checks each timing model against the routed netlist with
+  the grade and corrects it, so the models carry the grade and no arc is
+  more than 2 ps optimistic at the check's conditions (*Hand-off timing
+  models and the grade*). On release 1.0's own models the check fails at
+  every level, mode and corner, by up to 113.0 ps at the top, so a receiver
+  using them must keep that margin at the block's pins.

@@ -352,6 +352,26 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 27,091
      - 3,547
+   * - ``ch_k``
+     - channel
+     - trial of the trunk-first route on ``ch_j``'s clock tree (global route onward), 7 threads: routed, final and views, sign-off run: SIGNOFF PASS, 28 passed; clock layers 8 of 87 trunk nets off after the trunk route, 22 after the full route
+     - +20.6
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_k``
+     - top
+     - trial of the trunk-first route on ``top_j``'s clock tree (global route onward) with ``ch_j``'s views, 8 threads: through ECO and final; flat timing, skew and clock slew pass; clock layers 42 of 130 after the trunk route, 45 at final, east riser on M7
+     - +18.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 27,091
+     - 3,547
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -368,5 +388,7 @@ Records:
    fourth_pass
    fifth_pass
    sixth_pass
+   clock_trunks
+   model_check
    own_checks
    scan_shift

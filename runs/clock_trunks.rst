@@ -1,0 +1,310 @@
+======================
+Clock trunks on layers
+======================
+
+The specification puts the clock trunks on M5 and M6 in the channel and on
+M6 and M7 at the top, and ``scripts/check_clock_layers.tcl`` fails a trunk
+net that leaves its layers for more than 1 um. Release 1.0 failed it at both
+levels (runs ``ch_j`` and ``top_j``):
+
+.. code-block:: text
+
+    FAIL  26 trunk nets off M5-M6            (channel, 142 trunk nets, worst 2.79 um of M3 on delaynet_1_clk_smp)
+    FAIL  93 trunk nets off M6-M7            (top, 248 trunk nets, worst 39.84 um of M5 on output_clock_riser_east_net)
+
+Three attempts had acted on guides and layer ranges (the global router's
+clock layers, the guide rewrite after global routing, a reroute of the
+failing nets with only the trunk layers). This pass read the routed
+databases of ``top_j`` and ``ch_j`` net by net and found three causes,
+each of which got a fix of its own.
+
+Causes
+======
+
+**Straps that fill a gcell column or row.** The east riser's output pin sits
+at x = 348.78 um in the 6.05 um channel between ``channel2`` and
+``channel3``. The channels obstruct M1 to M7 over their whole area, so M7
+has tracks only in the gap, and the top's M7 straps (0.544 um wide, 5.4 um
+pitch) put VSS at 347.26 to 347.80 um and VDD at 348.35 to 348.89 um there.
+The global router gave the riser an M7 guide in the gcell column from 348.27
+to 348.84 um, which the VDD strap fills but for 0.08 um. The detailed router
+found no track in it and ran the net 39.84 um on M5. The west riser's column
+lies between straps, and it routed on M7 (50.3 um). The same held for
+horizontal runs: ``clknet_1_1__leaf_clk_smp`` ran on M4 at y = 68.5 um,
+under the M6 strap at 68.41 to 68.70 um, where its guide had been moved.
+
+**Vias saved on the lower layers.** Even routed alone, with no other net in
+the design, the detailed router left 12 of the channel's 87 trunk nets off
+their layers by 1.0 to 2.7 um. With routing obstructions on M2 to M4 as
+well, ``clknet_3_2_0_u_fir.u_history.gated_clk`` came down M5 and ran
+3.68 um on M4, through the obstruction and outside its guides, to a
+buffer's input pin under its own free M6 guide, because M4 to M1 takes two
+vias fewer than M6 to M1. Guides steer that router, but its cost for
+leaving them is smaller than a via's.
+
+**Nets between neighbouring cells.** Many failing nets join a clock gate to
+the first buffer of its tree, a few microns away, and have no wire on the
+trunk layers at all (``u_fir.u_history.gated_clk``, 1.6 um in all).
+
+Changes
+=======
+
+1. **Definition (specification, section on clock layers).** A net whose pins
+   span less than the length at which the resistance saved on the trunk
+   layers equals that of two via stacks is local and may use any layer. At
+   the kit's figures that is 4.7 um in the channel and 4.3 um at the top
+   (two stacks of 126.8 and 150.4 ohm against 26.9 and 34.4 ohm saved per
+   um on M2, the most resistive signal layer). The threshold was fixed from
+   those figures before the nets that it passes were listed. The guide
+   rewrite, the trunk-first route and the check read the same procedure.
+   It takes 55 of 142 nets out of the channel's trunk and 118 of 248 out of
+   the top's. The check still fails ``top_j`` (``final.odb``) for the east
+   riser and every long net that failed before:
+
+   .. code-block:: text
+
+       FAIL  clk_cfg_port_buffer_repeater_net             42.4 um on M6-M7,   12.2 um elsewhere, 6.70 um in one piece on M4
+       FAIL  delaynet_3_clk_cfg                            9.3 um on M6-M7,   26.0 um elsewhere, 5.62 um in one piece on M4
+       FAIL  clknet_0_u_cfg_link.u_request_storage.slot\[14\].gated_clk     41.3 um on M6-M7,   23.6 um elsewhere, 9.41 um in one piece on M4
+       FAIL  clknet_0_u_cfg_link.u_request_storage.slot\[0\].gated_clk     30.8 um on M6-M7,   34.8 um elsewhere, 5.26 um in one piece on M4
+       FAIL  output_clock_riser_east_net                   7.7 um on M6-M7,   44.0 um elsewhere, 39.84 um in one piece on M5
+       FAIL  clknet_1_1__leaf_clk_smp                     45.4 um on M6-M7,   16.7 um elsewhere, 6.12 um in one piece on M4
+       FAIL  clknet_leaf_5_clk_smp                         4.5 um on M6-M7,   16.2 um elsewhere, 10.22 um in one piece on M5
+       130 trunk nets checked, 118 local nets under 4.3 um and 359 leaf nets left to any layer
+       FAIL  60 trunk nets off M6-M7
+
+   On ``ch_j`` it fails 14 of 87 trunk nets.
+
+2. **Tracks for the trunks (``keep_trunks_on_layers``).** Every trunk
+   segment, whether the global router put it on a trunk layer or the
+   rewrite moved it there, goes to the nearest gcell row or column, up to
+   four away, where one track of its layer is free of straps and channel
+   obstructions along its whole length, and the other trunk layer joins
+   each end to where it came from. At the top this moved 60 segments off a
+   strap (``FLW-0050``), the riser's among them (to the column from 348.84
+   to 349.41 um), and 8 in the channel.
+
+3. **Route order (``route_trunks_first``).** The trunk nets are detailed-
+   routed first, alone, and the full route then runs with their wires in
+   place. In a trial on the channel that ran both routes in one session,
+   without a keep-out, the full route kept them: the check gave the same 12
+   failing nets before and after it, and only one passing net's wire
+   changed. With the keep-out, the full route needs a session of its own,
+   and there it moved more of them (see the trial builds below).
+
+4. **Lower layers kept out.** Routing obstructions made with
+   ``dbObstruction_create`` on M2 to M4 did nothing: the router ran a trunk
+   3.68 um on M4 straight through one, with no violation. During the trunk
+   route, the layers below the trunk layers are now filled band by band by
+   the shapes of a special net, open only within 0.5 um of each trunk pin
+   and clear of the M2 rails, the straps, the RAMs and the channels. With
+   shapes overlapping the rails, the first iteration had not finished after
+   ten minutes. Smaller windows did not route: 0.1 um left 2,346 violations
+   in the channel and 4,246 at the top after the first iteration, and
+   0.25 um still had 16 in the channel and 94 at the top after four or five
+   iterations, where 0.5 um was down to 0 to 4.
+
+Trial routes
+============
+
+Each change was judged on a detailed route of the trunk nets of ``ch_j``
+and ``top_j`` after a fresh global route with the new guides. The check was
+run on each database.
+
+.. list-table:: Trunk nets off their layers (longest piece)
+   :header-rows: 1
+
+   * - route
+     - channel
+     - top
+   * - release 1.0 (``ch_j``, ``top_j``), old definition
+     - 26 of 142 (2.79 um)
+     - 93 of 248 (39.84 um)
+   * - same databases, local nets taken out
+     - 14 of 87 (2.79 um)
+     - 60 of 130 (39.84 um)
+   * - trunk nets alone, old guides, no keep-out
+     - 12 of 87 (2.71 um)
+     -
+   * - trunk nets alone, obstructions on M2 to M4
+     - 13 of 87 (3.68 um)
+     -
+   * - trunk nets alone, new guides, keep-out with 0.5 um windows
+     - 8 of 87 (2.09 um)
+     - 42 of 130 (5.18 um)
+
+``scripts/trunk_miss_causes.tcl`` takes each remaining net's longest piece
+and finds the pin windows that it runs through. In the channel 7 of the 8
+run through the windows of neighbouring trunk pins of other nets (the
+shadow register gates' cluster at x = 7 to 10 um, for instance) and one
+between its own pins. At the top 36 of 42 run through other nets' windows,
+almost all in the north band, where the configuration link's 32 slot gates
+and their first buffers stand side by side, 2 between their own pins and 4
+outside every window.
+
+Trial builds
+============
+
+The flow was then run on the clock trees of release 1.0 from the global
+route onward: the channel at 7 threads (run ``ch_k``) through the final
+stage and its views, and the top at 8 threads (run ``top_k``) with
+``ch_j``'s views, beside it. The first attempt ran the full route in the
+same session as the trunk route and had to be stopped: the detailed router
+keeps the design that it read at its first call, the keep-out with it, and
+its first iteration stood at 154,469 violations at 70%. The route stage now
+runs in two sessions (``flow/route_trunks.tcl``, then ``flow/route.tcl``).
+
+.. list-table:: Clock-layer check on the trial builds
+   :header-rows: 1
+
+   * - database
+     - channel (``ch_k``)
+     - top (``top_k``)
+   * - after the trunk route (``route_trunks.odb``)
+     - 8 of 87 (2.09 um of M2)
+     - 42 of 130 (10.69 um of M2)
+   * - after the full route (``route.odb``)
+     - 22 of 87 (2.16 um of M4)
+     - 44 of 130 (10.69 um of M2)
+   * - after the ECO and fill (``final.odb``)
+     - 22 of 87
+     - 45 of 130 (10.69 um of M2)
+
+.. list-table:: The long top nets of release 1.0, longest piece off M6-M7
+   :header-rows: 1
+
+   * - net
+     - ``top_j``
+     - ``top_k`` (``route.odb``)
+   * - ``output_clock_riser_east_net``
+     - 39.84 um of M5
+     - passes (51.8 um on M6-M7, 0.5 um elsewhere)
+   * - ``clknet_leaf_5_clk_smp``
+     - 10.22 um of M5
+     - 1.58 um of M3
+   * - ``clknet_0_u_cfg_link.u_request_storage.slot[14].gated_clk``
+     - 9.41 um of M4
+     - 1.24 um of M3
+   * - ``clk_cfg_port_buffer_repeater_net``
+     - 6.70 um of M4
+     - 10.69 um of M2
+   * - ``clknet_1_1__leaf_clk_smp``
+     - 6.12 um of M4
+     - passes
+   * - ``delaynet_3_clk_cfg``
+     - 5.62 um of M4
+     - 2.54 um of M4
+   * - ``clknet_0_u_cfg_link.u_request_storage.slot[0].gated_clk``
+     - 5.26 um of M4
+     - 3.47 um of M4
+
+The worst top piece
+(``clk_cfg_port_buffer_repeater_net``, 10.69 um of M2 at y = 104.22 um)
+runs along a band edge above ``channel2``, where the band has no rows. The
+keep-out was built row by row and left a 54 nm gap along every row edge
+for the M2 rail, which is wide enough for one M2 wire where no rail runs.
+The keep-out now follows the row grid over the whole core and closes the
+gap where no row touches it. A trunk route of ``top_k``'s global route with
+that change (6 threads, 1,141 s) left 45 of 130 nets off M6-M7 against 42,
+with the worst piece now 6.01 um of M2 on ``clk_cfg`` itself, which runs
+from its port along the die's north edge outside the core, where the
+keep-out does not reach. ``scripts/trunk_miss_causes.tcl`` put 39 of the 45
+through other nets' windows, 2 between their own pins and 4 outside the
+windows (``clk_cfg``, and three by 0.13 to 0.32 um). The trial builds ran
+before this change.
+
+In a session of its own, the full route does not keep every trunk wire.
+In the channel 14 nets that left the trunk route on their layers came out
+of the full route with pieces of 1.03 to 2.16 um, against one net in the
+trial that ran both routes in one session without the keep-out. At the top
+two nets did.
+
+.. list-table:: Timing and clock figures, release 1.0 against the trial
+   :header-rows: 1
+
+   * - figure
+     - ``ch_j``
+     - ``ch_k``
+   * - setup WNS at SS (final stage report)
+     - +21.0 ps
+     - +20.6 ps
+   * - hold WNS at FF (final stage report)
+     - +8.2 ps
+     - +7.0 ps
+   * - slew, capacitance, fanout violations
+     - 0
+     - 0
+   * - worst clock-tree slew at SS (``check-clock-slew``)
+     - 50.1 ps
+     - 49.2 ps
+   * - channel insertion delay at SS and FF (views)
+     - 230.7 and 143.9 ps
+     - 232.0 and 143.9 ps
+   * - cells, cell area
+     - 25,618, 3,441.0 um2
+     - 25,618, 3,441.0 um2
+
+At the top the trial went on through the ECO and the final stage, with
+every own check but the clock layers run on it (flat timing against
+``ch_j``'s netlist, whose views it was built with):
+
+.. list-table:: Timing and clock figures at the top, release 1.0 against the trial
+   :header-rows: 1
+
+   * - figure
+     - ``top_j``
+     - ``top_k``
+   * - setup WNS at SS (final stage report)
+     - +9.9 ps
+     - +18.8 ps
+   * - hold WNS at FF (final stage report)
+     - +8.6 ps
+     - +8.0 ps
+   * - flat setup at SS, func and shift
+     - +9.9 and +161.6 ps
+     - +19.0 and +163.6 ps
+   * - flat hold at FF, func and shift
+     - +8.6 ps in both
+     - +7.9 and +8.0 ps
+   * - flat hold at SS, both modes
+     - +27.1 ps
+     - +27.1 ps
+   * - port-register skew, worst at SS and FF (limit 30 ps)
+     - -20.1 and +14.1 ps
+     - -20.4 and +13.3 ps
+   * - ``clk_smp`` insertion, mean at SS and FF
+     - 394.6 and 246.4 ps
+     - 395.0 and 246.6 ps
+   * - worst clock-tree slew at SS (``check-clock-slew``)
+     - 56.1 ps
+     - 55.0 ps
+   * - slew, capacitance, fanout violations
+     - 0
+     - 0
+   * - cells, SLVT share
+     - 27,091, 1.6%
+     - 27,091, 1.5%
+   * - clock layers (``final.odb``)
+     - 60 of 130 (39.84 um)
+     - 45 of 130 (10.69 um)
+
+The channel trial passed the sign-off command (``signoff run
+signoff/rxeq_channel.toml -j 4`` in the trial's checkout): ``SIGNOFF PASS
+rxeq_channel: 28 passed``, setup +20.6 ps, hold +7.0 ps.
+
+Not done
+========
+
+A second route of the nets that still missed, with only their own pins
+open, was tried on the channel's trunk route and dropped: it stood at 115
+violations (metal spacing on M1 and M2) after two iterations at two
+threads. No clean ``make signoff`` ran with these changes, so release 1.0's
+figures stand in the README. The trials did not run the sign-off command
+at the top, nor ``make handoff``, and no layout picture was made of them.
+The channel's changed views were not carried into a top build.
+
+The next steps follow from the causes above. The full route must keep the
+trunk wires (for instance as wires that the router may not rip up, if the
+installed router honours that), and the pin windows of different nets must
+not join, for instance by spreading the configuration link's slot gates or
+routing the trunks in groups whose windows stay apart.

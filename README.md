@@ -32,6 +32,18 @@ it. The release, its hand-off views and its open items are described in
 [doc/release_notes.rst](doc/release_notes.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
+**Since release 1.0.** The flow now routes the clock trunk nets first, on
+guides kept off the power straps and with the lower layers closed except at
+their pins, and treats a clock net whose pins lie closer together than the
+via stacks' break-even span (4.7 um in the channel, 4.3 um at the top) as
+local ([runs/clock_trunks.rst](runs/clock_trunks.rst)). `make handoff` now
+checks every timing model against the graded netlist and corrects it, so
+the models carry the grade ([runs/model_check.rst](runs/model_check.rst)).
+These changes have run on trial builds only (runs `ch_k` and `top_k`, from
+the global route of release 1.0's placement), where the clock-layer check
+still fails at both levels. The figures below are still those of release
+1.0, and release 1.1 needs one clean `make signoff` at one commit.
+
 ## Targets and results
 
 Every figure comes from runs `ch_j` and `top_j`, built from commit
@@ -111,7 +123,7 @@ make rxeq_channel-final      # channel through clock tree, routing, fill and GDS
 make channel-views           # channel abstract and timing views, one corner a session
 make rxeq_top-final          # top through routing, its ECO, fill and GDS
 make signoff                 # both levels, the sign-off command and the own checks (hours)
-make handoff                 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff, read back
+make handoff                 # GDS, LEF, graded Liberty, netlists, SPEF and SDC of both levels in build/handoff, each model checked, read back
 make check-clock-slew        # clock slew at every clock-tree pin, 60 ps limit
 make check-clock-layers      # clock trunks on their assigned layers
 make check-layout            # SLVT share, channel utilization, top-level channel widths
