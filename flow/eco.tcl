@@ -115,7 +115,7 @@ allow_hold_buffers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12 -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+place_new_cells $before
 check_placement -verbose
 
 route_changes $before eco

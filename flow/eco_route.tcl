@@ -15,6 +15,29 @@ proc vt_base {master} {
     return $base
 }
 
+# Legalization of what an ECO step added, with every other cell locked
+# A cell that legalization moves loses the wires of all its nets, which are
+# then routed again. In the clean rebuild of release 1.1 a buffer moved one
+# row for a hold buffer beside it, and its 10-pin input net, 81 um on M4 and
+# M6 after the route, was routed again with 55 um of M2: 101.5 ps of slew at
+# SS on five loads.
+proc place_new_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    utl::info FLW 44 "[llength $locked] unchanged cells locked for legalization"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc route_changes {before step} {
     global reports
     set changed 0

@@ -23,7 +23,7 @@ set before [instance_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin 20 -sequence vt_swap
 report_stage eco_setup
-detailed_placement
+place_new_cells $before
 check_placement -verbose
 
 route_changes $before eco_setup
