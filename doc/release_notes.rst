@@ -211,8 +211,8 @@ content. ``make handoff`` takes about 11 minutes at two threads.
 After release 1.0
 =================
 
-Main has moved on since release 1.0 in two ways that the next release will
-carry. Neither is in the release 1.0 views or figures above.
+Main has moved on since release 1.0 in the ways below, which the next
+release will carry. None is in the release 1.0 views or figures above.
 
 * The clock trunk nets are routed first, on guides kept off the power
   straps and with the lower layers closed except at their pins, and a clock
@@ -225,3 +225,17 @@ carry. Neither is in the release 1.0 views or figures above.
   models and the grade*). On release 1.0's own models the check fails at
   every level, mode and corner, by up to 113.0 ps at the top, so a receiver
   using them must keep that margin at the block's pins.
+* The full route holds the wires that the trunk route put on their layers,
+  and each ECO step legalizes with the cells that it did not add or resize
+  locked (*Clock trunks on layers*, *Seventh pass*). Both have run on trial
+  builds only.
+
+A clean ``make signoff`` of commit ``a14a1ac`` was run as the candidate for
+release 1.1 (runs ``ch_l`` and ``top_l``, *Seventh pass*). It did not give
+a release: the channel passed the sign-off command (29 checks with the
+lock), the top failed it on electrical, with nine data pins over the 90 ps limit
+(up to 101.5 ps): seven on a net that the ECO had routed again on M2 and
+two on a net over the limit since the route; and
+the clock-layer check failed at both levels (channel 22 of 87, top 48 of
+125). Flat timing, clock slew, layout, scan shift and the four-state check
+passed. Release 1.0 therefore remains the hand-off.

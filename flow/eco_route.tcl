@@ -17,10 +17,10 @@ proc vt_base {master} {
 
 # Legalization of what an ECO step added, with every other cell locked
 # A cell that legalization moves loses the wires of all its nets, which are
-# then routed again. In the clean rebuild of release 1.1 a buffer moved one
-# row for a hold buffer beside it, and its 10-pin input net, 81 um on M4 and
-# M6 after the route, was routed again with 55 um of M2: 101.5 ps of slew at
-# SS on five loads.
+# then routed again. In the clean rebuild top_l a buffer moved one row in
+# the legalization of the new cells, and its 10-pin input net, 81 um on M4
+# and M6 after the route, was routed again with 55 um of M2: up to 101.5 ps
+# of slew on seven loads.
 proc place_new_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -292,6 +292,125 @@ The channel trial passed the sign-off command (``signoff run
 signoff/rxeq_channel.toml -j 4`` in the trial's checkout): ``SIGNOFF PASS
 rxeq_channel: 28 passed``, setup +20.6 ps, hold +7.0 ps.
 
+Clean rebuild
+=============
+
+The clean ``make signoff`` of commit ``a14a1ac`` (runs ``ch_l`` and
+``top_l``, *Seventh pass*) built both levels with the trunk-first route and
+the band-by-band keep-out, from synthesis:
+
+.. list-table:: Clock-layer check on the clean rebuild
+   :header-rows: 1
+
+   * - database
+     - channel (``ch_l``)
+     - top (``top_l``)
+   * - after the trunk route
+     - 8 of 87
+     - 45 of 125
+   * - after the full route
+     - 22 of 87
+     - 48 of 125
+   * - final (``make signoff``'s check)
+     - 22 of 87 (2.26 um of M4)
+     - 48 of 125 (6.01 um of M2 on ``clk_cfg``)
+
+At the top the east riser runs on M6-M7 (50.4 um, 0.6 um elsewhere), and of
+the seven long nets of release 1.0 the riser, ``clknet_leaf_5_clk_smp``,
+``clknet_1_1__leaf_clk_smp`` and ``clk_cfg_port_buffer_repeater_net`` pass.
+``slot[14]`` (3.89 um of M4), ``slot[0]`` (1.51 um of M2) and
+``delaynet_3_clk_cfg`` (2.56 um of M4) still fail. By
+``scripts/trunk_miss_causes.tcl`` on ``final.odb``, 35 of the 48 run
+through other trunk nets' pin windows, 2 between their own pins, and 11
+outside every window: ``clk_cfg`` outside the core, and pieces that the
+full route moved.
+
+Trunk wires held through the full route
+=======================================
+
+The full route moved trunk wires because it rips up and reroutes any net
+near a violation, and neither wire type FIXED nor ``dont_touch`` keeps a
+regular net out of that. The detailed router's reader and write-back
+(OpenROAD's ``drt`` source, ``io::Parser::updateNetRouting`` and
+``io::Writer::updateDb``) show what it does keep: a special net's special
+wires are read as fixed shapes, the net is not routed, and nothing else is
+routed into them. ``hold_trunk_wires`` (``flow/clock_trunks.tcl``, called in
+``flow/route.tcl``, commit ``1ee22b4``) therefore makes each trunk net
+special for the full route and copies its wire's shapes, vias included, to
+special wires. Three traps were met on the way, each on the channel's trial
+database:
+
+- The write-back destroys every wire that is not FIXED, special nets'
+  included, so the net's own wire is detached for the route and attached
+  again after it.
+- The router read a special net's guides as unconnected and stopped
+  (``DRT-0218``), so the guides are set aside and put back.
+- The write-back of access points crashed (signal 11 in
+  ``dbITerm::setAccessPoint``) on the pins of a special net, and with the
+  pins taken off the net the reader crashed on a port without a net
+  (``processBTermsAboveTopLayer``). The pins leave the net for the route,
+  and a net with a port (``clk_smp``'s port net in the channel) is not held.
+
+``release_trunk_wires`` destroys the special wires, clears the special flag,
+connects the pins and attaches the wire; a held net that the router routed
+again would stop the run (``FLW-0053``). A hold and release with no route
+between them left the clock-layer check unchanged (8 of 87 on ``ch_k``'s
+trunk route).
+
+Both trial routes ran from the trial builds' trunk routes
+(``route_trunks.odb`` of ``ch_k`` and ``top_k``) at 7 threads, beside the
+clean rebuild of release 1.1, with the procedures as committed. The channel's then went through the final stage (run
+``ch_k2``); the top's stopped after the route (run ``top_k2``).
+
+.. list-table:: Full route with the trunk wires held
+   :header-rows: 1
+
+   * - figure
+     - ``ch_k`` (not held)
+     - ``ch_k2`` (held)
+     - ``top_k`` (not held)
+     - ``top_k2`` (held)
+   * - trunk nets held
+     -
+     - 86 of 87
+     -
+     - 129 of 130
+   * - violations by iteration
+     - 4,011, 436, 309, 9, 0
+     - 3,784, 118, 1, 0
+     - 7,682, 807, 489, 17, 3, 1, 0
+     - 7,766, 855, 487, 28, 6, 1, 1, 0
+   * - clock layers after the full route
+     - 22 of 87 (2.16 um)
+     - 8 of 87 (2.09 um)
+     - 44 of 130 (10.69 um)
+     - 42 of 130 (10.69 um)
+   * - wire length after the full route
+     - 130,930 um
+     - 131,009 um
+     - 150,413 um
+     - 146,073 um
+   * - setup WNS at SS, hold WNS at FF (final stage)
+     - +20.6 ps, +7.0 ps
+     - +21.0 ps, +7.8 ps
+     -
+     -
+   * - slew, capacitance, fanout violations (final stage)
+     - 0
+     - 0
+     -
+     -
+
+With the hold, the full route keeps every net that the trunk route put on
+its layers, and the check leaves exactly the trunk route's misses: 8 in the
+channel and 42 at the top. The channel's remaining 8 and the top's 42 are
+the pin-window joins and ``clk_cfg`` described above. The hold came after
+the clean rebuild of release 1.1 had started, so release 1.1 does not have
+it (its channel shows 22 of 87, like ``ch_k``); the flow on main does. No
+``make signoff`` has run with it, and the top's ECO, final stage and own
+checks did not run on ``top_k2``. The ECO's own incremental detailed route
+does not hold the trunk nets.
+
 Not done
 ========
 
@@ -303,8 +422,8 @@ figures stand in the README. The trials did not run the sign-off command
 at the top, nor ``make handoff``, and no layout picture was made of them.
 The channel's changed views were not carried into a top build.
 
-The next steps follow from the causes above. The full route must keep the
-trunk wires (for instance as wires that the router may not rip up, if the
-installed router honours that), and the pin windows of different nets must
-not join, for instance by spreading the configuration link's slot gates or
-routing the trunks in groups whose windows stay apart.
+The next steps follow from the causes above. The full route now holds the
+trunk wires (previous section). The pin windows of different nets must not
+join, for instance by spreading the configuration link's slot gates or
+routing the trunks in groups whose windows stay apart, and ``clk_cfg``
+needs the lower layers closed between its port and the core.

@@ -191,3 +191,13 @@ against one clock at a time. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs are not graded. A receiver that applies the
 grade to these models as well counts it twice, on the safe side. The
 channel views that the top's own flow reads are written as before.
+
+On the clean rebuild
+====================
+
+``make handoff`` on the clean rebuild of ``a14a1ac`` (runs ``ch_l`` and
+``top_l``, *Seventh pass*, 26 minutes at 6 threads) failed every raw model,
+by up to 113.2 ps (top func SS, ``scan_out[0]`` min delay) and 410.0 ps
+(top shift SS, ``scan_en`` setup to ``clk_cfg``), and passed every
+corrected model at 0.0 ps, at both levels, modes and corners; every view
+was read back.

@@ -372,6 +372,56 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 27,091
      - 3,547
+   * - ``ch_k2``
+     - channel
+     - trial of the full route with the trunk wires held, from ``ch_k``'s trunk route, 7 threads, through the final stage: clock layers 8 of 87 (22 in ``ch_k``), 0 violations
+     - +21.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_k2``
+     - top
+     - trial of the full route with the trunk wires held, from ``top_k``'s trunk route, 7 threads, route only: clock layers 42 of 130 (44 in ``top_k``), 0 violations
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - ``ch_l``
+     - channel
+     - clean ``make signoff`` of ``a14a1ac``, 8 threads: SIGNOFF PASS, 28 passed (29 with the lock in the release run); clock layers 22 of 87
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_l``
+     - top
+     - same run, through ECO, final and own checks: SIGNOFF FAIL, 28 passed, failed electrical (9 data pins up to 101.5 ps, 7 on a net that the ECO routed again on M2); flat timing, skew, clock slew pass; clock layers 48 of 125, east riser on M7
+     - +18.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 26,999
+     - 3,538
+   * - ``top_l2``
+     - top
+     - trial of the ECO with untouched cells locked for legalization, from ``top_l``'s ECO start, 7 threads, through the final stage: 2 slew violations left (9 in ``top_l``), on a net over the limit since the route
+     - +17.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 26,999
+     - 3,538
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -388,6 +438,7 @@ Records:
    fourth_pass
    fifth_pass
    sixth_pass
+   seventh_pass
    clock_trunks
    model_check
    own_checks

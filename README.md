@@ -39,10 +39,20 @@ via stacks' break-even span (4.7 um in the channel, 4.3 um at the top) as
 local ([runs/clock_trunks.rst](runs/clock_trunks.rst)). `make handoff` now
 checks every timing model against the graded netlist and corrects it, so
 the models carry the grade ([runs/model_check.rst](runs/model_check.rst)).
-These changes have run on trial builds only (runs `ch_k` and `top_k`, from
-the global route of release 1.0's placement), where the clock-layer check
-still fails at both levels. The figures below are still those of release
-1.0, and release 1.1 needs one clean `make signoff` at one commit.
+A clean `make signoff` of commit `a14a1ac`, meant as release 1.1 (runs
+`ch_l` and `top_l`, [runs/seventh_pass.rst](runs/seventh_pass.rst)), gave
+`SIGNOFF PASS` for the channel (29 checks passed with the lock) and
+`SIGNOFF FAIL` for the top on one item, electrical: nine data pins over
+the 90 ps limit, up to 101.5 ps, seven of them on one net that the ECO
+routed again with 55 um of M2 and two on a net over the limit since the
+route. Flat timing, clock slew, layout, scan shift and the
+four-state check pass. The clock-layer check still fails at both levels (channel
+22 of 87 trunk nets, top 48 of 125, the east riser now on M7), so release
+1.1 was not declared. Two fixes came after that commit and have run on
+trials only: the full route holds the trunk wires of the trunk route
+(channel 8 of 87 off their layers, top 42 of 130), and each ECO step
+legalizes with the untouched cells locked. The figures below are still
+those of release 1.0.
 
 ## Targets and results
 
