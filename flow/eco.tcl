@@ -100,6 +100,55 @@ set held_nets [lmap net [get_nets *] {
 }]
 utl::info FLW 43 "[dict size $repair_nets] nets open to the slew repair, [llength $held_nets] held"
 
+# Drivers sized on the extracted parasitics
+# The repair below works on estimates, which can put a routed net under its
+# limit: in top_l net8174 (a BUFx10, 30 loads, 61.8 um on M2 to M4) read
+# 91.9 ps extracted, the repair left it alone, and on its extracted wire a
+# BUFx16f would give 79.8 ps. So a buffer or inverter that drives an open
+# net is first sized, on the extracted parasitics, to the smallest of its
+# kind and Vt that brings every pin of the net 10% under the 90 ps limit.
+set slew_target [expr {0.9 * 90.0}]
+proc drive_rank {name} {
+    regexp {x([0-9]+)(f?)_} $name -> strength fast
+    return [expr {$strength + ($fast eq "f" ? 0.5 : 0.0)}]
+}
+set sized 0
+foreach name [dict keys $repair_nets] {
+    if {$name in $port_buffer_nets} {
+        continue
+    }
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set sizes [lsort -unique [lmap lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {get_name $lib_cell}]]
+    set worst Inf
+    set sizes [lsort -command {apply {{a b} {expr {[drive_rank $a] < [drive_rank $b] ? -1 : [drive_rank $a] > [drive_rank $b]}}}} $sizes]
+    foreach size $sizes {
+        if {[drive_rank $size] <= [drive_rank $master]} {
+            continue
+        }
+        replace_cell $cell $size
+        set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        if {$worst <= $slew_target} {
+            utl::info FLW 45 "[get_full_name $cell] sized from $master to $size for [get_full_name $net]: [format %.1f $worst] ps"
+            incr sized
+            break
+        }
+    }
+    if {$worst > $slew_target && [get_property $cell ref_name] ne $master} {
+        replace_cell $cell $master
+    }
+}
+utl::info FLW 46 "$sized drivers of open nets sized on the extracted parasitics"
+
 # The resizer has no parasitics for the nets that it makes, and with only the
 # extracted ones its first ECO fell back on wire-load models, inserted 55
 # buffers and lost 65 ps on the link's read pointer. It works on placement
