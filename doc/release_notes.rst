@@ -226,9 +226,10 @@ release will carry. None is in the release 1.0 views or figures above.
   every level, mode and corner, by up to 113.0 ps at the top, so a receiver
   using them must keep that margin at the block's pins.
 * The full route holds the wires that the trunk route put on their layers,
-  and each ECO step legalizes with the cells that it did not add or resize
-  locked (*Clock trunks on layers*, *Seventh pass*). Both have run on trial
-  builds only.
+  each ECO step legalizes with the cells that it did not add or resize
+  locked, and the ECO sizes the drivers of nets over the slew limit on
+  their extracted parasitics (*Clock trunks on layers*, *Seventh pass*).
+  These have run on trial builds only.
 
 A clean ``make signoff`` of commit ``a14a1ac`` was run as the candidate for
 release 1.1 (runs ``ch_l`` and ``top_l``, *Seventh pass*). It did not give

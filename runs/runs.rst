@@ -422,6 +422,16 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 26,999
      - 3,538
+   * - ``top_l3``
+     - top
+     - trial of the ECO with the locked legalization and drivers of open nets sized on extracted parasitics, from ``top_l``'s ECO start, 8 threads: no slew or capacitance violation at the ECO's second extraction (2 in ``top_l2``); through the final stage, where 2 new pins stand at 90.4 and 90.5 ps after the setup step
+     - +18.1
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 26,998
+     - 3,538
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%

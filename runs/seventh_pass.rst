@@ -270,6 +270,32 @@ estimate-based repair leaves alone needs a repair of its own, for instance
 a stronger driver, judged again on extracted parasitics. ``top_l2`` did
 not run the sign-off command, flat timing or the other own checks.
 
+On ``top_l2``'s final database, with its extracted parasitics, replacing
+the BUFx10 in the timer alone gave 87.2 ps with a BUFx12, 79.8 ps with a
+BUFx16f and 76.4 ps with a BUFx24 at the worse ``SE`` pin. The ECO's first
+step now sizes, on the extracted parasitics and before the estimate-based
+repair, each buffer or inverter that drives an open net to the smallest of
+its kind and Vt that puts every pin of the net 10% under the limit
+(``flow/eco.tcl``, ``FLW-0045``). Trial ``top_l3`` (8 threads, again from
+``top_l``'s ECO start, with both fixes) sized two drivers::
+
+    [INFO FLW-0045] place8259 sized from BUFx5_ASAP7_75t_L to BUFx24_ASAP7_75t_L for net8259: 80.5 ps
+    [INFO FLW-0045] place8174 sized from BUFx10_ASAP7_75t_L to BUFx16f_ASAP7_75t_L for net8174: 79.8 ps
+
+(``net8259`` feeds the ``SE`` pins of 24 of the configuration link's slot
+gates, which read up to 122.9 ps on the extracted parasitics at the start
+of ``top_l``'s ECO.) At the ECO's second extraction (``eco_setup_start``, before the
+setup step) ``report_check_types -max_slew -max_capacitance -violators``
+lists no pin in ``top_l3``, against the two ``SE`` pins in ``top_l2``;
+setup is +8.5 ps and hold +5.8 ps in both, before the setup step's Vt
+swaps. After the setup step and the final stage, though, ``top_l3``'s
+final report lists two new pins just over the limit, ``_25604_/B`` at
+90.5 ps and ``place7731/A`` at 90.4 ps, with setup +18.1 ps at SS and hold
++5.8 ps at FF (26,998 cells, 3,537.9 um2). The setup step's Vt swaps and
+its reroute come after the last slew check, so the next step is to size
+on the extracted parasitics of ``eco.odb`` as well, or to keep a slew
+margin in the setup step. The causes of those two pins were not read.
+
 Hand-off views and the model check
 ==================================
 
@@ -314,10 +340,15 @@ Not done
 - Release 1.1 was not declared: the top failed the sign-off command's
   electrical item in the clean rebuild, and the clock-layer check fails at
   both levels. The README's figures remain those of release 1.0.
-- The two fixes that came after ``a14a1ac`` (the held trunk wires, commit
-  ``1ee22b4``, and the locked legalization of the ECO) have run on trials
-  only (``ch_k2``, ``top_k2``, ``top_l2``), not in a clean ``make signoff``.
-- ``net8174``'s two pins over the slew limit have no fix yet.
+- The three fixes that came after ``a14a1ac`` (the held trunk wires, commit
+  ``1ee22b4``, the locked legalization of the ECO, ``c9e3e9a``, and its
+  driver sizing on extracted parasitics) have run on trials only
+  (``ch_k2``, ``top_k2``, ``top_l2``, ``top_l3``), not in a clean
+  ``make signoff``.
+- The driver sizing of the ECO (trial ``top_l3``) clears the pins over
+  the limit at the ECO's second extraction, but its final database still
+  has two pins at 90.4 and 90.5 ps from the setup step; no trial ran the
+  sign-off command on it.
 - ``runs/signoff.csv`` was not renewed. ``--record`` ran on the channel
   (14 figures written in a scratch checkout, not carried over), and the
   top's release run was stopped once the top's sign-off had failed.

@@ -48,10 +48,13 @@ routed again with 55 um of M2 and two on a net over the limit since the
 route. Flat timing, clock slew, layout, scan shift and the
 four-state check pass. The clock-layer check still fails at both levels (channel
 22 of 87 trunk nets, top 48 of 125, the east riser now on M7), so release
-1.1 was not declared. Two fixes came after that commit and have run on
+1.1 was not declared. Three fixes came after that commit and have run on
 trials only: the full route holds the trunk wires of the trunk route
-(channel 8 of 87 off their layers, top 42 of 130), and each ECO step
-legalizes with the untouched cells locked. The figures below are still
+(channel 8 of 87 off their layers, top 42 of 130); each ECO step
+legalizes with the untouched cells locked; and the ECO sizes the drivers
+of nets over the slew limit on their extracted parasitics (trial `top_l3`:
+no pin over the limit after the ECO's reroute, but two at 90.4 and 90.5 ps
+after its setup step). The figures below are still
 those of release 1.0.
 
 ## Targets and results
