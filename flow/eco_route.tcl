@@ -61,6 +61,16 @@ proc route_changes {before step} {
         }
     }
     utl::info FLW 40 "$changed instances added, moved or resized"
+    # Nothing to route when no cell changed its place or pin shapes. The
+    # detailed router routes every net that is not special again from its
+    # guides: in trial top_l3 the setup step's 32 Vt swaps changed no cell's
+    # pins, yet its detailed route (15 min 40 s) routed net7732 again, 3,229
+    # ohm before and 3,388 ohm after, and two of its loads went from 84.0 ps
+    # to 90.4 and 90.5 ps, over the 90 ps limit.
+    if {$changed == 0} {
+        utl::info FLW 55 "no cell changed its place or pins: every wire kept, no route"
+        return
+    }
     global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
     keep_trunks_on_layers
 
