@@ -47,7 +47,7 @@ proc route_changes {before step} {
         if {[dict exists $before $name]} {
             lassign [dict get $before $name] location old_master
             # A Vt swap keeps every pin shape, since the kit's L, R and SL
-            # cells differ only in their implant layers, so its wires stay.
+            # cells differ only in their implant layers, so its nets need no route.
             if {$location eq [$inst getLocation] && [vt_base $old_master] eq [vt_base $master]} {
                 continue
             }
@@ -61,12 +61,7 @@ proc route_changes {before step} {
         }
     }
     utl::info FLW 40 "$changed instances added, moved or resized"
-    # Nothing to route when no cell changed its place or pin shapes. The
-    # detailed router routes every net that is not special again from its
-    # guides: in trial top_l3 the setup step's 32 Vt swaps changed no cell's
-    # pins, yet its detailed route (15 min 40 s) routed net7732 again, 3,229
-    # ohm before and 3,388 ohm after, and two of its loads went from 84.0 ps
-    # to 90.4 and 90.5 ps, over the 90 ps limit.
+    # Nothing to route when no cell changed its place or pin shapes
     if {$changed == 0} {
         utl::info FLW 55 "no cell changed its place or pins: every wire kept, no route"
         return

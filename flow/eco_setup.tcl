@@ -21,7 +21,29 @@ report_stage eco_setup_start
 # channels (76 fF on one net, -547.7 ps at SS after the reroute).
 set before [instance_state]
 global_route -start_incremental
+
+# Wires set aside for the repair
+# repair_timing removes the wires of every net on a cell that it swaps, so
+# in trial top_l3 the 77 nets of its 32 swapped cells were routed again, and
+# two loads of one of them went from 84.0 to 90.5 ps. A Vt
+# swap keeps the pin shapes, so each net gets its own wire back.
+set block [ord::get_db_block]
+set set_aside {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        lappend set_aside $net $wire
+    }
+}
 repair_timing -setup -setup_margin 20 -sequence vt_swap
+foreach {net wire} $set_aside {
+    if {[$net getWire] ne "NULL"} {
+        utl::error FLW 56 "[$net getName] has a new wire after the Vt swaps"
+    }
+    $wire attach $net
+}
+utl::info FLW 57 "[expr {[llength $set_aside] / 2}] wires put back after the Vt swaps"
 report_stage eco_setup
 place_new_cells $before
 check_placement -verbose

@@ -432,6 +432,16 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 26,998
      - 3,538
+   * - ``top_l4``
+     - top
+     - trial of the ECO setup step with every wire detached during the Vt swaps and put back after them, and no route when no cell changed its place or pins, from ``top_l3``'s setup start, 8 threads: the same 32 swaps, every wire of the final database equal to the setup start's, 0 slew violations at the final stage (2 in ``top_l3``)
+     - +18.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 26,998
+     - 3,538
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
