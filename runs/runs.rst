@@ -459,6 +459,7 @@ Records:
    fifth_pass
    sixth_pass
    seventh_pass
+   eighth_pass
    clock_trunks
    model_check
    own_checks
