@@ -336,7 +336,7 @@ proc keep_trunks_on_layers {} {
 # routed through obstructions made with dbObstruction_create. The trunk nets
 # are therefore routed first with the lower layers taken by the shapes of a
 # keep-out net, open only within half a micron of their pins. The full route
-# holds their wires (hold_trunk_wires). The keep-out stays a rail's spacing clear of the
+# then keeps their wires. The keep-out stays a rail's spacing clear of the
 # M2 rails and clear of straps and macros, since overlapping fixed shapes
 # made the router crawl.
 proc route_trunks_first {} {
@@ -482,101 +482,4 @@ proc route_trunks_first {} {
             odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
     }
-}
-
-# Trunk wires held through the full route
-# Routed in its own session, the full route moved trunk wires that the
-# trunk route had put on their layers (channel: 8 nets off before it, 22
-# after), and wire type FIXED did not hold them. The router reads a special
-# net's special wires as fixed shapes and routes neither the net nor
-# anything else into them. So each trunk net becomes special for the route,
-# with its wire's shapes copied to special wires. Its own wire is detached
-# meanwhile, since the router's write-back destroys every wire that is not
-# FIXED, its guides are set aside (the router reads a special net's guides
-# as unconnected, DRT-0218) and its pins leave it (the write-back of access
-# points crashes on the pins of a special net). All of it is put back after
-# the route. A net with a port stays with the router, which crashed on a
-# port without a net.
-proc hold_trunk_wires {} {
-    set block [ord::get_db_block]
-    set ::held_trunks {}
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set shapes 0
-    foreach net [clock_trunk_nets] {
-        set wire [$net getWire]
-        # A port net stays with the router, which reads every port's net
-        if {$wire eq "NULL" || [llength [$net getBTerms]]} {
-            continue
-        }
-        set swire [odb::dbSWire_create $net ROUTED]
-        $itr begin $wire
-        while {[$itr getNextPath $path]} {
-            while {[$itr getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set box [$via getBBox]
-                    odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
-                        [expr {[$shape yMin] - [$box yMin]}] STRIPE
-                } else {
-                    set x0 [$shape xMin]; set y0 [$shape yMin]
-                    set x1 [$shape xMax]; set y1 [$shape yMax]
-                    if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
-                        incr x1
-                    }
-                    odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE
-                }
-                incr shapes
-            }
-        }
-        # The router would read a special net's guides as unconnected
-        set guides [lmap guide [$net getGuides] {
-            set box [$guide getBox]
-            list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }]
-        $net clearGuides
-        # The router's write-back of access points fails on the pins of a
-        # special net, so the pins leave the net for the route.
-        set iterms [$net getITerms]
-        set bterms [$net getBTerms]
-        foreach iterm $iterms {
-            $iterm disconnect
-        }
-        foreach bterm $bterms {
-            $bterm disconnect
-        }
-        $wire detach
-        $net setSpecial
-        lappend ::held_trunks [list $net $wire $swire $guides $iterms $bterms]
-    }
-    utl::info FLW 52 "[llength $::held_trunks] trunk nets held through the route ($shapes shapes)"
-}
-
-proc release_trunk_wires {} {
-    foreach held $::held_trunks {
-        lassign $held net wire swire guides iterms bterms
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} {
-            utl::error FLW 53 "Held trunk net [$net getName] was routed again"
-        }
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        foreach bterm $bterms {
-            $bterm connect $net
-        }
-        $wire attach $net
-        foreach guide $guides {
-            lassign $guide layer x0 y0 x1 y1
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        }
-    }
-    utl::info FLW 54 "[llength $::held_trunks] trunk nets released"
-    set ::held_trunks {}
 }

@@ -2,13 +2,10 @@
 # This runs in a session of its own, because the detailed router keeps the
 # design that it read at its first call, the trunk route's keep-out with it.
 source flow/setup.tcl
-source flow/clock_trunks.tcl
 read_db $results/route_trunks.odb
 set_layers
-hold_trunk_wires
 
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -droute_end_iter $end_iteration -save_guide_updates \
     -output_drc $reports/route.drc.rpt -verbose 1
-release_trunk_wires
 write_db $results/route.odb
