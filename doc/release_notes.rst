@@ -225,18 +225,26 @@ release will carry. None is in the release 1.0 views or figures above.
   models and the grade*). On release 1.0's own models the check fails at
   every level, mode and corner, by up to 113.0 ps at the top, so a receiver
   using them must keep that margin at the block's pins.
-* The full route holds the wires that the trunk route put on their layers,
-  each ECO step legalizes with the cells that it did not add or resize
-  locked, and the ECO sizes the drivers of nets over the slew limit on
-  their extracted parasitics (*Clock trunks on layers*, *Seventh pass*).
-  These have run on trial builds only.
+* Each ECO step legalizes with the cells that it did not add or resize
+  locked, the ECO sizes the drivers of nets over the slew limit on their
+  extracted parasitics, and its setup step keeps every wire through its Vt
+  swaps and routes nothing (*Seventh pass*, *Eighth pass*).
 
-A clean ``make signoff`` of commit ``a14a1ac`` was run as the candidate for
-release 1.1 (runs ``ch_l`` and ``top_l``, *Seventh pass*). It did not give
-a release: the channel passed the sign-off command (29 checks with the
-lock), the top failed it on electrical, with nine data pins over the 90 ps limit
-(up to 101.5 ps): seven on a net that the ECO had routed again on M2 and
-two on a net over the limit since the route; and
-the clock-layer check failed at both levels (channel 22 of 87, top 48 of
-125). Flat timing, clock slew, layout, scan shift and the four-state check
-passed. Release 1.0 therefore remains the hand-off.
+Two clean ``make signoff`` runs were meant as release 1.1, and neither gave
+it:
+
+* Commit ``a14a1ac`` (runs ``ch_l`` and ``top_l``, *Seventh pass*). The
+  channel passed the sign-off command (29 checks with the lock). The top
+  failed it on electrical, with nine data pins over the 90 ps limit (up to
+  101.5 ps), seven on a net that the ECO had routed again on M2 and two on
+  a net over the limit since the route.
+* Commit ``3b1a84f`` (runs ``ch_m`` and ``top_m``, *Eighth pass*). The top
+  passed every item of the command except ``levels``, which needs the
+  channel signed off. The channel failed routing and DRC, at 18 spacing
+  markers between signal wires and the trunk wires that the full route then
+  held as special wires. The hold is out of the flow again.
+
+In both, flat timing, clock slew, layout, scan shift and the four-state
+check passed, and the clock-layer check failed at both levels (``ch_l`` 22
+of 87, ``top_l`` 48 of 125, ``ch_m`` 8 of 87, ``top_m`` 44 of 127). Release
+1.0 therefore remains the hand-off.

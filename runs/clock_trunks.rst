@@ -404,12 +404,21 @@ clean rebuild of release 1.1, with the procedures as committed. The channel's th
 With the hold, the full route keeps every net that the trunk route put on
 its layers, and the check leaves exactly the trunk route's misses: 8 in the
 channel and 42 at the top. The channel's remaining 8 and the top's 42 are
-the pin-window joins and ``clk_cfg`` described above. The hold came after
-the clean rebuild of release 1.1 had started, so release 1.1 does not have
-it (its channel shows 22 of 87, like ``ch_k``); the flow on main does. No
-``make signoff`` has run with it, and the top's ECO, final stage and own
-checks did not run on ``top_k2``. The ECO's own incremental detailed route
-does not hold the trunk nets.
+the pin-window joins and ``clk_cfg`` described above. The ECO's own
+incremental detailed route does not hold the trunk nets.
+
+The clean rebuild ``ch_m``/``top_m`` (*Eighth pass*) ran with the hold. The
+channel kept 8 of 87 (2.09 um of M2) and the top 44 of 127 (43 after the
+full route, one more after the ECO). The router had reported no violation,
+but the sign-off command failed the channel on routing and DRC: 18
+end-of-line and corner spacing markers, each between a held trunk wire and
+a signal wire, and two M4 spacing errors. The router keeps only the plain
+spacing to a special net's fixed shapes. At the top the ECO's detailed
+route, with the trunk nets ordinary again, repaired the same errors. A
+second detailed route of the channel in its own session stood at 494
+violations after two iterations and stopped with ``DRT-1231``, so the hold
+was taken out of the flow (commit ``5cac225``), and the clock-layer figures
+of the flow are again those of ``ch_l`` and ``top_l``.
 
 Not done
 ========
@@ -422,8 +431,10 @@ figures stand in the README. The trials did not run the sign-off command
 at the top, nor ``make handoff``, and no layout picture was made of them.
 The channel's changed views were not carried into a top build.
 
-The next steps follow from the causes above. The full route now holds the
-trunk wires (previous section). The pin windows of different nets must not
+The next steps follow from the causes above. A hold of the trunk wires
+needs the router to keep every spacing rule to them, for instance by
+routing them as ordinary nets that it may not rip up, which the installed
+router does not offer. The pin windows of different nets must not
 join, for instance by spreading the configuration link's slot gates or
 routing the trunks in groups whose windows stay apart, and ``clk_cfg``
 needs the lower layers closed between its port and the core.

@@ -442,6 +442,26 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 26,998
      - 3,538
+   * - ``ch_m``
+     - channel
+     - clean ``make signoff`` of ``3b1a84f``, 8 threads, with the trunk wires held through the full route: SIGNOFF FAIL, 26 passed, routing (18 spacing markers between held trunk wires and signal wires) and DRC (2 M4 spacing errors) failed; clock layers 8 of 87
+     - +21.0
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 by the router, 18 by the sign-off command
+     - 25,618
+     - 3,441
+   * - ``top_m``
+     - top
+     - same run, through ECO, final and own checks: SIGNOFF FAIL, 28 passed, failed levels only (the channel's run failed); electrical, routing and DRC pass; flat timing, skew, clock slew, scan shift, four-state pass; clock layers 44 of 127
+     - +17.4
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 27,023
+     - 3,541
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%

@@ -39,23 +39,21 @@ via stacks' break-even span (4.7 um in the channel, 4.3 um at the top) as
 local ([runs/clock_trunks.rst](runs/clock_trunks.rst)). `make handoff` now
 checks every timing model against the graded netlist and corrects it, so
 the models carry the grade ([runs/model_check.rst](runs/model_check.rst)).
-A clean `make signoff` of commit `a14a1ac`, meant as release 1.1 (runs
-`ch_l` and `top_l`, [runs/seventh_pass.rst](runs/seventh_pass.rst)), gave
-`SIGNOFF PASS` for the channel (29 checks passed with the lock) and
-`SIGNOFF FAIL` for the top on one item, electrical: nine data pins over
-the 90 ps limit, up to 101.5 ps, seven of them on one net that the ECO
-routed again with 55 um of M2 and two on a net over the limit since the
-route. Flat timing, clock slew, layout, scan shift and the
-four-state check pass. The clock-layer check still fails at both levels (channel
-22 of 87 trunk nets, top 48 of 125, the east riser now on M7), so release
-1.1 was not declared. Three fixes came after that commit and have run on
-trials only: the full route holds the trunk wires of the trunk route
-(channel 8 of 87 off their layers, top 42 of 130); each ECO step
-legalizes with the untouched cells locked; and the ECO sizes the drivers
-of nets over the slew limit on their extracted parasitics (trial `top_l3`:
-no pin over the limit after the ECO's reroute, but two at 90.4 and 90.5 ps
-after its setup step). The figures below are still
-those of release 1.0.
+The top's ECO legalizes with its untouched cells locked, sizes the drivers
+of nets over the slew limit on their extracted parasitics, and keeps every
+wire through its Vt swaps. Two clean `make signoff` runs were meant as
+release 1.1, and neither gave it. The one of commit `a14a1ac` (runs `ch_l`
+and `top_l`, [runs/seventh_pass.rst](runs/seventh_pass.rst)) failed the
+top on nine data pins over the 90 ps slew limit after its ECO. The one of
+commit `3b1a84f` (runs `ch_m` and `top_m`,
+[runs/eighth_pass.rst](runs/eighth_pass.rst)) passed every item of the
+top's sign-off except the one that needs the channel signed off, and failed
+the channel on routing and DRC: the full route then held the trunk wires as
+special wires, and the router kept only the plain spacing to them. The hold
+is out of the flow again. In both runs flat timing, clock slew, layout,
+scan shift and the four-state check passed, and the clock-layer check
+failed (best figures: channel 8 of 87 trunk nets in `ch_m`, top 44 of 127
+in `top_m`). The figures below are still those of release 1.0.
 
 ## Targets and results
 
