@@ -71,6 +71,17 @@ channel's own stood in that folder, and ``record``, whose block power of
             fail power_mw: 17.833, recorded as 121.77 (within 2.44)
     SIGNOFF FAIL rxeq_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
+It ran again at 8 threads with ``ch_l``'s own sign-off run linked into the
+trial's build folder, in a checkout of ``5cac225`` beside the project's
+lock, and passed every check::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +18.6 ps at SS, hold +5.8 ps at FF, the block power 121.68 mW and
+the worse rail's IR drop 0.95%. This is a trial assembled from ``top_l``'s
+ECO start, not a clean rebuild.
+
 Results
 =======
 
@@ -231,5 +242,6 @@ Not done
 * The flow on main after ``5cac225`` has not run as a clean rebuild. Its
   channel stages are those of ``a14a1ac`` and its top ECO scripts those of
   trial ``top_l4``, so a rebuild at 8 threads is expected to repeat ``ch_l``
-  and ``top_l4``. That is a reading of the scripts, not a run.
+  (``SIGNOFF PASS``) and ``top_l4`` (``SIGNOFF PASS`` with ``ch_l``'s run).
+  That is a reading of the scripts, not a run.
 * The clock-layer item stays open.

@@ -434,7 +434,7 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 3,538
    * - ``top_l4``
      - top
-     - trial of the ECO setup step with every wire detached during the Vt swaps and put back after them, and no route when no cell changed its place or pins, from ``top_l3``'s setup start, 8 threads: the same 32 swaps, every wire of the final database equal to the setup start's, 0 slew violations at the final stage (2 in ``top_l3``); the sign-off command on it, with ``ch_l``'s channel, passed 28 checks, electrical and routing among them, and failed levels and record only, because no channel run of its own stood in that build folder
+     - trial of the ECO setup step with every wire detached during the Vt swaps and put back after them, and no route when no cell changed its place or pins, from ``top_l3``'s setup start, 8 threads: the same 32 swaps, every wire of the final database equal to the setup start's, 0 slew violations at the final stage (2 in ``top_l3``); the sign-off command on it, with ``ch_l``'s channel and that channel's sign-off run in the same build folder: SIGNOFF PASS rxeq_top, 30 passed (a first run without the channel's run there failed levels and record only)
      - +18.6
      - 0
      - +5.8 (FF)
