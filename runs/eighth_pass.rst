@@ -31,7 +31,7 @@ A first fix at ``3423d75`` only skipped the route when no cell changed its
 place or pins. The trial on it ended with 0 slew violations, but its final
 SPEF held 77 fewer nets than the setup start's, because those nets had no
 wire left, so that figure was empty. The clean rebuild started on that
-commit was stopped in the channel's clock-tree stage. The fix at
+commit was stopped in the channel's first stages, before routing. The fix at
 ``3b1a84f`` detaches every wire before the swaps and attaches each one
 again after them (``FLW-0057``). The kit's L, R and SL cells share their
 pin shapes, so the old wires stay valid, and the route is skipped.
@@ -54,9 +54,9 @@ pin shapes, so the old wires stay valid, and the route is skipped.
    * - setup at SS, hold at FF
      - +18.1 ps, +5.8 ps
      - +18.6 ps, +5.8 ps
-   * - setup step's wall time
-     - 1,099 s (``top_l``)
-     - about 150 s
+   * - detailed route in the setup step
+     - 15 min 40 s
+     - none
 
 The sign-off command ran on ``top_l4``'s final database with ``ch_l``'s
 channel (``signoff run signoff/rxeq_top.toml -j 4``, 4 threads). It passed
