@@ -413,8 +413,9 @@ full route, one more after the ECO). The router had reported no violation,
 but the sign-off command failed the channel on routing and DRC: 18
 end-of-line and corner spacing markers, each between a held trunk wire and
 a signal wire, and two M4 spacing errors. The router keeps only the plain
-spacing to a special net's fixed shapes. At the top the ECO's detailed
-route, with the trunk nets ordinary again, repaired the same errors. A
+spacing to a special net's fixed shapes. The top passed, most likely
+because its ECO routes again with the trunk nets as ordinary nets (its
+``route.odb`` was not judged by the command). A
 second detailed route of the channel in its own session stood at 494
 violations after two iterations and stopped with ``DRT-1231``, so the hold
 was taken out of the flow (commit ``5cac225``), and the clock-layer figures

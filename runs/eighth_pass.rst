@@ -156,9 +156,12 @@ command found what the router had not reported::
 Every one of the 18 routing markers lies between a trunk net and a signal
 net. The router reads a special net's wires as fixed shapes and keeps only
 the plain spacing to them, so end-of-line and corner rules against the
-held wires went unchecked. At the top the ECO's detailed route, in a
-session of its own with the trunk nets as ordinary nets again, repaired the
-same kind of error, and the top passed routing and DRC.
+held wires went unchecked. The top passed routing and DRC although its
+full route held the trunk wires too. Its ECO routes again in a session of
+its own, with the trunk nets as ordinary nets, and that route's first
+iteration found 172 violations and its last none, so we take the ECO to
+have repaired such errors. The top's ``route.odb`` itself was not judged by
+the sign-off command.
 
 We tried the same at the channel: a second detailed route of ``ch_m``'s
 ``route.odb`` in its own session (6 threads). It reported 494 violations
