@@ -246,5 +246,7 @@ Not done
   channel stages are those of ``a14a1ac`` and its top ECO scripts those of
   trial ``top_l4``, so a rebuild at 8 threads is expected to repeat ``ch_l``
   (``SIGNOFF PASS``) and ``top_l4`` (``SIGNOFF PASS`` with ``ch_l``'s run).
-  That is a reading of the scripts, not a run.
+  That is a reading of the scripts, not a run. The stages do repeat at 8
+  threads: ``ch_m``'s ``grt.odb`` is the same file as ``ch_l``'s, and the
+  wires of its trunk route are the same, net by net.
 * The clock-layer item stays open.
