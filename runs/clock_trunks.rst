@@ -421,6 +421,14 @@ violations after two iterations and stopped with ``DRT-1231``, so the hold
 was taken out of the flow (commit ``5cac225``), and the clock-layer figures
 of the flow are again those of ``ch_l`` and ``top_l``.
 
+One more way to keep the trunk wires with every rule in force was tried on
+``ch_m``'s trunk route (channel, 8 threads, a trial script only): the trunk
+nets stay ordinary nets and only their guides are set aside for the full
+route, so that the router has nothing to route them on. The router took it
+without a warning, but its violations went 4,090, 467, 247, 138 and then
+stayed at 131 for four iterations, so the run was stopped before it wrote a
+database. Whether it kept the trunk wires was therefore not seen.
+
 Not done
 ========
 
