@@ -50,7 +50,7 @@ commit `3b1a84f` (runs `ch_m` and `top_m`,
 top's sign-off except the one that needs the channel signed off, and failed
 the channel on routing and DRC: the full route then held the trunk wires as
 special wires, and the router kept only the plain spacing to them. The hold
-is out of the flow again. In both runs flat timing, clock slew, layout,
+is out of the flow again, and a trial of the top's present ECO on `top_l`'s route (run `top_l4`, with `ch_l` as its channel) gives `SIGNOFF PASS` with 30 checks. In both clean runs flat timing, clock slew, layout,
 scan shift and the four-state check passed, and the clock-layer check
 failed (best figures: channel 8 of 87 trunk nets in `ch_m`, top 44 of 127
 in `top_m`). The figures below are still those of release 1.0.
