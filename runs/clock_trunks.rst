@@ -429,6 +429,43 @@ without a warning, but its violations went 4,090, 467, 247, 138 and then
 stayed at 131 for four iterations, so the run was stopped before it wrote a
 database. Whether it kept the trunk wires was therefore not seen.
 
+Release 1.1
+===========
+
+The clean rebuild of ``4a8e355`` (runs ``ch_n`` and ``top_n``, *Ninth
+pass*) has the route stage of ``a14a1ac`` and gave the check's figures of
+``ch_l`` and ``top_l`` again: 22 of 87 in the channel (2.26 um of M4, 8 of
+87 after the trunk route) and 48 of 125 at the top (6.01 um of M2 on
+``clk_cfg``). By ``scripts/trunk_miss_causes.tcl`` on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause of the longest lower-layer piece
+     - ``ch_n``
+     - ``top_n``
+   * - through the pin windows of other trunk nets
+     - 9
+     - 35
+   * - between the net's own pins
+     - 0
+     - 2
+   * - outside every window
+     - 13
+     - 11
+
+In the channel 8 of the 22 already missed after the trunk route (6 through
+other nets' windows, 2 outside them), and all of them still miss. The other
+14 were on M5-M6 after the trunk route, and the full route moved them (11
+of them lie outside every window, 3 run through windows). At the top the 11
+outside are
+``clk_cfg`` (3.94 um beyond the windows, outside the core) and pieces that
+the full route moved. Clock slew (49.2 ps channel, 52.4 ps top at SS),
+port-register skew (within 21.0 ps at SS and 13.4 ps at FF), the
+``clk_smp`` insertion (395.4 ps mean at SS, 247.1 ps at FF, flat) and
+timing pass, as they did in release 1.0 (50.1 ps, 56.1 ps, 20.1 ps, 14.1
+ps, 394.6 ps and 246.4 ps).
+
 Not done
 ========
 

@@ -201,3 +201,59 @@ by up to 113.2 ps (top func SS, ``scan_out[0]`` min delay) and 410.0 ps
 (top shift SS, ``scan_en`` setup to ``clk_cfg``), and passed every
 corrected model at 0.0 ps, at both levels, modes and corners; every view
 was read back.
+
+Release 1.1
+===========
+
+``make handoff HANDOFF_THREADS=6`` on the clean rebuild of ``4a8e355``
+(runs ``ch_n`` and ``top_n``, *Ninth pass*) took 1,532 s beside the two
+release runs of the sign-off command. Every model as written failed the
+check, in every arc, and every corrected model passed, at both levels,
+modes and corners::
+
+    FAIL model_check rxeq_top_func_slow, .../rxeq_top_func_slow.lib, as written: 1118 arcs, 1118 optimistic by more than 2 ps, worst 113.2 ps at scan_out[0] min_delay clk_smp rise
+    PASS model_correct .../rxeq_top_func_slow.lib: 1118 arc values shifted, largest -113.2 ps on rising_edge clk_smp to scan_out[0]
+    PASS model_check rxeq_top_func_slow, .../rxeq_top_func_slow.lib: 1118 arcs, 0 optimistic by more than 2 ps, worst 0.0 ps at cfg_data[6] hold clk_cfg fall
+
+.. list-table:: Model check of release 1.1 (ps, most optimistic arc)
+   :header-rows: 1
+
+   * - model
+     - arcs
+     - as written
+     - corrected
+   * - channel ``func`` SS
+     - 954
+     - 84.6 (``cmd_out_addr[4]``, min delay)
+     - 0.0
+   * - channel ``func`` FF
+     - 954
+     - 42.6 (``cmd_out_addr[4]``, min delay)
+     - 0.0
+   * - channel ``shift`` SS
+     - 958
+     - 105.3 (``scan_en``, setup)
+     - 0.0
+   * - channel ``shift`` FF
+     - 958
+     - 58.8 (``scan_en``, setup)
+     - 0.0
+   * - top ``func`` SS
+     - 1,118
+     - 113.2 (``scan_out[0]``, min delay)
+     - 0.0
+   * - top ``func`` FF
+     - 1,118
+     - 60.2 (``scan_out[0]``, min delay)
+     - 0.0
+   * - top ``shift`` SS
+     - 1,126
+     - 406.4 (``scan_en``, setup to ``clk_cfg``)
+     - 0.0
+   * - top ``shift`` FF
+     - 1,126
+     - 225.7 (``scan_en``, setup to ``clk_cfg``)
+     - 0.0
+
+The read-back passed for every view (479 and 481 arc sets in the channel's
+models, 563 and 567 in the top's, no port without an arc).

@@ -462,6 +462,26 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 27,023
      - 3,541
+   * - ``ch_n``
+     - channel
+     - clean ``make signoff`` of ``4a8e355``, release 1.1, 8 threads: SIGNOFF PASS, 28 passed (29 with the lock in the release run); global route, trunk route, route, final database, netlist and views the same files as ``ch_l``'s; clock layers 22 of 87
+     - +21.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 25,618
+     - 3,441
+   * - ``top_n``
+     - top
+     - same run, through ECO, final and own checks: SIGNOFF PASS, 29 passed (30 with the lock in the release run); the ECO as in ``top_l4`` (19 hold buffers, 32 Vt swaps, no route in the setup step); flat timing, skew, clock slew, layout, scan shift, four-state pass; clock layers 48 of 125; ``make handoff``: every corrected model passes the model check, every view read back
+     - +18.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 26,998
+     - 3,538
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -480,6 +500,7 @@ Records:
    sixth_pass
    seventh_pass
    eighth_pass
+   ninth_pass
    clock_trunks
    model_check
    own_checks
