@@ -11,13 +11,13 @@ later. It is configured over a 32-bit valid/ready link on its east edge. The
 behaviour at the pins is given in *rxeq interface* and the design in *rxeq
 specification*.
 
-The figures on this page come from the clean rebuild of the channel (run
-``ch_j``, identical to the earlier ``ch_i`` in netlist, views and summary)
-and of the top (run ``top_j``). Flat figures time the routed netlists and
-parasitics of both runs in one session and are marked ``top_j`` (flat). The
-sign-off command passed at both levels, but the block is not signed off,
-because our own check of the clock trunk layers fails at both levels (see
-`Open items`_).
+The figures on this page are those of release 1.1, the clean rebuild of
+commit ``4a8e355``: run ``ch_n`` for the channel (the same layout, netlist
+and views as the earlier ``ch_l``) and run ``top_n`` for the top. Flat
+figures time the routed netlists and parasitics of both runs in one session
+and are marked ``top_n`` (flat). The sign-off command passed at both
+levels, but the block is not signed off, because our own check of the clock
+trunk layers fails at both levels (see `Open items`_).
 
 Outline and orientation
 =======================
@@ -36,24 +36,24 @@ clock trunks and the output stage.
      - run
    * - outline
      - 434.16 x 108.54 um, origin at the south-west corner
-     - ``top_j``
+     - ``top_n``
    * - channel partitions
      - ``rxeq_channel``, 77.33 x 98.28 um each, lower-left corners at
        x = 6.048, 89.424, 267.432 and 350.808 um, y = 5.136 um
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - channel orientation
      - ``channel0`` and ``channel1`` in R0, ``channel2`` and ``channel3`` in
        MY, so that every channel's chain edge faces the center
-     - ``top_j``
+     - ``top_n``
    * - center
      - 100.68 um wide, full height
-     - ``top_j``
+     - ``top_n``
    * - narrow channels
      - 5.62, 6.05, 6.05 and 5.59 um from west to east (limit 12 um)
-     - ``top_j``
+     - ``top_n``
    * - layers
      - signals on M1 to M7, power straps on M8 and M9 over the whole area
-     - ``top_j``
+     - ``top_n``
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ without a change of the design.
 Pins
 ====
 
-All positions are pin centres in the routed DEF of run ``top_j``, in um from
+All positions are pin centres in the routed DEF of run ``top_n``, in um from
 the south-west corner.
 
 .. list-table::
@@ -265,36 +265,36 @@ pin.
      - run
    * - ``clk_smp``
      - SS
-     - 374.5
-     - 394.6
-     - 416.9
+     - 374.4
+     - 395.4
+     - 412.9
      - 10,670 (8,112 in the channels)
-     - ``top_j`` (flat)
+     - ``top_n`` (flat)
    * - ``clk_smp``
      - FF
-     - 233.9
-     - 246.4
-     - 262.7
+     - 233.2
+     - 247.1
+     - 264.3
      - 10,670
-     - ``top_j`` (flat)
+     - ``top_n`` (flat)
    * - ``clk_cfg``
      - SS
-     - 261.3
-     - 276.9
-     - 313.4
+     - 258.1
+     - 278.1
+     - 316.3
      - 619
-     - ``top_j`` (flat)
+     - ``top_n`` (flat)
    * - ``clk_cfg``
      - FF
-     - 163.2
-     - 171.9
-     - 206.4
+     - 165.3
+     - 172.7
+     - 208.3
      - 619
-     - ``top_j`` (flat)
+     - ``top_n`` (flat)
 
 The mean is the reference of every port budget. Inside a channel the mean
-register arrival from the channel's own clock pin is 230.7 ps at SS and
-143.9 ps at FF (run ``ch_j``, the channel's insertion views), and the top's
+register arrival from the channel's own clock pin is 232.0 ps at SS and
+145.2 ps at FF (run ``ch_n``, the channel's insertion views), and the top's
 trunk is balanced against it.
 
 The registers behind the ADC pins and ahead of the peak-detector pins must
@@ -312,24 +312,24 @@ lie within 30 ps of the ``clk_smp`` mean.
      - run
    * - capture, behind ``adc_*``
      - 128
-     - 402.9 to 407.2
-     - +8.4 to +12.6
-     - 251.2 to 259.7
-     - +4.9 to +13.4
-     - ``top_j`` (flat)
+     - 404.0 to 408.6
+     - +8.6 to +13.2
+     - 252.2 to 260.6
+     - +5.0 to +13.4
+     - ``top_n`` (flat)
    * - output stage, ahead of ``pd_*``
      - 104
-     - 374.5 to 414.0
-     - -20.1 to +19.5
-     - 236.0 to 260.5
-     - -10.3 to +14.1
-     - ``top_j`` (flat)
+     - 374.4 to 400.2
+     - -21.0 to +4.8
+     - 235.8 to 251.4
+     - -11.4 to +4.2
+     - ``top_n`` (flat)
 
-The worst register is ``output_stage[0].u_stage.pd_shot_reg`` at SS and
-``output_stage[2].u_stage.pd_valid_reg`` at FF.
+The worst register is ``output_stage[0].u_stage.pd_valid_reg`` at SS and
+``channel2/u_capture.pair_valid_reg`` at FF.
 The flat check does not measure ``clk_cfg``. In the top's sign-off run the
-link's 568 ``clk_cfg`` port registers lie within 36.5 ps of the ``clk_cfg``
-mean at SS, against a limit of 100 ps (run ``top_j``).
+link's 568 ``clk_cfg`` port registers lie within 38.2 ps of the ``clk_cfg``
+mean at SS, against a limit of 100 ps (run ``top_n``).
 
 Resets and start-up
 ===================
@@ -390,7 +390,7 @@ Chains 0 to 7 start at their ``scan_in`` port, pass an eighth of the top's
 ``clk_smp`` flops (chain 0 the westmost column, chain 7 the eastmost) and
 then one chain of a channel, whose ``scan_out`` drives the port. Chain 8
 holds the top's ``clk_cfg`` flops. Each channel chain holds 1,014 flops (run
-``ch_j``). The scan flops have only an inverting output, so a chain with an
+``ch_n``). The scan flops have only an inverting output, so a chain with an
 odd number of stages returns its stream inverted.
 
 .. list-table::
@@ -447,8 +447,8 @@ odd number of stages returns its stream inverted.
      - 619
      - yes
 
-Lengths and inversions were traced on the routed netlists of runs ``top_j``
-and ``ch_j``, and the chains hold all 11,289 scan flops. Chain k uses
+Lengths and inversions were traced on the routed netlists of runs ``top_n``
+and ``ch_n``, and the chains hold all 11,289 scan flops. Chain k uses
 ``scan_in[k]`` and ``scan_out[k]``, and the scan ports are timed in the shift
 mode with the budgets above at a 10 ns period.
 
@@ -459,7 +459,7 @@ The block's supply pins are ``VDD`` and ``VSS`` on M9, 20 straps each, 1.6 um
 wide and running the full height of the block (y = 0.531 to 108.009 um) at a
 pitch of 21.6 um. The ``VDD`` straps are centred at x = 7.632 + 21.6 n um
 (n = 0 to 19) and each ``VSS`` strap lies 3.2 um west of its ``VDD`` strap
-(run ``top_j``). The receiver's grid connects to these straps. M8 and M9
+(run ``top_n``). The receiver's grid connects to these straps. M8 and M9
 carry power only.
 
 .. list-table::
@@ -508,19 +508,19 @@ Static IR drop
      - 1%
      - 0.61% (4.29 mV)
      - 0.55% (3.85 mV)
-     - ``ch_j``
+     - ``ch_n``
    * - top
      - the M9 pins
      - 2%
-     - 0.95% (6.65 mV)
-     - 0.74% (5.16 mV)
-     - ``top_j``
+     - 0.95% (6.64 mV)
+     - 0.74% (5.15 mV)
+     - ``top_n``
    * - block, both levels added
      - the M9 pins
      - 3%
      - 1.56%
      - 1.29%
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
 
 Each analysis is static with ideal supplies at the level's own pins, and the
 top sees each channel through its abstract, so the drops of the two levels
@@ -545,21 +545,21 @@ Block power
      - power at TT (mW)
      - run
    * - block, workload test, ``func`` mode
-     - 121.8
-     - ``top_j``
-   * - four channels, 25.97 mW each from the channel's own stream test
-     - 103.9
-     - ``ch_j``
+     - 121.7
+     - ``top_n``
+   * - four channels, 25.96 mW each from the channel's own stream test
+     - 103.8
+     - ``ch_n``
    * - of which the eight register files, 7.5 mW each
      - 60.1
-     - ``ch_j``
+     - ``ch_n``
    * - coefficient and shape stores
      - 14.6
-     - ``top_j``
-   * - the top's own cells (clock 1.77, sequential 0.69, combinational
-       0.78)
-     - 3.24
-     - ``top_j``
+     - ``top_n``
+   * - the top's own cells (clock 1.73, sequential 0.69, combinational
+       0.77)
+     - 3.19
+     - ``top_n``
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Each SRAM counts with the power set for it in the sign-off
@@ -606,9 +606,9 @@ figures rest on those views and are estimates:
 * the timing of every path into or out of an SRAM, which carries a 10%
   derate in place of 5% (1.177 late at SS, 0.87 early at FF),
 * the early clock at the SRAMs that covers their 50 ps of hold, which
-  arrives 47.1 ps ahead of the mean register arrival at the coefficient
-  store and 52.6 ps ahead at the shape store at FF (run ``top_j``), and
-  38.8 and 76.3 ps ahead at a channel's register files (run ``ch_j``),
+  arrives 47.7 ps ahead of the mean register arrival at the coefficient
+  store and 52.9 ps ahead at the shape store at FF (run ``top_n``), and
+  37.0 and 77.1 ps ahead at a channel's register files (run ``ch_n``),
 * the SRAM power, and with it the block power and the IR drops under
   `Power`_.
 
@@ -681,10 +681,52 @@ The corrected model is checked again, and no arc may be more than 2 ps
 optimistic. Clock-to-output arcs come twice, the late delay under the
 condition ``VDD`` and the early delay under ``!VSS``, which OpenSTA keeps
 apart. The comment at the head of each library says what it holds.
+The check's result on release 1.1 (runs ``ch_n`` and ``top_n``) is below.
+The models as written by ``write_timing_model`` are optimistic in every arc,
+and the corrected models that the hand-off holds in none:
+
+.. list-table:: Model check of release 1.1 (ps, most optimistic arc)
+   :header-rows: 1
+
+   * - model
+     - arcs
+     - as written
+     - corrected
+   * - channel ``func`` SS
+     - 954
+     - 84.6 (``cmd_out_addr[4]``, min delay)
+     - 0.0
+   * - channel ``func`` FF
+     - 954
+     - 42.6 (``cmd_out_addr[4]``, min delay)
+     - 0.0
+   * - channel ``shift`` SS
+     - 958
+     - 105.3 (``scan_en``, setup)
+     - 0.0
+   * - channel ``shift`` FF
+     - 958
+     - 58.8 (``scan_en``, setup)
+     - 0.0
+   * - top ``func`` SS
+     - 1,118
+     - 113.2 (``scan_out[0]``, min delay)
+     - 0.0
+   * - top ``func`` FF
+     - 1,118
+     - 60.2 (``scan_out[0]``, min delay)
+     - 0.0
+   * - top ``shift`` SS
+     - 1,126
+     - 406.4 (``scan_en``, setup to ``clk_cfg``)
+     - 0.0
+   * - top ``shift`` FF
+     - 1,126
+     - 225.7 (``scan_en``, setup to ``clk_cfg``)
+     - 0.0
+
 Release 1.0's models were written before this correction and carry no
-grade. Against the graded netlist they are up to 113.0 ps optimistic (see
-*rxeq release notes*), so they should be replaced by models from the
-current ``make handoff``.
+grade, so they should be replaced by release 1.1's.
 
 The receiver adds its own clock uncertainty and its own on-chip variation
 for the wires and cells outside the block, and must not apply the grade to
@@ -695,6 +737,16 @@ and at a 30 ps input transition a setup or hold arc up to 4.8 ps and a max
 delay up to 9.9 ps, so the receiver should keep that much margin at the
 block's pins or drive them faster. Paths through a RAM rest on its typical
 view and are estimates at both corners.
+
+The top's SDC carries the grade for every cell, so a receiver that times
+the top's netlist with the channel's models and that SDC counts the grade
+twice on the channel arcs. The read-back does exactly that and shows -15.3
+ps of setup at SS (``scan_out[1]``, through a channel's clock-to-output arc)
+and -3.8 ps of hold at FF in ``func``. With the derates of the four channel
+instances set to 1.0 in the same session (``set_timing_derate -early
+-cell_delay 1.0 [get_cells channel*]``, and the same with ``-late``) it shows
++18.6 ps and +5.8 ps, the figures of sign-off and flat timing (run
+``top_n``).
 
 The models are written without the ``BUFx4_ASAP7_75t_R`` that the SDC
 assumes at every input, so that the receiver's own driver is counted once.
@@ -747,13 +799,11 @@ cells black boxes.
 Checks
 ======
 
-Both levels were built from a clean clone in one ``make signoff`` run (runs
-``ch_j`` and ``top_j``), and the sign-off command passed at both levels on its
-first pass. The run was stopped in its own-check step, which found the ECO's
-signature stale and began to rebuild the ECO, so the signature was rewritten
-and our own checks were run again separately with the same make targets on
-the unchanged databases. ``make signoff`` was then resumed in the same
-folder, ran no stage again, and gave the same verdicts and results.
+Both levels were built from a clean clone of ``4a8e355`` in one ``make
+signoff`` run (runs ``ch_n`` and ``top_n``), which ran through without a
+stop. The sign-off command passed at both levels there, and again in the
+release runs (``signoff run --release``), which also compare the locked
+limits.
 
 .. list-table::
    :header-rows: 1
@@ -765,120 +815,120 @@ folder, ran no stage again, and gave the same verdicts and results.
    * - sign-off command
      - channel
      - SIGNOFF PASS, 28 items passed
-     - ``ch_j``
+     - ``ch_n``
    * - sign-off command
      - top
      - SIGNOFF PASS, 29 items passed
-     - ``top_j``
+     - ``top_n``
    * - testbench on the RTL, the synthesized and the routed netlists
      - both
      - pass, with latency 8 cycles, 8 output samples per cycle, LMS pass
        553 cycles (top) and 2 samples per cycle (channel)
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - line and branch coverage
      - both
      - channel 100% and 100%, top 100% and 99.4%
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - mutants caught
      - both
      - channel 30 of 30, top 30 of 30, control mutants 20 of 20 (channel)
        and 19 of 20 (top)
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - equivalence of the routed netlist with synthesis and RTL
      - both
      - pass with ``scan_en`` and ``scan_mode`` at 0, scan outputs not
        compared
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - clock-domain crossings
      - both
      - pass on structure, with Gray coding and data stability left to the
        testbench
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - setup at SS, ``func``
      - both
-     - channel +21.0 ps, top +9.9 ps with the channels as timing views
-     - ``ch_j``, ``top_j``
+     - channel +21.2 ps, top +18.6 ps with the channels as timing views
+     - ``ch_n``, ``top_n``
    * - hold at FF
      - both
-     - channel +7.4 ps, top +8.6 ps
-     - ``ch_j``, ``top_j``
+     - channel +7.0 ps, top +5.8 ps
+     - ``ch_n``, ``top_n``
    * - setup at SS, ``shift``
      - both
-     - channel +65.2 ps, top +161.6 ps
-     - ``ch_j``, ``top_j``
+     - channel +74.2 ps, top +177.6 ps
+     - ``ch_n``, ``top_n``
    * - data slew (90 ps) and capacitance
      - both
-     - pass, worst slew 89.0 ps (channel) and 84.9 ps (top) at SS
-     - ``ch_j``, ``top_j``
+     - pass, worst slew 89.4 ps (channel) and 85.5 ps (top) at SS
+     - ``ch_n``, ``top_n``
    * - port-register skew in sign-off
      - both
-     - pass, channel 16.6 ps at SS (limit 50 ps), top under `Clocks`_
-     - ``ch_j``, ``top_j``
+     - pass, channel 17.0 ps at SS (limit 50 ps), top under `Clocks`_
+     - ``ch_n``, ``top_n``
    * - static IR drop
      - both
      - pass, figures under `Power`_
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - DRC
      - both
      - pass on the windows drawn (36 of 80 in the channel, 97 of 484 at the
        top). Markers of rules that stock blocks also break are not judged.
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - LVS
      - both
      - pass as a trace of metal and vias to the cells' pins, because ASAP7
        has no LVS deck. No devices were extracted.
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - antenna
      - both
      - not checked, the kit has no antenna rules
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - setup at SS, ``func``
      - block (flat)
-     - +9.9 ps, TNS 0. The ADC input paths are not among the ten worst
-       ``clk_smp`` paths listed, so each has above +25 ps, and no report
+     - +18.6 ps, TNS 0. The ADC input paths are not among the ten worst
+       ``clk_smp`` paths listed, so each has above +31 ps, and no report
        gives their exact slack.
-     - ``top_j`` (flat)
+     - ``top_n`` (flat)
    * - hold at FF, ``func`` and ``shift``
      - block (flat)
-     - +8.6 ps
-     - ``top_j`` (flat)
+     - +5.8 ps
+     - ``top_n`` (flat)
    * - setup at SS, ``shift``
      - block (flat)
-     - +161.6 ps
-     - ``top_j`` (flat)
+     - +177.6 ps
+     - ``top_n`` (flat)
    * - insertion delay and port-register skew
      - block (flat)
      - pass, figures under `Clocks`_
-     - ``top_j`` (flat)
+     - ``top_n`` (flat)
    * - clock slew at every clock-tree pin (60 ps), SS, TT and FF, both
        modes
      - both
-     - pass, worst 50.1 ps (channel) and 56.1 ps (top) at SS
-     - ``ch_j``, ``top_j``
+     - pass, worst 49.2 ps (channel) and 52.4 ps (top) at SS
+     - ``ch_n``, ``top_n``
    * - clock trunks on their layers
      - both
      - fails, see `Open items`_
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - SLVT share (35%)
      - both
-     - channel 0.2% (56 of 25,618 cells), top 1.6% (437 of 27,091 cells)
-     - ``ch_j``, ``top_j``
+     - channel 0.2% (56 of 25,618 cells), top 1.7% (470 of 26,998 cells)
+     - ``ch_n``, ``top_n``
    * - channel utilization (52% within 3 points)
      - channel
      - 54.1%
-     - ``ch_j``
+     - ``ch_n``
    * - plain top-level channel width (12 um)
      - top
      - pass, widths under `Outline and orientation`_
-     - ``top_j``
+     - ``top_n``
    * - scan shift simulation through every chain
      - both
      - pass, chains under `Scan`_
-     - ``ch_j``, ``top_j``
+     - ``ch_n``, ``top_n``
    * - four-state check of control outputs after reset (RTL)
      - top
      - pass, no control output unknown in 334 samples
-     - ``top_j``
+     - ``top_n``
    * - scan capture
      - both
      - not checked. The constraints hold only the ``func`` and ``shift``
@@ -900,21 +950,26 @@ the figure of the next run of record.
      - run
      - cause
    * - clock trunk layers, channel
-     - 26 of 142 trunk nets have pieces off M5 and M6 longer than 1 um, the
-       worst 2.79 um of M3 on ``delaynet_1_clk_smp``
-     - ``ch_j``
-     - The detailed router joins pins a few microns apart on M2 to M4
-       outside the trunk guides.
+     - 22 of 87 trunk nets have pieces off M5 and M6 longer than 1 um, the
+       worst 2.26 um of M4 on ``clknet_0_u_refavg.u_add_stage.gated_clk``
+     - ``ch_n``
+     - Eight nets already miss after the trunk route, mostly through the
+       pin windows of neighbouring trunk cells of other nets, where the
+       trunk route's keep-out is open. The other 14 were on M5-M6 after the
+       trunk route, and the full route moved them while it repaired the
+       signal nets beside them.
    * - clock trunk layers, top
-     - 93 of 248 trunk nets have pieces off M6 and M7, the worst 39.84 um of
-       M5 on ``output_clock_riser_east_net`` between ``channel2`` and
-       ``channel3``
-     - ``top_j``
-     - as for the channel
+     - 48 of 125 trunk nets have pieces off M6 and M7, the worst 6.01 um of
+       M2 on ``clk_cfg`` between its port and the core
+     - ``top_n``
+     - 35 through other trunk nets' pin windows, mostly the configuration
+       link's slot gates in the north band, 2 between the net's own pins,
+       and 11 outside every window (``clk_cfg`` outside the core, where the
+       keep-out does not reach, and pieces that the full route moved)
 
-Run ``top_j`` was made with 40 ps more setup uncertainty for the checks
+Run ``top_n`` was made with 40 ps more setup uncertainty for the checks
 inside a channel and with HB1xp67 as the only HB cell allowed at the top
-(4,312 of its 4,400 hold buffers, the other 88 are BUFx2). With these margins flat setup on the ADC inputs passes, so
+(4,210 of its 4,303 hold buffers, the other 93 are BUFx2). With these margins flat setup on the ADC inputs passes, so
 the ADC input budget of 450 ps holds at the slow corner. The clock-layer
 items change nothing at the pins.
 

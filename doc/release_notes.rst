@@ -2,53 +2,49 @@
 rxeq release notes
 =======================
 
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the first hand-off of ``rxeq_top``, the four-channel lidar
+Release 1.1 is the second hand-off of ``rxeq_top``, the four-channel lidar
 receive equalizer on ASAP7 at 1.0 GHz, with its channel partition
 ``rxeq_channel``. Its design, constraints and flow are those of commit
-``ecc9738``. The figures below come from one clean rebuild, ``make signoff``
-from a fresh clone with an empty build folder (runs ``ch_j`` and ``top_j``,
-recorded in *Sixth pass*), and the views from ``make handoff`` on that
-build. The rebuild was started at commit ``0296adf``, and the fix of the
-ECO's setup step (``ecc9738``) reached its clone before that step ran, so
-the top's first ECO step ran the older scripts, which differ from
-``ecc9738`` only where a cell keeps its place and changes its Vt. The run
-was stopped once in its own checks and resumed in the same folder, which
-ran no stage again and gave the same verdicts. Later
-commits up to the one that declares the release in the README change
-documents, run records, the pending list and ``runs/signoff.csv`` only.
+``4a8e355``. Every figure below comes from one clean rebuild of that
+commit, ``make signoff JOBS=8`` from a fresh clone with an empty build
+folder (runs ``ch_n`` and ``top_n``, recorded in *Ninth pass*), and the
+views from ``make handoff`` on that build. Nothing was pulled into the
+clone while it ran, no signature was edited, and the run was not stopped.
+Later commits up to the one that declares the release in the README change
+documents, run records, pictures and ``runs/signoff.csv`` only.
 
-The RTL is frozen at commit ``956f2f5``.
+The RTL is frozen at commit ``956f2f5``, as in release 1.0.
 
 Status
-======
+------
 
-Release 1.0 is not signed off. The sign-off command gave ``SIGNOFF PASS``
-at both levels in the clean rebuild (channel 28 checks passed, top 29), and
-our own checks pass except the one that holds the clock trunks to their
-layers. The design is signed off only when every own check passes as well.
+Release 1.1 is not signed off. The sign-off command gave ``SIGNOFF PASS``
+at both levels in the clean rebuild, and our own checks pass except the one
+that holds the clock trunks to their layers. The design is signed off only
+when every own check passes as well.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - channel (``ch_j``)
-     - top (``top_j``)
+     - channel (``ch_n``)
+     - top (``top_n``)
    * - sign-off command
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
    * - setup at SS, hold at FF
-     - +21.0 ps, +7.4 ps
-     - +9.9 ps, +8.6 ps
+     - +21.2 ps, +7.0 ps
+     - +18.6 ps, +5.8 ps
    * - flat timing of both levels
      -
-     - pass: setup +9.9 ps at SS, hold +8.6 ps at FF, port-register skew
-       within 20.1 ps
+     - pass: setup +18.6 ps at SS, hold +5.8 ps at FF and +26.6 ps at
+       SS, port-register skew within 21.0 ps
    * - clock slew at every clock-tree pin
-     - pass, 50.1 ps at SS
-     - pass, 56.1 ps at SS
+     - pass, 49.2 ps at SS
+     - pass, 52.4 ps at SS
    * - layout (SLVT share, utilization, channel widths)
      - pass
      - pass
@@ -59,19 +55,47 @@ layers. The design is signed off only when every own check passes as well.
      -
      - pass
    * - clock trunks on their layers
-     - fail
-     - fail
+     - fail, 22 of 87 trunk nets
+     - fail, 48 of 125 trunk nets
+   * - timing model check of ``make handoff``
+     - pass at SS and FF in both modes (as written, up to 105.3 ps
+       optimistic)
+     - pass at SS and FF in both modes (as written, up to 406.4 ps
+       optimistic)
    * - ``signoff run --release``
-     - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
 
 ``signoff run --release`` applies the release bars, under which nothing may
-be open, and it passed at both levels on this build. It judges the checks
-of the sign-off command only. The clock-layer check is our own, so it is
-not among them and stays open.
+be open. It judges the checks of the sign-off command only. The clock-layer
+check is our own, so it is not among them and stays open.
+
+Changes since release 1.0
+-------------------------
+
+* The clock trunk nets are routed before the signal nets, on guides kept
+  off the power straps and with the lower layers closed except at their
+  pins. A clock net whose pins lie closer together than the via stacks'
+  break-even span (4.7 um in the channel, 4.3 um at the top) counts as
+  local (*Clock trunks on layers*). At the top the east output-stage riser
+  now runs on M6-M7, and the trunk nets off their layers fell from 60 of
+  130 (release 1.0's layout, by today's definition) to 48 of 125.
+  In the channel they rose from 14 to 22 of 87. The trunk route leaves 8 of
+  87 there, and the full route then moves trunk wires while it repairs the
+  signal nets beside them.
+* The Liberty models of ``make handoff`` carry the grade. Each model is
+  timed arc by arc against the routed netlist and SPEF with the grade,
+  corrected by the difference, and checked again: no arc may be more than
+  2 ps optimistic (*Hand-off timing models and the grade*). Release 1.0's
+  models are up to 113.0 ps optimistic against the graded netlist.
+* Flat timing judges hold at SS as well as at FF.
+* The top's ECO legalizes with the cells that it did not add or resize
+  locked, sizes the drivers of nets over the slew limit on their extracted
+  parasitics, and keeps every wire through the Vt swaps of its setup step,
+  which therefore routes nothing (*Seventh pass*, *Eighth pass*).
 
 Contents of the hand-off
-========================
+------------------------
 
 ``make handoff`` writes ``build/handoff/`` from the routed databases that
 ``make signoff`` leaves in ``build/``, and reads every view back in the tool
@@ -91,7 +115,8 @@ that uses it. For each of ``rxeq_channel`` and ``rxeq_top`` it holds:
        (channel) or M1 to M9 (top)
    * - ``LEVEL_MODE_CORNER.lib``
      - timing model for ``func`` and ``shift`` at SS (0.63 V, 100 C) and
-       FF (0.77 V, 0 C)
+       FF (0.77 V, 0 C), with the grade, checked arc by arc against the
+       routed netlist
    * - ``LEVEL.v``, ``LEVEL_pg.v``
      - scan-inserted gate-level netlist, without and with supply pins
    * - ``LEVEL.spef``
@@ -105,27 +130,35 @@ command and database that made it, and ``integration.rst`` is a copy of
 *rxeq integration notes*.
 
 Known limitations
-=================
+-----------------
 
-* The timing models carry no derates or uncertainty, because
-  ``write_timing_model`` leaves them out. The receiver applies the grade on
-  top of them, as *rxeq integration notes* describe.
+* The timing models are exact at ideal input transitions and a 10 fF
+  output load, where the check measures them. At 40 fF a max delay can be
+  up to 3.9 ps optimistic, and at a 30 ps input transition a setup or hold
+  arc up to 4.8 ps and a max delay up to 9.9 ps (measured on release 1.0's
+  build, *Hand-off timing models and the grade*). Setup and hold arcs are
+  single values, and the clock-tree arcs are not graded.
+* The top's SDC derates every cell, the channel instances included. Timing
+  the top's netlist with the channel's graded models and that SDC counts
+  the grade twice on the channel arcs (-15.3 ps setup at SS and -3.8 ps
+  hold at FF in ``func``); with the channel instances' cell derates set to
+  1.0 the same session gives sign-off's +18.6 ps and +5.8 ps (*rxeq
+  integration notes*, section "Timing models").
 * The kit's SRAMs have typical timing views only and no layout. Paths
   through an SRAM, the SRAM power, the block power and the IR drops are
   estimates, and DRC and LVS take the SRAMs as their LEF pins.
 * The kit has no LVS deck and no antenna rules. LVS is a trace of metal and
   vias to the cells' pins, and antennas are not checked.
 * DRC runs on the windows that the sign-off command draws, not the whole die.
-* At the top the channels are timed through their timing views, which hold
-  nominal delays. The top's flow adds margins at the channel pins for the
-  OCV that the views leave out, and flat timing of both netlists judges the
-  result.
-* The top carries 4,221 hold buffers from its clock-tree stage, most of them
-  HB1xp67 on scan paths, so it has about 27,100 cells against the 18,000 of
-  the size estimate.
+* At the top the flow times the channels through the channel's own views,
+  which hold nominal delays, with margins at the channel pins for the
+  missing grade. Flat timing of both netlists judges the result.
+* The top carries 4,210 hold buffers (HB1xp67, 4,058 of them from its
+  clock-tree stage), so it has 26,998 cells against the 18,000 of the size
+  estimate.
 
 Open items
-==========
+----------
 
 The one open item stands in ``signoff/pending``:
 
@@ -136,34 +169,36 @@ The one open item stands in ``signoff/pending``:
      - figure
      - cause
    * - clock trunks on their layers
-     - channel 26 of 142 trunk nets with pieces off M5 and M6 longer than
-       1 um, the worst 2.79 um of M3 (``ch_j``); top 93 of 248 off M6 and
-       M7, the worst 39.84 um of M5 on the east output-stage riser
-       (``top_j``)
-     - The detailed router joins pins a few microns apart on M2 to M4 and
-       takes lower layers beside full trunk tracks, although every trunk
-       net's route guides are moved to its layers after global routing.
-       Three attempts missed it: the clock layer range, the guide rewrite,
-       and a reroute restricted to the trunk layers, which could not reach
-       the M1 pins.
+     - channel 22 of 87 trunk nets with pieces off M5 and M6 longer than
+       1 um, the worst 2.26 um of M4 (``ch_n``); top 48 of 125 off M6 and M7, the worst 6.01 um of M2 on ``clk_cfg``
+       between its port and the core
+       (``top_n``)
+     - In the channel 8 nets already miss after the trunk route, mostly
+       through the pin windows of neighbouring trunk cells of other nets,
+       and the full route moves 14 more off their layers while it repairs
+       the signal nets beside them. At the top 35 run through other nets'
+       pin windows, 2 between their own pins and 11 outside every window,
+       ``clk_cfg`` among them outside the core. The attempts that missed
+       are listed in ``signoff/pending`` and *Clock trunks on layers*.
 
-The pieces off the layers change nothing at the pins, and clock slew and
-skew pass with them.
+The pieces off the layers change nothing at the pins, and clock slew, skew
+and timing pass with them.
 
 Rebuilding
-==========
+----------
 
 The tools are those named in the README: Yosys with its built-in
 ``read_slang``, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout
-with its Python module, Python 3, the ASAP7 platform under ``$FLOW_HOME`` and
-the ``signoff`` command. From a clean checkout::
+with its Python module, Python 3, the ASAP7 platform under ``$FLOW_HOME``
+and the ``signoff`` command. From a clean checkout::
 
     make signoff JOBS=8
-    make handoff
+    make handoff HANDOFF_THREADS=6
 
 ``make signoff`` runs every OpenROAD stage at eight threads. Stages repeat
-exactly only at a fixed thread count. The wall times of the clean rebuild
-were:
+exactly only at a fixed thread count: the channel of this release is the
+same, file by file, as that of run ``ch_l``. The wall times of the clean
+rebuild, on a machine that carried nothing else, were:
 
 .. list-table::
    :header-rows: 1
@@ -172,79 +207,63 @@ were:
      - channel (s)
      - top (s)
    * - synthesis
-     - 41
-     - 30
+     - 47
+     - 26
    * - floorplan and power grid
-     - 54
-     - 73
+     - 50
+     - 71
    * - placement and scan stitch
-     - 107
-     - 209
+     - 111
+     - 172
    * - clock tree
-     - 185
-     - 482
+     - 192
+     - 381
    * - global route
-     - 186
-     - 445
-   * - detailed route
-     - 1,701
-     - 1,951
+     - 174
+     - 401
+   * - trunk route, full route
+     - 507, 2,072
+     - 622, 1,708
    * - ECO
      -
-     - 2,701
+     - 1,101
    * - final, GDS and views
-     - 146
-     - 90
+     - 136
+     - 81
    * - sign-off command
-     - 808
-     - 1,640
+     - 573
+     - 1,152
    * - own checks
-     - 789 for both levels
+     - 643 for both levels
      -
 
-The whole run takes about 3 hours 15 minutes.
+The whole run took 2 hours 50 minutes, from 00:17 to 03:07 UTC.
 
 A run that stops can be started again in the same checkout and build
 folder, and it resumes from the first stage whose inputs changed by
-content. ``make handoff`` takes about 11 minutes at two threads.
+content. ``make handoff`` took 1,532 s at six threads, beside the two
+release runs of the sign-off command.
 
-After release 1.0
-=================
+Release 1.0
+===========
 
-Main has moved on since release 1.0 in the ways below, which the next
-release will carry. None is in the release 1.0 views or figures above.
+Release 1.0 (commit ``ecc9738``, runs ``ch_j`` and ``top_j``, *Sixth
+pass*) was the first hand-off. The sign-off command passed at both levels
+(28 and 29 checks), and our own checks passed except the clock-layer check
+(channel 26 of 142 trunk nets, top 93 of 248, by the definition of that
+time, with 39.84 um of M5 on the east output-stage riser). Its timing
+models carry no grade and are up to 113.0 ps optimistic, so they should be
+replaced by release 1.1's.
 
-* The clock trunk nets are routed first, on guides kept off the power
-  straps and with the lower layers closed except at their pins, and a clock
-  net whose pins lie closer together than the via stacks' break-even span
-  is local (*Clock trunks on layers*). On trial builds from release 1.0's
-  placement the clock-layer check still fails at both levels.
-* ``make handoff`` checks each timing model against the routed netlist with
-  the grade and corrects it, so the models carry the grade and no arc is
-  more than 2 ps optimistic at the check's conditions (*Hand-off timing
-  models and the grade*). On release 1.0's own models the check fails at
-  every level, mode and corner, by up to 113.0 ps at the top, so a receiver
-  using them must keep that margin at the block's pins.
-* Each ECO step legalizes with the cells that it did not add or resize
-  locked, the ECO sizes the drivers of nets over the slew limit on their
-  extracted parasitics, and its setup step keeps every wire through its Vt
-  swaps and routes nothing (*Seventh pass*, *Eighth pass*).
-
-Two clean ``make signoff`` runs were meant as release 1.1, and neither gave
-it:
+Two clean ``make signoff`` runs were meant as release 1.1 before this one,
+and neither gave it:
 
 * Commit ``a14a1ac`` (runs ``ch_l`` and ``top_l``, *Seventh pass*). The
-  channel passed the sign-off command (29 checks with the lock). The top
-  failed it on electrical, with nine data pins over the 90 ps limit (up to
-  101.5 ps), seven on a net that the ECO had routed again on M2 and two on
-  a net over the limit since the route.
-* Commit ``3b1a84f`` (runs ``ch_m`` and ``top_m``, *Eighth pass*). The top
-  passed every item of the command except ``levels``, which needs the
-  channel signed off. The channel failed routing and DRC, at 18 spacing
-  markers between signal wires and the trunk wires that the full route then
-  held as special wires. The hold is out of the flow again.
-
-In both, flat timing, clock slew, layout, scan shift and the four-state
-check passed, and the clock-layer check failed at both levels (``ch_l`` 22
-of 87, ``top_l`` 48 of 125, ``ch_m`` 8 of 87, ``top_m`` 44 of 127). Release
-1.0 therefore remains the hand-off.
+  channel passed the sign-off command. The top failed it on electrical,
+  with nine data pins over the 90 ps limit (up to 101.5 ps), seven on a net
+  that the ECO had routed again on M2.
+* Commit ``3b1a84f`` (runs ``ch_m`` and ``top_m``, *Eighth pass*). The
+  channel failed routing and DRC, at 18 spacing markers between signal
+  wires and the trunk wires that the full route then held as special
+  wires. The top passed every item except ``levels``, which needs the
+  channel signed off.

@@ -10,78 +10,62 @@ an in-band 32-bit link and drives the peak detector with eight samples per
 cycle. The block is a 4:1 strip with the ADC on its south edge and the peak
 detector on its north edge.
 
-![rxeq_top after routing](runs/rxeq_top_route.png)
+![rxeq_top after routing](runs/top_n_route.png)
 
-The picture shows the routed top of the clean rebuild (run `top_j`): the
-four channels as hard macros (`channel2` and `channel3` mirrored), the shape
+The picture shows the routed top of release 1.1 (run `top_n`): the four
+channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
-**Release 1.0, not signed off.** `make signoff` was run once from a fresh
-clone with an empty build folder (runs `ch_j` and `top_j`, see
-[runs/sixth_pass.rst](runs/sixth_pass.rst)), and the sign-off command gave
-`SIGNOFF PASS` at both levels in that run: the channel with 28 checks
-passed, the top with 29. The run was stopped once in its own checks and
-resumed in the same folder, which ran no stage again. Our own checks pass (flat timing with
+**Release 1.1, not signed off.** Release 1.1 is commit `4a8e355`, rebuilt
+once by `make signoff` from a fresh clone with an empty build folder (runs
+`ch_n` and `top_n`, [Ninth pass](runs/ninth_pass.rst)). The
+sign-off command gave `SIGNOFF PASS` at both levels, the channel with 28
+checks passed and the top with 29, and `signoff run --release`, which also
+compares the locked limits, passed at both levels on that build (29 and 30
+checks). Our own checks pass (flat timing with
 port-register skew, clock slew, layout, scan shift, four-state) except the
-clock-layer check, which finds pieces of clock trunk nets off their assigned
-layers at both levels. The design is signed off only when every own check
-passes as well, so it is not signed off yet. The miss stands in
-`signoff/pending` with its figures, its cause and the attempts that missed
-it. The release, its hand-off views and its open items are described in
-[doc/release_notes.rst](doc/release_notes.rst), and the integration notes in
-[doc/integration.rst](doc/integration.rst).
-
-**Since release 1.0.** The flow now routes the clock trunk nets first, on
-guides kept off the power straps and with the lower layers closed except at
-their pins, and treats a clock net whose pins lie closer together than the
-via stacks' break-even span (4.7 um in the channel, 4.3 um at the top) as
-local ([runs/clock_trunks.rst](runs/clock_trunks.rst)). `make handoff` now
-checks every timing model against the graded netlist and corrects it, so
-the models carry the grade ([runs/model_check.rst](runs/model_check.rst)).
-The top's ECO legalizes with its untouched cells locked, sizes the drivers
-of nets over the slew limit on their extracted parasitics, and keeps every
-wire through its Vt swaps. Two clean `make signoff` runs were meant as
-release 1.1, and neither gave it. The one of commit `a14a1ac` (runs `ch_l`
-and `top_l`, [runs/seventh_pass.rst](runs/seventh_pass.rst)) failed the
-top on nine data pins over the 90 ps slew limit after its ECO. The one of
-commit `3b1a84f` (runs `ch_m` and `top_m`,
-[runs/eighth_pass.rst](runs/eighth_pass.rst)) passed every item of the
-top's sign-off except the one that needs the channel signed off, and failed
-the channel on routing and DRC: the full route then held the trunk wires as
-special wires, and the router kept only the plain spacing to them. The hold
-is out of the flow again, and a trial of the top's present ECO on `top_l`'s route (run `top_l4`, with `ch_l` as its channel) gives `SIGNOFF PASS` with 30 checks. In both clean runs flat timing, clock slew, layout,
-scan shift and the four-state check passed, and the clock-layer check
-failed (best figures: channel 8 of 87 trunk nets in `ch_m`, top 44 of 127
-in `top_m`). The figures below are still those of release 1.0.
+clock-layer check, which finds pieces of clock trunk nets off their
+assigned layers at both levels. The design is signed off only when every
+own check passes as well, so it is not signed off. The miss stands in
+`signoff/pending` with its figures, its causes and the attempts that missed
+it ([Clock trunks on layers](runs/clock_trunks.rst)). The timing models of
+`make handoff` carry the grade: each is checked arc by arc against the
+routed netlist with the grade and corrected, and on this build every model
+passed at both levels, modes and corners
+([Hand-off timing models and the grade](runs/model_check.rst)). The release, its hand-off
+views and its open items are described in
+[rxeq release notes](doc/release_notes.rst), and the integration notes in
+[rxeq integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from runs `ch_j` and `top_j`, built from commit
-`ecc9738` (the channel is identical to `ch_i`).
+Every figure comes from runs `ch_n` and `top_n`, the clean rebuild of
+commit `4a8e355` that is release 1.1.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.0 ps; top +9.9 ps; flat timing +9.9 ps | `ch_j`, `top_j` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +7.4 ps; top +8.6 ps; flat timing +8.6 ps in both modes | `ch_j`, `top_j` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_j` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -20.1 ps) and at FF (worst +14.1 ps) | `top_j`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +21.2 ps; top +18.6 ps; flat timing +18.6 ps | `ch_n`, `top_n` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +7.0 ps; top +5.8 ps; flat timing +5.8 ps in both modes (+26.6 ps at SS) | `ch_n`, `top_n` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_n` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -21.0 ps) and at FF (worst +13.4 ps) | `top_n`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_j` |
-| cells at the top | about 18,000 | 27,091 routed (4,221 of them hold buffers from the clock-tree stage), 19,929 synthesized | `top_j` |
-| channel utilization | 52% | 51.2% placed, 54.1% routed | `ch_j` |
-| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_j`, `top_j` |
-| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_j` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.6% | `ch_j`, `top_j` |
-| max transition, data | 90 ps | met at both levels, every corner | `ch_j`, `top_j` |
-| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 50.1 ps, top worst 56.1 ps at SS | `ch_j`, `top_j` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | open: channel 26 of 142 trunk nets with pieces of 1.0 to 2.8 um off their layers; top 93 of 248, up to 39.8 um of M5 on the east output-stage riser | `ch_j`, `top_j` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_j`, `top_j` |
-| block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_j` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_j`, `top_j` |
+| cells per partition | about 26,000 | 25,618 routed, 23,160 synthesized | `ch_n` |
+| cells at the top | about 18,000 | 26,998 routed (4,210 of them hold buffers), 19,929 synthesized | `top_n` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed | `ch_n` |
+| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_n`, `top_n` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_n` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.7% | `ch_n`, `top_n` |
+| max transition, data | 90 ps | met at both levels, every corner (worst 89.4 ps channel, 85.5 ps top) | `ch_n`, `top_n` |
+| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.2 ps, top worst 52.4 ps at SS | `ch_n`, `top_n` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | open: channel 22 of 87 trunk nets with pieces of 1.0 to 2.3 um off their layers; top 48 of 125, up to 6.0 um of M2 on `clk_cfg` between its port and the core | `ch_n`, `top_n` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_n`, `top_n` |
+| block power at TT | | 121.7 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_n` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_n`, `top_n` |
+| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | every model passes at SS and FF in both modes, worst 0.0 ps (as written by the tool, up to 406.4 ps optimistic) | `make handoff` on `ch_n`, `top_n` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
@@ -93,7 +77,7 @@ RTL freeze is declared at commit `956f2f5`, the last commit that changes
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
 test.
 
-The runs are recorded in [runs/](runs/runs.rst).
+The runs are recorded in [Runs](runs/runs.rst).
 
 ## Layout of the repository
 
