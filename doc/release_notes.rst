@@ -198,7 +198,7 @@ and the ``signoff`` command. From a clean checkout::
 ``make signoff`` runs every OpenROAD stage at eight threads. Stages repeat
 exactly only at a fixed thread count: the channel of this release is the
 same, file by file, as that of run ``ch_l``. The wall times of the clean
-rebuild, on a machine that carried nothing else, were:
+rebuild, on a machine that carried little else, were:
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,9 @@ The whole run took 2 hours 50 minutes, from 00:17 to 03:07 UTC.
 A run that stops can be started again in the same checkout and build
 folder, and it resumes from the first stage whose inputs changed by
 content. ``make handoff`` took 1,532 s at six threads, beside the two
-release runs of the sign-off command.
+release runs of the sign-off command. The hand-off folder's copy of these
+integration notes and its manifest were written again once the notes held
+release 1.1's figures, and every view was read back again.
 
 Release 1.0
 ===========

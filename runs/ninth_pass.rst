@@ -6,8 +6,10 @@ Release 1.1 comes from one clean ``make signoff`` of commit ``4a8e355``
 (runs ``ch_n`` and ``top_n``). It ran from a fresh clone with an empty
 build folder at the start of a session with ``JOBS=8``, from 00:17 to
 03:07 UTC (2 h 50 min). Nothing was pulled into the clone while it ran and no
-signature was edited. The machine carried nothing else but short reads of
-the results, so the stage times below are those of a free machine.
+signature was edited. Beside it ran only single-threaded reads of its
+results (the cause script, the clock-layer check on the channel's trunk
+route, the layout pictures), so the stage times below are those of a
+machine nearly to itself.
 
 Both levels passed the sign-off command, and our own checks passed except
 the clock-layer check. Release 1.1 is declared on this build, not signed
@@ -142,6 +144,10 @@ corners (the table is in *Hand-off timing models and the grade*). Then
 ``signoff run signoff/LEVEL.toml --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions -j 8``
 renewed ``runs/signoff.csv`` from this build at both levels (8 checks passed at each, 193 s and 266 s).
+The hand-off folder's copy of the integration notes and its manifest were
+then written again from commit ``990c7ee``, which holds the release 1.1
+notes, by the two commands of ``make handoff-manifest``, and ``make
+handoff-check`` read every view back again (PASS).
 
 The read-back times the top's netlist with the channel's corrected models
 and the top's SDC, and reports -15.3 ps of setup at SS (``scan_out[1]``)
