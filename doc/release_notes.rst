@@ -242,7 +242,7 @@ The whole run took 2 hours 50 minutes, from 00:17 to 03:07 UTC.
 A run that stops can be started again in the same checkout and build
 folder, and it resumes from the first stage whose inputs changed by
 content. ``make handoff`` took 1,532 s at six threads, beside the two
-release runs of the sign-off command. The hand-off folder's copy of these
+release runs of the sign-off command. The hand-off folder's copy of the
 integration notes and its manifest were written again once the notes held
 release 1.1's figures, and every view was read back again.
 
