@@ -466,6 +466,91 @@ port-register skew (within 21.0 ps at SS and 13.4 ps at FF), the
 timing pass, as they did in release 1.0 (50.1 ps, 56.1 ps, 20.1 ps, 14.1
 ps, 394.6 ps and 246.4 ps).
 
+Each failing net's longest piece and its cause, from
+``scripts/trunk_miss_causes.tcl`` on ``ch_n``'s ``final.odb``. Of these,
+``clknet_leaf_0_clk_smp``, ``clknet_0_u_chain.u_command.gated_clk``,
+``clknet_0_u_coef.u_active.gated_clk``,
+``clknet_2_2_0_u_fir.u_stage4.gated_clk``,
+``clknet_2_1_0_u_fir.u_stage4.gated_clk``,
+``clknet_0_u_coef.shadow_gen[0].u_shadow.gated_clk``,
+``clknet_0_u_coef.shadow_gen[3].u_shadow.gated_clk``,
+``clknet_0_u_coef.shadow_gen[4].u_shadow.gated_clk`` already missed after
+the trunk route::
+
+    delaynet_17_clk_smp                                         1.03 um on M3 at (40.22 46.72)-(40.22 47.74): outside the windows for 0.33 um
+    clknet_leaf_0_clk_smp                                       2.09 um on M2 at (7.82 26.11)-(9.91 26.11): through the windows of 5 other trunk nets
+    clknet_0_u_fir.u_stage5.gated_clk                           1.51 um on M2 at (28.56 80.27)-(30.07 80.27): through the windows of 1 other trunk nets
+    clknet_0_u_fir.u_stage4.gated_clk                           2.01 um on M4 at (35.97 46.81)-(37.98 46.81): outside the windows for 1.43 um
+    clknet_0_u_fir.u_history_copy.gated_clk                     1.40 um on M4 at (26.50 64.48)-(27.90 64.48): outside the windows for 1.40 um
+    clknet_0_u_chain.u_command.gated_clk                        1.06 um on M4 at (19.21 7.79)-(20.28 7.79): through the windows of 1 other trunk nets
+    clknet_0_u_deskew.u_stage2.gated_clk                        1.23 um on M4 at (13.90 7.60)-(15.13 7.60): outside the windows for 0.62 um
+    clknet_0_u_refavg.u_add_stage.gated_clk                     2.26 um on M4 at (60.59 19.60)-(62.84 19.60): outside the windows for 2.26 um
+    clknet_0_u_chain.u_read.gated_clk                           1.53 um on M3 at (73.34 17.48)-(73.34 19.02): outside the windows for 0.22 um
+    clknet_0_u_refavg.u_write_stage.gated_clk                   1.26 um on M4 at (61.97 35.87)-(63.23 35.87): outside the windows for 1.04 um
+    clknet_0_u_coef.u_active.gated_clk                          1.33 um on M4 at (4.51 39.08)-(5.84 39.08): outside the windows for 0.25 um
+    clknet_0_u_coef.u_active_digits.gated_clk                   1.79 um on M4 at (14.16 37.60)-(15.95 37.60): through the windows of 3 other trunk nets
+    clkbuf_2_2_0_u_fir.u_stage4.gated_clk_split_net             2.16 um on M4 at (27.95 80.12)-(30.11 80.12): outside the windows for 0.03 um
+    clknet_2_2_0_u_fir.u_stage4.gated_clk                       1.12 um on M2 at (28.99 76.09)-(30.11 76.09): through the windows of 2 other trunk nets
+    clknet_2_1_0_u_fir.u_stage4.gated_clk                       1.22 um on M4 at (52.14 30.25)-(53.36 30.25): through the windows of 1 other trunk nets
+    clknet_0_clk_smp_regs                                       1.12 um on M3 at (41.73 46.72)-(41.73 47.84): outside the windows for 0.60 um
+    clknet_0_u_coef.shadow_gen\[0\].u_shadow.gated_clk          1.08 um on M4 at (7.21 25.98)-(8.29 25.98): through the windows of 4 other trunk nets
+    clknet_0_u_coef.shadow_gen\[3\].u_shadow.gated_clk          1.08 um on M4 at (7.64 26.36)-(8.72 26.36): through the windows of 7 other trunk nets
+    clknet_0_u_capture.u_pair.gated_clk                         1.19 um on M4 at (25.46 3.52)-(26.65 3.52): outside the windows for 0.56 um
+    clknet_0_u_coef.shadow_gen\[4\].u_shadow.gated_clk          1.37 um on M3 at (4.54 30.30)-(4.54 31.67): outside the windows for 0.28 um
+    clknet_0_u_coef.shadow_gen\[9\].u_shadow.gated_clk          1.57 um on M4 at (5.01 30.49)-(6.59 30.49): outside the windows for 1.41 um
+    clknet_0_u_coef.shadow_gen\[6\].u_shadow.gated_clk          1.05 um on M3 at (8.18 27.62)-(8.18 28.67): through the windows of 3 other trunk nets
+
+and on ``top_n``'s ``final.odb``::
+
+    clk_cfg                                                     6.01 um on M2 at (427.98 108.05)-(433.99 108.05): outside the windows for 3.94 um
+    channel_clock_east_net                                      1.39 um on M4 at (348.20 2.65)-(349.60 2.65): through the windows of 1 other trunk nets
+    clknet_1_0__leaf_clk_cfg                                    2.09 um on M4 at (311.23 104.22)-(313.32 104.22): through the windows of 3 other trunk nets
+    delaynet_3_clk_cfg                                          2.56 um on M4 at (334.19 104.84)-(336.75 104.84): through the windows of 4 other trunk nets
+    clknet_leaf_0_clk_cfg                                       1.15 um on M3 at (313.93 106.16)-(313.93 107.31): through the windows of 2 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[14\].gated_clk  3.89 um on M4 at (314.18 104.17)-(318.07 104.17): through the windows of 4 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[10\].gated_clk  1.62 um on M3 at (347.05 104.00)-(347.05 105.61): through the windows of 3 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[0\].gated_clk   1.51 um on M2 at (314.07 104.53)-(315.58 104.53): through the windows of 4 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[7\].gated_clk   3.77 um on M4 at (314.43 104.22)-(318.20 104.22): through the windows of 4 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[3\].gated_clk   2.59 um on M4 at (318.11 104.56)-(320.70 104.56): through the windows of 6 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[1\].gated_clk   1.22 um on M2 at (345.79 104.81)-(347.01 104.81): through the windows of 3 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[5\].gated_clk   4.66 um on M4 at (317.58 104.41)-(322.24 104.41): through the windows of 7 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[9\].gated_clk   1.40 um on M4 at (347.05 103.50)-(348.45 103.50): through the windows of 3 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[6\].gated_clk   1.22 um on M4 at (285.67 106.67)-(286.89 106.67): outside the windows for 0.15 um
+    clknet_0_u_cfg_link.u_request_storage.slot\[2\].gated_clk   3.98 um on M4 at (310.43 104.65)-(314.41 104.65): through the windows of 8 other trunk nets
+    clknet_0_u_cfg_link.u_request_storage.slot\[4\].gated_clk   3.84 um on M4 at (310.24 104.17)-(314.08 104.17): through the windows of 5 other trunk nets
+    clknet_1_1_0_clk_cfg_regs                                   1.31 um on M3 at (248.12 104.84)-(248.12 106.16): outside the windows for 0.13 um
+    clkbuf_1_1__f_clk_smp_split_net                             1.04 um on M3 at (217.74 95.53)-(217.74 96.58): through the windows of 7 other trunk nets
+    clknet_leaf_4_clk_smp                                       1.39 um on M3 at (215.97 94.35)-(215.97 95.73): through the windows of 3 other trunk nets
+    clknet_leaf_10_clk_smp                                      1.08 um on M2 at (211.26 57.97)-(212.34 57.97): through the windows of 1 other trunk nets
+    clknet_leaf_9_clk_smp                                       2.98 um on M4 at (219.47 52.19)-(222.45 52.19): outside the windows for 2.47 um
+    clknet_leaf_17_clk_smp                                      1.05 um on M4 at (180.55 26.84)-(181.60 26.84): through the windows of 1 other trunk nets
+    clknet_leaf_14_clk_smp                                      1.35 um on M3 at (204.45 23.61)-(204.45 24.96): outside the windows for 0.18 um
+    clknet_leaf_12_clk_smp                                      2.57 um on M5 at (225.18 13.33)-(225.18 15.90): outside the windows for 1.86 um
+    clknet_leaf_0_clk_smp                                       1.08 um on M4 at (192.75 48.97)-(193.84 48.97): through the windows of 1 other trunk nets
+    output_clock_stage3_net                                     1.37 um on M2 at (389.89 105.96)-(391.26 105.96): through the windows of 1 other trunk nets
+    output_clock_stage0_net                                     1.87 um on M2 at (46.52 105.61)-(48.39 105.61): through the windows of 1 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[6\].gated_clk  1.78 um on M4 at (219.32 98.75)-(221.10 98.75): through the windows of 7 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[14\].gated_clk  1.97 um on M3 at (223.50 95.20)-(223.50 97.16): through the windows of 5 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[0\].gated_clk  2.24 um on M5 at (223.50 95.31)-(223.50 97.55): through the windows of 6 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[5\].gated_clk  1.59 um on M3 at (223.32 96.73)-(223.32 98.33): through the windows of 5 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[8\].gated_clk  1.11 um on M5 at (211.84 94.14)-(211.84 95.25): through the windows of 5 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[9\].gated_clk  1.16 um on M5 at (222.88 90.44)-(222.88 91.60): through the windows of 5 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[11\].gated_clk  1.82 um on M4 at (217.98 98.80)-(219.80 98.80): through the windows of 6 other trunk nets
+    clknet_0_u_cfg_link.u_response_storage.slot\[10\].gated_clk  2.79 um on M5 at (223.45 93.42)-(223.45 96.21): outside the windows for 0.13 um
+    clknet_0_u_decoder.header_clk                               2.20 um on M2 at (216.87 82.31)-(219.07 82.31): through the windows of 1 other trunk nets
+    clknet_0_u_decoder.gather_word\[5\].gated_clk               1.07 um on M3 at (224.72 76.36)-(224.72 77.44): through the windows of 1 other trunk nets
+    clknet_0_u_decoder.gather_word\[6\].gated_clk               1.51 um on M2 at (224.87 80.69)-(226.38 80.69): through the windows of 2 other trunk nets
+    clknet_0_u_decoder.gather_word\[1\].gated_clk               1.62 um on M3 at (215.32 60.70)-(215.32 62.33): through the windows of 2 other trunk nets
+    clknet_0_u_lms.g_lane\[2\].u_lane.ring_clock                2.74 um on M4 at (220.00 52.00)-(222.73 52.00): outside the windows for 1.94 um
+    clknet_0_u_decoder.gather_word\[2\].gated_clk               1.26 um on M2 at (225.48 62.95)-(226.74 62.95): between its own pins
+    clknet_0_u_decoder.gather_word\[3\].gated_clk               1.54 um on M5 at (222.73 65.68)-(222.73 67.22): outside the windows for 1.54 um
+    clknet_0_u_decoder.gather_word\[4\].gated_clk               1.04 um on M2 at (225.80 70.69)-(226.84 70.69): between its own pins
+    clknet_0_u_lms.g_lane\[2\].u_lane.filter_partial_clock      1.80 um on M5 at (197.44 81.04)-(197.44 82.83): outside the windows for 0.01 um
+    clknet_0_u_lms.queue_clock                                  1.23 um on M4 at (183.82 30.54)-(185.05 30.54): through the windows of 1 other trunk nets
+    clknet_0_u_lms.step_error_clock                             1.40 um on M2 at (185.12 26.23)-(186.53 26.23): through the windows of 2 other trunk nets
+    clknet_0_u_west_master.read_clk                             1.44 um on M3 at (170.72 22.64)-(170.72 24.07): outside the windows for 0.22 um
+    clknet_0_u_lms.g_lane\[1\].u_lane.ring_clock                1.20 um on M4 at (222.35 39.56)-(223.55 39.56): through the windows of 1 other trunk nets
+
 Not done
 ========
 
