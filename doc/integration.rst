@@ -163,7 +163,11 @@ the south-west corner.
      - 392.844 to 413.004
      - 377.964 to 401.964
 
-Signal pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4. Each
+Signal pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4. In
+release 1.1 ``clk_cfg`` is an M4 pin at the north end of the east edge.
+Builds after it put ``clk_cfg`` on M6 (0.192 x 0.032 um) at the same
+place, so that its net stays on the clock trunk layers up to the port, and
+a receiver joins it there on M6. Each
 channel's ports stand directly under or over the channel's own pins. In
 ``channel0`` and ``channel1`` a group therefore runs from west to east as
 valid, shot and data bit 0 upward, and in the mirrored ``channel2`` and
@@ -641,7 +645,7 @@ is ``func`` or ``shift`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C) or
        fillers, and at the top the four channels from the channel's own GDS
    * - LEF abstract
      - ``LEVEL.lef``
-     - outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M7 in the
+     - outline, signal pins on M4 and M5 (after release 1.1 ``clk_cfg`` on M6), ``VDD`` and ``VSS`` on M7 in the
        channel and on M9 at the top, and obstructions on M1 to M7 in the
        channel and M1 to M9 at the top
    * - Liberty
@@ -672,89 +676,181 @@ Timing models
 -------------
 
 The models hold the grade. ``write_timing_model`` sets the SDC's derates
-aside, so each model is timed arc by arc against the routed netlist and
-SPEF with the kit's Liberty and the grade (late cell delays times 1.1235,
-late net delays times 1.05, early cell delays times 0.92 on data and 0.95
-on clocks, early net delays times 0.95, and 1.177 late and 0.87 early on
-the RAMs, whose views are typical only), and shifted by the difference.
-The corrected model is checked again, and no arc may be more than 2 ps
-optimistic. Clock-to-output arcs come twice, the late delay under the
-condition ``VDD`` and the early delay under ``!VSS``, which OpenSTA keeps
-apart. The comment at the head of each library says what it holds.
-The check's result on release 1.1 (runs ``ch_n`` and ``top_n``) is below.
-The models as written by ``write_timing_model`` are optimistic in every arc,
-and the corrected models that the hand-off holds in none:
+aside, so the tables of every boundary arc are measured again through the
+routed netlist and SPEF with the kit's Liberty and the grade (late cell
+delays times 1.1235, late net delays times 1.05, early cell delays times
+0.92 on data and 0.95 on clocks, early net delays times 0.95, and 1.177
+late and 0.87 early on the RAMs, whose views are typical only).
+Clock-to-output arcs come twice, the late delay under the condition ``VDD``
+and the early delay under ``!VSS``, which OpenSTA keeps apart. The comment
+at the head of each library says what it holds.
 
-.. list-table:: Model check of release 1.1 (ps, most optimistic arc)
+The models are fitted and checked over the conditions that a receiver can
+set at the block's pins:
+
+.. list-table:: Receiver range of the models
+   :header-rows: 1
+
+   * - condition
+     - range
+     - reason
+   * - transition at the clock pins
+     - 0 to 60 ps
+     - the grade's limit on clock nets
+   * - transition at the data pins
+     - 0 to 90 ps
+     - the grade's limit on data nets
+   * - load on each output
+     - 2 to 40 fF
+     - 2 fF is one gate input on a short wire. At SS every output except
+       the scan outputs reaches the 90 ps data limit between 12 and 29 fF
+       (12 fF at the channel's ``eq_data[16]``, 14 fF at the top's
+       ``cfg_ready``), so the receiver's own transition check stops a
+       load well before 40 fF
+
+Setup and hold are tables indexed by the transition at the clock pin
+(``related_pin_transition``) and at the data pin
+(``constrained_pin_transition``). Delay and output transition tables are
+indexed by the transition at the clock pin and the load. The table values
+are measured through the graded netlist at nine fit points, which form a
+cross through a 20 ps clock transition, a 25 ps data transition and 5 fF:
+
+.. list-table:: Fit points
+   :header-rows: 1
+
+   * - varied
+     - values
+     - others held at
+   * - clock transition
+     - 5, 20, 45, 75 ps
+     - 25 ps data, 5 fF
+   * - data transition
+     - 5, 25, 60, 110 ps
+     - 20 ps clock
+   * - load
+     - 1, 5, 15, 20, 30, 50 fF
+     - 20 ps clock
+
+The cells off the cross take the change along the clock axis and the change
+along the other axis as adding up. A reader adds an output pin's own
+capacitance to the load that it looks up, so the load index of each delay
+table is raised by that pin's capacitance. Beyond the fit points OpenSTA
+extrapolates linearly.
+
+The check then times the model and the netlist at twelve points, none of
+which is a fit point, so it measures between and beyond them. Every clock
+transition meets every data transition and every load:
+
+.. list-table:: Check points
+   :header-rows: 1
+
+   * - clock transition
+     - data transition and load
+   * - 0 ps
+     - 0 ps and 10 fF, 45 ps and 2 fF, 90 ps and 25 fF, 0 ps and 40 fF
+   * - 30 ps
+     - 45 ps and 10 fF, 90 ps and 2 fF, 0 ps and 25 fF, 45 ps and 40 fF
+   * - 60 ps
+     - 90 ps and 10 fF, 0 ps and 2 fF, 45 ps and 25 fF, 90 ps and 40 fF
+
+Any arc that is more than 2 ps optimistic at any point fails the model, and
+so does a point that could not be timed on either side. Output transitions
+are compared and printed as well, but not judged. The check's worst figures
+on release 1.1 (runs ``ch_n`` and ``top_n``) are below. "As written" is the
+output of ``write_timing_model``, "shifted" the models that release 1.1
+handed over (each arc shifted onto the netlist at ideal transitions and
+10 fF) and "fitted" the models that ``make handoff`` now writes, here on release 1.1's databases. The top's
+``func`` FF and ``shift`` models were checked at three points only (0/0 ps
+and 10 fF, 30/45 ps and 2 fF, 60/90 ps and 40 fF), because the
+top's netlist takes up to a minute a point (*Hand-off timing models and the
+grade*, section "Across the receiver range"). A point is written as clock
+and data transition, then load:
+
+.. list-table:: Model check across the receiver range, release 1.1 (runs ``ch_n`` and ``top_n``), worst over the points checked (ps)
    :header-rows: 1
 
    * - model
-     - arcs
+     - arcs per point
      - as written
-     - corrected
+     - shifted
+     - fitted
+     - fitted transitions
    * - channel ``func`` SS
      - 954
-     - 84.6 (``cmd_out_addr[4]``, min delay)
-     - 0.0
+     - 89.5 (``cmd_out_addr[4]``, min delay, 0/0 ps, 40 fF)
+     - 37.4 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 1.6 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
    * - channel ``func`` FF
      - 954
-     - 42.6 (``cmd_out_addr[4]``, min delay)
-     - 0.0
+     - 58.9 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 32.4 (``scan_in[0]``, setup, 0/90 ps, 25 fF)
+     - 1.8 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
    * - channel ``shift`` SS
      - 958
-     - 105.3 (``scan_en``, setup)
-     - 0.0
+     - 140.6 (``scan_en``, setup, 0/90 ps, 25 fF)
+     - 37.4 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 1.6 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
    * - channel ``shift`` FF
      - 958
-     - 58.8 (``scan_en``, setup)
-     - 0.0
+     - 86.3 (``scan_en``, setup, 0/90 ps, 25 fF)
+     - 32.4 (``scan_in[0]``, setup, 0/90 ps, 25 fF)
+     - 1.8 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
    * - top ``func`` SS
      - 1,118
-     - 113.2 (``scan_out[0]``, min delay)
-     - 0.0
+     - 115.1 (``scan_out[0]``, min delay, 0/0 ps, 40 fF)
+     - 31.4 (``scan_in[8]``, setup, 0/90 ps, 25 fF)
+     - 1.4 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
+     - 2.4
    * - top ``func`` FF
      - 1,118
-     - 60.2 (``scan_out[0]``, min delay)
-     - 0.0
+     - 63.7 (``scan_out[1]``, max delay, 60/90 ps, 40 fF)
+     - 15.5 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 2.4
    * - top ``shift`` SS
      - 1,126
-     - 406.4 (``scan_en``, setup to ``clk_cfg``)
-     - 0.0
+     - 425.7 (``scan_en``, setup, 60/90 ps, 40 fF)
+     - 21.8 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 2.4
    * - top ``shift`` FF
      - 1,126
-     - 225.7 (``scan_en``, setup to ``clk_cfg``)
-     - 0.0
-
-Release 1.0's models were written before this correction and carry no
-grade, so they should be replaced by release 1.1's.
+     - 242.9 (``scan_en``, setup, 60/90 ps, 40 fF)
+     - 17.2 (``scan_en``, setup, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 2.4
 
 The receiver adds its own clock uncertainty and its own on-chip variation
 for the wires and cells outside the block, and must not apply the grade to
-these models again (that counts it twice, on the safe side). The models are
-exact at ideal input transitions and a 10 fF output load, where the check
-measures them. At a 40 fF load a max delay can be up to 3.9 ps optimistic,
-and at a 30 ps input transition a setup or hold arc up to 4.8 ps and a max
-delay up to 9.9 ps, so the receiver should keep that much margin at the
-block's pins or drive them faster. Paths through a RAM rest on its typical
-view and are estimates at both corners.
+these models again (that counts it twice, on the safe side). The output
+transitions of the fitted models can be up to 3.0 ps faster than the
+netlist's at 25 and 40 fF, on edges of 150 to 250 ps that are far beyond
+the 90 ps limit. Outside the receiver range the models are not checked. Paths through a RAM rest on its
+typical view and are estimates at both corners.
 
 The top's SDC carries the grade for every cell, so a receiver that times
 the top's netlist with the channel's models and that SDC counts the grade
-twice on the channel arcs. The read-back does exactly that and shows -15.3
-ps of setup at SS (``scan_out[1]``, through a channel's clock-to-output arc)
-and -3.8 ps of hold at FF in ``func``. With the derates of the four channel
-instances set to 1.0 in the same session (``set_timing_derate -early
--cell_delay 1.0 [get_cells channel*]``, and the same with ``-late``) it shows
-+18.6 ps and +5.8 ps, the figures of sign-off and flat timing (run
-``top_n``).
+twice on the channel arcs. The read-back does exactly that and shows -20.9
+ps of setup at SS and -2.2 ps of hold at FF in ``func`` with the fitted
+models (it showed -15.3 ps and -3.8 ps with release 1.1's shifted models).
+With the derates of the four channel instances set to 1.0 in the same
+session (``set_timing_derate -early -cell_delay 1.0 [get_cells channel*]``,
+and the same with ``-late``) the shifted models gave +18.6 ps and +5.8 ps,
+the figures of sign-off and flat timing (run ``top_n``). That session was
+not repeated with the fitted models.
 
 The models are written without the ``BUFx4_ASAP7_75t_R`` that the SDC
 assumes at every input, so that the receiver's own driver is counted once.
-Setup and hold arcs are single values, and clock-to-output arcs depend on the
-load only, so a slow edge at a pin is not reflected in them. ``VDD`` and
-``VSS`` are plain input pins without arcs, because ``write_timing_model``
-writes no supply pins. ``scan_mode`` has no arcs in either mode, and
-``scan_en`` none in ``func``, because the modes hold them constant.
+``VDD`` and ``VSS`` are plain input pins without arcs, because
+``write_timing_model`` writes no supply pins. ``scan_mode`` has no arcs in
+either mode, and ``scan_en`` none in ``func``, because the modes hold them
+constant. The clock tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``) are left as written, as single values without the
+grade.
 
 In the ``shift`` models ``scan_en`` is not held at 1. OpenSTA passes no clock
 edge through a clock gate whose test enable is constant, which would leave

@@ -21,9 +21,9 @@ handoff-inputs:
 
 # GDS and SPEF are copied. Each model is written in an OpenROAD session of
 # its own, because with both corners loaded the fast model gets the slow
-# delays. write_timing_model sets the grade's derates aside, so every arc is
-# then timed through the model and through the graded netlist, shifted by
-# the difference, and timed again. The corrected model must pass.
+# delays. write_timing_model sets the grade's derates aside, so the arcs'
+# tables are then measured through the graded netlist at the fit points,
+# and the fitted model is timed at the check's points. It must pass.
 define handoff_level
 handoff-$(1): handoff-inputs
 	@rm -rf $(HANDOFF)/$(1) $(HANDOFF_RAW)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF_RAW)/$(1) $(HANDOFF_LOGS)

@@ -32,7 +32,7 @@ origins = [
      "{build}/{level}/final.odb, {build}/{level}/final.spef"),
     (r"(?P<level>\w+)/(?P=level)_(?P<mode>func|shift)_(?P<corner>slow|fast)\.lib",
      "MODE={mode} CORNER={corner} openroad flow/handoff_model.tcl: write_timing_model;"
-     " flow/handoff_model_check.sh: each arc shifted onto the graded netlist's timing and checked",
+     " flow/handoff_model_check.sh: tables fitted to the graded netlist and checked",
      "{build}/{level}/final.odb, {build}/{level}/final.spef, {build}/{level}/final.v, constraints/{level}.{mode}.sdc,"
      " constraints/grade.sdc"),
     (r"integration\.rst",

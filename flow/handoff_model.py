@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wrapper, comparison and grade correction of the hand-off timing models."""
+"""Wrapper, comparison and grade fit of the hand-off timing models."""
 
 import argparse
 import re
@@ -7,8 +7,12 @@ import sys
 
 TOLERANCE = 2.0
 
+# Output transitions are compared and shown but not judged, because the
+# limit is on the arcs' timing
+TRANSITIONS = {"max_slew", "min_slew", "combinational_max_slew", "combinational_min_slew"}
+
 # Arcs that a model gets wrong on the safe side when its value is larger
-LARGER_IS_SAFE = {"setup", "hold", "max_delay", "combinational_max"}
+LARGER_IS_SAFE = {"setup", "hold", "max_delay", "combinational_max", "max_slew", "combinational_max_slew"}
 TIMING_TYPES = {
     "setup": "setup_rising",
     "hold": "hold_rising",
@@ -16,6 +20,24 @@ TIMING_TYPES = {
     "min_delay": "rising_edge",
     "combinational_max": "combinational",
     "combinational_min": "combinational",
+    "max_slew": "rising_edge",
+    "min_slew": "rising_edge",
+    "combinational_max_slew": "combinational",
+    "combinational_min_slew": "combinational",
+}
+
+# Table axes of each timing type, as fields of a point (clock ps, data ps, load fF)
+AXES = {
+    "setup_rising": (0, 1),
+    "hold_rising": (0, 1),
+    "rising_edge": (0, 2),
+    "combinational": (1, 2),
+}
+VARIABLES = {
+    "setup_rising": ("related_pin_transition", "constrained_pin_transition"),
+    "hold_rising": ("related_pin_transition", "constrained_pin_transition"),
+    "rising_edge": ("input_net_transition", "total_output_net_capacitance"),
+    "combinational": ("input_net_transition", "total_output_net_capacitance"),
 }
 
 
@@ -91,32 +113,6 @@ def model_cell(root):
     return cells[0]
 
 
-def values_of(text):
-    return [float(value) for value in text.strip().strip('"').split(",")]
-
-
-def interpolate(axis, values, point):
-    """A one-dimensional table at one point, extrapolated linearly as OpenSTA does."""
-    if len(axis) == 1:
-        return values[0]
-    index = max(1, min(len(axis) - 1, sum(1 for value in axis if value < point)))
-    low, high = axis[index - 1], axis[index]
-    return values[index - 1] + (values[index] - values[index - 1]) * (point - low) / (high - low)
-
-
-def cell_derates(path):
-    """Late and early data cell derates of the grade's global set_timing_derate lines."""
-    derates = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*set_timing_derate\s+-(late|early)\s+-cell_delay\s+(-data\s+)?([\d.]+)\s*$", line)
-            if match and (match.group(1) == "late" or match.group(2)):
-                derates[match.group(1)] = float(match.group(3))
-    if set(derates) != {"late", "early"}:
-        raise LibertyError(f"{path}: no global late and early data cell derates")
-    return derates
-
-
 # Wrapper
 def write_wrapper(args):
     lines, root = read_liberty(args.liberty)
@@ -148,9 +144,75 @@ def write_wrapper(args):
         stream.write(f"  {cell.name} model (\n    {connections}\n  );\nendmodule\n")
 
 
+# Parasitics of the output nets
+def write_port_spef(args):
+    """The SPEF's header and the nets of its output ports, with only the names that they use."""
+    header = []
+    names = {}
+    nets = []
+    with open(args.spef) as stream:
+        section = "header"
+        block = None
+        for line in stream:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+                continue
+            if line.startswith("*PORTS"):
+                section = "ports"
+            if line.startswith("*D_NET"):
+                section = "nets"
+                block = [line]
+                drives_port = False
+                continue
+            if section == "names":
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = line
+                continue
+            if section == "nets":
+                if block is None:
+                    continue
+                block.append(line)
+                if re.match(r"\*P\s+\S+\s+O\b", line):
+                    drives_port = True
+                if line.startswith("*END"):
+                    if drives_port:
+                        nets.append(block)
+                    block = None
+                continue
+            header.append(line)
+    if not nets:
+        raise LibertyError(f"{args.spef}: no net of an output port")
+    used = set()
+    for block in nets:
+        for line in block:
+            used.update(re.findall(r"\*\d+", line))
+    with open(args.output, "w") as stream:
+        stream.writelines(header[:next(i for i, line in enumerate(header) if line.startswith("*PORTS"))])
+        stream.write("*NAME_MAP\n")
+        stream.writelines(names[name] for name in sorted(used, key=lambda name: int(name[1:])) if name in names)
+        stream.write("\n")
+        for block in nets:
+            stream.writelines(block)
+            stream.write("\n")
+    print(f"PASS model_port_spef {args.output}: {len(nets)} output nets of {args.spef}")
+
+
 # Tables of the timing session
+def point_of(text):
+    """A point written as clock_ps/data_ps/load_fF."""
+    fields = text.split("/")
+    if len(fields) != 3:
+        raise LibertyError(f"point {text}, expected clock_ps/data_ps/load_fF")
+    return tuple(float(field) for field in fields)
+
+
+def point_name(point):
+    return "/".join(f"{value:g}" for value in point)
+
+
 def read_table(path):
-    """{(port, arc, clock, edge): value} and {port: direction}."""
+    """{(port, arc, clock, edge): {point: value}} and {port: direction}."""
     arcs = {}
     ports = {}
     with open(path) as stream:
@@ -162,16 +224,18 @@ def read_table(path):
                 if len(fields) == 3 and fields[1] in ("input", "output"):
                     ports[fields[2]] = fields[1]
                 continue
-            if len(fields) != 5 or fields[1] not in TIMING_TYPES or fields[3] not in ("rise", "fall"):
+            if len(fields) != 8 or fields[1] not in TIMING_TYPES or fields[3] not in ("rise", "fall"):
                 raise LibertyError(f"{path}:{number}: unparsed line: {line.strip()}")
             key = tuple(fields[:4])
-            value = float(fields[4])
-            if key in arcs:
+            point = tuple(float(field) for field in fields[4:7])
+            value = float(fields[7])
+            values = arcs.setdefault(key, {})
+            if point in values:
                 # Paths to one output edge may come from either input edge
                 if not key[1].startswith("combinational"):
-                    raise LibertyError(f"{path}:{number}: {' '.join(key)} timed twice")
-                value = max(value, arcs[key]) if key[1] in LARGER_IS_SAFE else min(value, arcs[key])
-            arcs[key] = value
+                    raise LibertyError(f"{path}:{number}: {' '.join(key)} timed twice at {point_name(point)}")
+                value = max(value, values[point]) if key[1] in LARGER_IS_SAFE else min(value, values[point])
+            values[point] = value
     if not arcs:
         raise LibertyError(f"{path}: no arcs")
     return arcs, ports
@@ -186,20 +250,32 @@ def optimism(arc, netlist, model):
 def compare(args):
     netlist, netlist_ports = read_table(args.netlist)
     model, model_ports = read_table(args.model)
+    points = [point_of(text) for text in args.points]
     failures = []
+    missing = {point: [] for point in points}
     rows = []
-    for key in sorted(set(netlist) | set(model)):
-        port, arc, clock, edge = key
-        if key not in model:
-            rows.append((key, netlist[key], None, None, "FAIL no model arc"))
-            failures.append(f"{' '.join(key)} has no model arc")
-        elif key not in netlist:
-            rows.append((key, None, model[key], None, "FAIL no netlist path"))
-            failures.append(f"{' '.join(key)} has no netlist path")
-        else:
-            gap = optimism(arc, netlist[key], model[key])
-            verdict = "FAIL" if gap > TOLERANCE else "ok"
-            rows.append((key, netlist[key], model[key], gap, verdict))
+    for point in points:
+        measured = {side: {key: values[point] for key, values in table.items() if point in values}
+                    for side, table in (("netlist", netlist), ("model", model))}
+        for side, values in measured.items():
+            if not values:
+                missing[point].append(f"{point_name(point)} was not timed on the {side}")
+        if not measured["netlist"] or not measured["model"]:
+            continue
+        for key in sorted(set(measured["netlist"]) | set(measured["model"])):
+            netlist_value = measured["netlist"].get(key)
+            model_value = measured["model"].get(key)
+            if model_value is None or netlist_value is None:
+                side = "model arc" if model_value is None else "netlist path"
+                rows.append((point, key, netlist_value, model_value, None, f"FAIL no {side}"))
+                missing[point].append(f"{' '.join(key)} has no {side} at {point_name(point)}")
+                continue
+            gap = optimism(key[1], netlist_value, model_value)
+            verdict = "ok" if gap <= TOLERANCE else "shown" if key[1] in TRANSITIONS else "FAIL"
+            rows.append((point, key, netlist_value, model_value, gap, verdict))
+
+    for point in points:
+        failures.extend(missing[point])
 
     # Every port has paths, unless the mode holds it constant
     timed = {key[0].split(">")[0] for key in netlist} | {key[0].split(">")[-1] for key in netlist}
@@ -214,37 +290,66 @@ def compare(args):
         if port not in modelled:
             failures.append(f"{port}: no arc found in the model")
 
+    # Worst optimism per point and arc
+    summaries = []
+    for point in points:
+        compared = [row for row in rows if row[0] == point and row[4] is not None]
+        worst = {}
+        for row in compared:
+            arc = row[1][1]
+            if arc not in worst or row[4] > worst[arc][4]:
+                worst[arc] = row
+        over = sum(1 for row in compared if row[5] == "FAIL")
+        summaries.append((point, compared, worst, over, missing[point]))
+
     with open(args.output, "w") as stream:
         stream.write(f"# {args.title}\n")
         stream.write("# optimism is how far the model lies on the unsafe side of the graded netlist,"
-                     f" and more than {TOLERANCE:.0f} ps fails\n")
-        stream.write(f"{'port':32} {'arc':17} {'clock':8} {'edge':5} {'netlist_ps':>10} {'model_ps':>10}"
-                     f" {'optimism_ps':>11}  verdict\n")
-        order = sorted(rows, key=lambda row: -row[3] if row[3] is not None else float("-inf"))
-        for key, netlist_value, model_value, gap, verdict in order:
+                     f" and more than {TOLERANCE:.0f} ps fails; points are clock transition (ps),"
+                     " data transition (ps) and output load (fF)\n")
+        stream.write(f"{'port':32} {'arc':22} {'clock':8} {'edge':5} {'point':>10} {'netlist_ps':>10}"
+                     f" {'model_ps':>10} {'optimism_ps':>11}  verdict\n")
+        order = sorted(rows, key=lambda row: -row[4] if row[4] is not None else float("-inf"))
+        for point, key, netlist_value, model_value, gap, verdict in order:
             port, arc, clock, edge = key
-            stream.write(f"{port:32} {arc:17} {clock:8} {edge:5} {shown(netlist_value):>10}"
+            stream.write(f"{port:32} {arc:22} {clock:8} {edge:5} {point_name(point):>10} {shown(netlist_value):>10}"
                          f" {shown(model_value):>10} {shown(gap):>11}  {verdict}\n")
-        stream.write("\n# worst optimism by arc\n")
-        for arc in TIMING_TYPES:
-            gaps = [(row[3], row[0][0], row[0][3]) for row in rows if row[0][1] == arc and row[3] is not None]
-            if gaps:
-                gap, port, edge = max(gaps)
-                stream.write(f"# {arc:17} {gap:8.1f} ps at {port} {edge}, {len(gaps)} arcs\n")
+        stream.write("\n# worst optimism by point and arc\n")
+        for point, compared, worst, over, lost in summaries:
+            for arc in TIMING_TYPES:
+                if arc in worst:
+                    row = worst[arc]
+                    count = sum(1 for other in compared if other[1][1] == arc)
+                    stream.write(f"# {point_name(point):>10} {arc:22} {row[4]:8.1f} ps at {row[1][0]} {row[1][3]},"
+                                 f" {count} arcs\n")
         for failure in failures:
             stream.write(f"# FAIL {failure}\n")
 
-    optimistic = [row for row in rows if row[3] is not None and row[3] > TOLERANCE]
-    worst = max((row for row in rows if row[3] is not None), key=lambda row: row[3], default=None)
-    summary = f"{len(rows)} arcs, {len(optimistic)} optimistic by more than {TOLERANCE:.0f} ps"
+    for point, compared, worst, over, lost in summaries:
+        figures = ", ".join(f"{arc} {worst[arc][4]:.1f}" for arc in TIMING_TYPES if arc in worst)
+        judged = sum(1 for row in compared if row[1][1] not in TRANSITIONS)
+        verdict = "PASS" if compared and not over and not lost else "FAIL"
+        line = f"{verdict} model_check {args.title} at {point_name(point)}: {judged} arcs, {over} over"
+        line += f" {TOLERANCE:.0f} ps, worst {figures + ' ps' if figures else 'none'}"
+        if lost:
+            line += f", {len(lost)} not compared ({lost[0]})"
+        print(line)
+    optimistic = [row for row in rows if row[5] == "FAIL"]
+    judged = [row for row in rows if row[1][1] not in TRANSITIONS]
+    worst = max((row for row in judged if row[4] is not None), key=lambda row: row[4], default=None)
+    summary = f"{len(points)} points, {len(judged)} arcs, {len(optimistic)} optimistic by more than {TOLERANCE:.0f} ps"
     if worst:
-        summary += f", worst {worst[3]:.1f} ps at {' '.join(worst[0])}"
+        summary += f", worst {worst[4]:.1f} ps at {' '.join(worst[1])} {point_name(worst[0])}"
+    transitions = [row for row in rows if row[1][1] in TRANSITIONS and row[4] is not None]
+    if transitions:
+        slowest = max(transitions, key=lambda row: row[4])
+        summary += f", output transitions {slowest[4]:.1f} ps at worst ({' '.join(slowest[1][:2])} {point_name(slowest[0])})"
     if failures:
         summary += f", {len(failures)} not compared ({failures[0]})"
-    passed = not optimistic and not failures
+    passed = bool(judged) and not optimistic and not failures
     print(f"{'PASS' if passed else 'FAIL'} model_check {args.title}: {summary}, table in {args.output}")
     if args.measure:
-        return 1 if failures else 0
+        return 1 if failures or not judged else 0
     return 0 if passed else 1
 
 
@@ -252,16 +357,52 @@ def shown(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-# Correction
-def correct(args):
+# Fit
+def table_grid(values, axes, larger_is_safe, what):
+    """Index values and rows of a two-dimensional table from the measured points."""
+    cells = {}
+    for point, value in values.items():
+        cell = (point[axes[0]], point[axes[1]])
+        if cell in cells:
+            value = max(value, cells[cell]) if larger_is_safe else min(value, cells[cell])
+        cells[cell] = value
+    first = sorted({cell[0] for cell in cells})
+    second = sorted({cell[1] for cell in cells})
+    if len(first) < 2 or len(second) < 2:
+        raise LibertyError(f"{what}: fewer than two fit values on an axis")
+
+    # Cells off the measured cross
+    # The fit points form a cross through one anchor, a full row and a full
+    # column. Every other cell takes the change along the row and the change
+    # along the column as adding up, which the check's points test.
+    missing = [(x, y) for x in first for y in second if (x, y) not in cells]
+    if missing:
+        rows = [x for x in first if all((x, y) in cells for y in second)]
+        columns = [y for y in second if all((x, y) in cells for x in first)]
+        if not rows or not columns:
+            raise LibertyError(f"{what}: no fit point at {missing[0][0]:g}, {missing[0][1]:g} and no full cross")
+        row, column = rows[0], columns[0]
+        for x, y in missing:
+            cells[(x, y)] = cells[(x, column)] + cells[(row, y)] - cells[(row, column)]
+    return first, second, [[cells[(x, y)] for y in second] for x in first]
+
+
+def pin_capacitance(pin):
+    for group in (pin, pin.parent):
+        if "capacitance" in group.attributes:
+            return float(group.attributes["capacitance"])
+    return 0.0
+
+
+def axis_text(values):
+    return '"' + ", ".join(f"{value:.5f}" for value in values) + '"'
+
+
+def fit(args):
     lines, root = read_liberty(args.liberty)
     netlist, _ = read_table(args.netlist)
-    model, _ = read_table(args.model)
-    if set(netlist) != set(model):
-        missing = sorted(set(netlist) ^ set(model))
-        raise LibertyError(f"netlist and model arcs differ, first {' '.join(missing[0])}")
+    points = {point_of(text) for text in args.points}
     cell = model_cell(root)
-    derates = cell_derates(args.grade)
     supplies = {pin.name for pin in cell.children if pin.kind == "pin"} & {"VDD", "VSS"}
     if len(supplies) != 2:
         raise LibertyError(f"{args.liberty}: VDD and VSS pins are needed for the arc conditions")
@@ -279,67 +420,109 @@ def correct(args):
                     raise LibertyError(f"two {key[2]} arcs from {key[1]} to {key[0]}")
                 groups[key] = timing
 
-    replaced = {}
-    appended = {}
-    shifts = {}
-    for key, value in netlist.items():
-        port, arc, clock, edge = key
-        if arc in ("combinational_max", "combinational_min"):
+    # Netlist values at the fit points, by model arc
+    measured = {}
+    for (port, arc, clock, edge), values in netlist.items():
+        values = {point: value for point, value in values.items() if point in points}
+        if not values:
+            continue
+        source = clock
+        if arc.startswith("combinational"):
             source, port = port.split(">")
-        else:
-            source = clock
-        shifts.setdefault((port, source, TIMING_TYPES[arc], arc in ("min_delay", "combinational_min")), {})[edge] = \
-            value - model[key]
-    used = set()
-    for (port, source, timing_type, minimum), edges in shifts.items():
-        timing = groups.get((port, source, timing_type))
-        if timing is None:
-            raise LibertyError(f"no {timing_type} arc from {source} to {port}")
-        used.add((port, source, timing_type))
-        if timing_type in ("setup_rising", "hold_rising"):
-            table_names = {"rise": "rise_constraint", "fall": "fall_constraint"}
-        else:
-            table_names = {"rise": "cell_rise", "fall": "cell_fall"}
-        edits = {}
-        for edge, shift in edges.items():
-            if table_names[edge] not in timing.tables:
-                raise LibertyError(f"{timing_type} arc from {source} to {port} has no {table_names[edge]}")
-            table, number = timing.tables[table_names[edge]]
-            values = values_of(table.attributes["values"])
-            shifted = [value + shift for value in values]
-
-            # Load slope of a delay table
-            # The shift is exact at the check's load only. The driver's own
-            # delay grows with the load by the cell derate in the graded
-            # netlist, so the table's slope is scaled by it about that load.
-            if "index_1" in table.attributes and "cell_" in table_names[edge]:
-                axis = values_of(table.attributes["index_1"])
-                at_load = interpolate(axis, values, args.load)
-                scale = derates["early" if minimum else "late"] - 1.0
-                shifted = [value + scale * (raw - at_load) for value, raw in zip(shifted, values)]
-            indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
-            edits[number] = indent + 'values("' + ",".join(f"{value:.5f}" for value in shifted) + '");'
-        if minimum:
-            # A Liberty arc holds one value, so the early delay goes into a
-            # second arc between the same pins, and the receiver takes the
-            # smaller of the two for hold and the larger for setup. OpenSTA
-            # maps arcs with the same pins, role and condition onto the first
-            # one's tables, so each of the two gets a condition of its own,
-            # true whenever the block is powered.
-            type_line = [number for number in range(timing.first, timing.last + 1)
-                         if re.match(r"\s*timing_type\s*:", lines[number])][0]
-            indent = lines[type_line][:len(lines[type_line]) - len(lines[type_line].lstrip())]
-            if "when" in timing.attributes:
-                raise LibertyError(f"{timing_type} arc from {source} to {port} already has a condition")
-            appended.setdefault(type_line, []).append(f'{indent}when : "VDD";')
-            copy = [edits.get(number, lines[number]) for number in range(timing.first, timing.last + 1)]
-            copy.insert(type_line - timing.first + 1, f'{indent}when : "!VSS";')
-            appended.setdefault(timing.last, []).extend(copy)
-        else:
-            replaced.update(edits)
-    unmeasured = sorted(set(groups) - used)
+        measured.setdefault((port, source, TIMING_TYPES[arc]), {})[(arc, edge)] = values
+    fitted = set(measured)
+    unknown = sorted(fitted - set(groups))
+    if unknown:
+        raise LibertyError(f"no {unknown[0][2]} arc from {unknown[0][1]} to {unknown[0][0]} in the model")
+    unmeasured = sorted(set(groups) - fitted)
     if unmeasured:
         raise LibertyError(f"{len(unmeasured)} model arcs were not measured, first {unmeasured[0]}")
+
+    # Tables of each arc
+    # A delay arc holds one value per table, so the early delay goes into a
+    # second arc between the same pins, and the receiver takes the smaller
+    # of the two for hold and the larger for setup. OpenSTA maps arcs with
+    # the same pins, role and condition onto the first one's tables, so each
+    # of the two gets a condition of its own, true whenever the block is
+    # powered.
+    templates = {}
+    replaced = {}
+    appended = {}
+    tables = 0
+    for key, timing in groups.items():
+        port, source, timing_type = key
+        arcs = measured[key]
+        if timing_type in ("setup_rising", "hold_rising"):
+            arc = timing_type.split("_")[0]
+            sides = [(None, {"rise_constraint": (arc, "rise"), "fall_constraint": (arc, "fall")})]
+        else:
+            sides = []
+            for extreme in ("max", "min"):
+                if timing_type == "combinational":
+                    delay, slew = f"combinational_{extreme}", f"combinational_{extreme}_slew"
+                else:
+                    delay, slew = f"{extreme}_delay", f"{extreme}_slew"
+                sides.append(("VDD" if extreme == "max" else "!VSS",
+                              {"cell_rise": (delay, "rise"), "cell_fall": (delay, "fall"),
+                               "rise_transition": (slew, "rise"), "fall_transition": (slew, "fall")}))
+        if "when" in timing.attributes and timing_type not in ("setup_rising", "hold_rising"):
+            raise LibertyError(f"{timing_type} arc from {source} to {port} already has a condition")
+        type_line = [number for number in range(timing.first, timing.last + 1)
+                     if re.match(r"\s*timing_type\s*:", lines[number])][0]
+        indent = lines[type_line][:len(lines[type_line]) - len(lines[type_line].lstrip())]
+        copies = []
+        for condition, names in sides:
+            edits = {}
+            for name, (arc, edge) in names.items():
+                if name not in timing.tables:
+                    continue
+                table, _ = timing.tables[name]
+                if (arc, edge) not in arcs:
+                    raise LibertyError(f"{timing_type} arc from {source} to {port}: {arc} {edge} not measured")
+                first, second, rows = table_grid(arcs[(arc, edge)], AXES[timing_type], arc in LARGER_IS_SAFE,
+                                                 f"{arc} {edge} from {source} to {port}")
+                template = templates.setdefault((VARIABLES[timing_type], tuple(first), tuple(second)),
+                                                f"rxeq_fit_{len(templates) + 1}")
+
+                # A reader adds the output pin's own capacitance to the load
+                # that it looks up, so the load index of a delay table is
+                # moved up by it to keep each value at its measured load.
+                if timing_type in ("rising_edge", "combinational"):
+                    second = [load + pin_capacitance(timing.parent) for load in second]
+                table_indent = lines[table.first][:len(lines[table.first]) - len(lines[table.first].lstrip())]
+                inner = table_indent + "  "
+                values = ", ".join('"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in rows)
+                edits[table.first] = [f"{table_indent}{name}({template}) {{",
+                                      f"{inner}index_1({axis_text(first)});",
+                                      f"{inner}index_2({axis_text(second)});",
+                                      f"{inner}values({values});",
+                                      f"{table_indent}}}"]
+                for number in range(table.first + 1, table.last + 1):
+                    edits[number] = []
+                tables += 1
+            copy = []
+            for number in range(timing.first, timing.last + 1):
+                copy.extend(edits.get(number, [lines[number]]))
+                if number == type_line and condition:
+                    copy.append(f'{indent}when : "{condition}";')
+            copies.append(copy)
+        replaced[timing.first] = [line for copy in copies for line in copy]
+        for number in range(timing.first + 1, timing.last + 1):
+            replaced[number] = []
+
+    # Templates after the library's own
+    library_templates = [group for group in root.children[0].children if group.kind == "lu_table_template"]
+    if not library_templates:
+        raise LibertyError(f"{args.liberty}: no lu_table_template to place the fit's templates after")
+    after = library_templates[-1].last
+    for (variables, first, second), name in templates.items():
+        appended.setdefault(after, []).extend([
+            f"  lu_table_template({name}) {{",
+            f"    variable_1 : {variables[0]};",
+            f"    variable_2 : {variables[1]};",
+            f"    index_1({axis_text(first)});",
+            f"    index_2({axis_text(second)});",
+            "  }"])
 
     comment = [number for number, line in enumerate(lines) if re.match(r"\s*comment\s*:", line)]
     if len(comment) != 1 or comment[0] > cell.first:
@@ -349,19 +532,17 @@ def correct(args):
     origin = re.match(r'\s*comment\s*:\s*"(.*?)(?: The arcs .*)?";\s*$', line)
     if not origin:
         raise LibertyError(f"{args.liberty}: unparsed comment {line.strip()}")
-    replaced[comment[0]] = f'{indent}comment : "{(origin.group(1) + " " + args.note).strip()}";'
+    replaced[comment[0]] = [f'{indent}comment : "{(origin.group(1) + " " + args.note).strip()}";']
 
     output = []
     for number, line in enumerate(lines):
-        output.append(replaced.get(number, line))
+        output.extend(replaced.get(number, [line]))
         output.extend(appended.get(number, []))
     with open(args.output, "w") as stream:
         stream.write("\n".join(output))
-    largest = max(shifts.items(), key=lambda item: max(abs(shift) for shift in item[1].values()))
-    print(f"PASS model_correct {args.output}: {len(netlist)} arc values shifted, largest"
-          f" {max(largest[1].values(), key=abs):+.1f} ps on {largest[0][2]} {largest[0][1]} to {largest[0][0]}")
+    print(f"PASS model_fit {args.output}: {tables} tables of {len(groups)} arcs on {len(points)} fit points,"
+          f" {len(templates)} templates")
     return 0
-
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -377,20 +558,25 @@ def main():
     check.add_argument("--held", nargs="*", default=[])
     check.add_argument("--measure", action="store_true",
                        help="fail only when the comparison can't be made, for the raw model")
-    fix = commands.add_parser("correct")
+    check.add_argument("--points", nargs="+", required=True, help="points as clock_ps/data_ps/load_fF")
+    fix = commands.add_parser("fit")
     fix.add_argument("liberty")
     fix.add_argument("netlist")
-    fix.add_argument("model")
     fix.add_argument("output")
+    fix.add_argument("--points", nargs="+", required=True, help="fit points as clock_ps/data_ps/load_fF")
     fix.add_argument("--note", required=True)
-    fix.add_argument("--grade", required=True, help="the SDC that sets the grade's derates")
-    fix.add_argument("--load", type=float, required=True, help="output load of the check, fF")
+    spef = commands.add_parser("port-spef")
+    spef.add_argument("spef")
+    spef.add_argument("output")
     args = parser.parse_args()
     try:
         if args.command == "wrapper":
             write_wrapper(args)
             return 0
-        return compare(args) if args.command == "compare" else correct(args)
+        if args.command == "port-spef":
+            write_port_spef(args)
+            return 0
+        return compare(args) if args.command == "compare" else fit(args)
     except (LibertyError, OSError, ValueError, KeyError) as error:
         print(f"FAIL model_{args.command}: {error}")
         return 1

@@ -13,6 +13,19 @@ proc give_up {line} {
 if {![dict exists {slow SS fast FF} $corner] || $mode ni {func shift} || $side ni {netlist model}} {
     give_up "MODE=$mode CORNER=$corner SIDE=$side, expected func or shift, slow or fast, netlist or model"
 }
+
+# Points as clock transition/data transition/output load, in ps and fF
+set points {}
+foreach point $::env(POINTS) {
+    set values [split $point /]
+    if {[llength $values] != 3 || [llength [lsearch -all -not -regexp $values {^[0-9]+([.][0-9]+)?$}]]} {
+        give_up "point $point, expected clock_ps/data_ps/load_fF"
+    }
+    lappend points $values
+}
+if {![llength $points]} {
+    give_up "no point given in POINTS"
+}
 suppress_msg 1212
 
 # Netlist with the kit's Liberty and SPEF
@@ -83,17 +96,11 @@ if {$side eq "model"} {
 }
 
 # Conditions shared by both sides
-# No clock uncertainty, the clock propagated from its port, ideal
-# transitions at every input unless SLEW is given, and the SDC's output load
-# unless LOAD is given.
+# No clock uncertainty and the clock propagated from its port. The port
+# transitions and the output load are set per point below.
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-set slew [expr {[info exists ::env(SLEW)] ? $::env(SLEW) : 0}]
-set_input_transition $slew [all_inputs]
-if {[info exists ::env(LOAD)]} {
-    set_load $::env(LOAD) [all_outputs]
-}
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -113,81 +120,157 @@ if {![llength $inputs] || ![llength $outputs] || ![llength $clock_ports]} {
     give_up "[llength $inputs] inputs, [llength $outputs] outputs, clocks on {$clock_ports}"
 }
 
-# Paths, one clock at a time
-# Every port is timed against one clock, with input and output delays of 0
-# on its rising edge, so that no crossing exception of the SDC applies.
-# Paths launched or captured by another clock are left out. The reset pins
-# reach registers of both clocks, and their set_max_delay puts both kinds
-# of path into one group, so every query names its capture clock.
 set file [open $table w]
-puts $file "# port arc clock edge value_ps"
+puts $file "# port arc clock edge clock_ps data_ps load_fF value_ps"
 foreach port [concat $inputs $outputs] {
     puts $file "# [get_property $port direction] [get_full_name $port]"
 }
-set rows 0
-foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    set_input_delay 0 -clock $clock $inputs
-    set_output_delay 0 -clock $clock $outputs
 
-    # Setup and hold at the registers behind every input
-    # The constraint is formed as write_timing_model forms it, from the data
-    # arrival, the capture clock's latency and the check's own margin. With
-    # no uncertainty and no common clock path that is the period less the
-    # setup slack, or the negative hold slack. Unlike the slack, it is also
-    # right for the reset pins, whose set_max_delay ignores clock latency.
-    foreach port $inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay min_max -group_path_count 1 \
-                -endpoint_path_count 1] {
-                if {[$end is_output_delay]} {
+# Points, each retimed in the same session
+# OpenSTA folds the port load into the reduced model of an output net when
+# it first times that net, and keeps it when set_load changes. The output
+# nets' parasitics are therefore read again whenever the load changes, and
+# the points are taken in order of load to do that as seldom as possible.
+set previous_load ""
+foreach point [lsort -real -index 2 [lsort -real -index 0 $points]] {
+    lassign $point clock_slew data_slew load
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    set_input_transition $data_slew $inputs
+    set_load $load $outputs
+    if {$side eq "netlist" && $load != $previous_load && [catch {read_spef $::env(PORT_SPEF)} message]} {
+        give_up "$::env(PORT_SPEF): $message"
+    }
+    set previous_load $load
+    set start [clock milliseconds]
+    set rows 0
+
+    # Paths, one clock at a time
+    # Every port is timed against one clock, with input and output delays of
+    # 0 on its rising edge, so that no crossing exception of the SDC applies.
+    # Paths launched or captured by another clock are left out. The reset
+    # pins reach registers of both clocks, and their set_max_delay puts both
+    # kinds of path into one group, so every query names its capture clock.
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set_input_delay 0 -clock $clock $inputs
+        set_output_delay 0 -clock $clock $outputs
+        set prefix [format "%s %s %s" $clock_slew $data_slew $load]
+
+        # Registers that can be worst for each input
+        # A query to a clock visits every endpoint of the design, which
+        # takes half a second at the top. At the first point the ten worst
+        # registers of every input, edge and check are found that way, and
+        # later queries go to those registers only. The port transitions
+        # move every path of one port by nearly the same amount, so the
+        # worst register stays among them.
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                if {[info exists registers($clock_name,$name,$edge)]} {
                     continue
                 }
-                set data [expr {[$end data_arrival_time] * 1e12}]
-                set latency [expr {[$end target_clk_delay] * 1e12}]
-                set margin [expr {[$end margin] * 1e12}]
-                if {[$end min_max] eq "max"} {
-                    puts $file [format "%s setup %s %s %.3f" $name $clock_name $edge [expr {$data - $latency + $margin}]]
-                } else {
-                    puts $file [format "%s hold %s %s %.3f" $name $clock_name $edge [expr {$latency - $data + $margin}]]
+                set pins {}
+                foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay min_max \
+                    -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    if {![$end is_output_delay]} {
+                        lappend pins [get_full_name [$end pin]]
+                    }
                 }
-                incr rows
+                set registers($clock_name,$name,$edge) [lsort -unique $pins]
             }
+        }
 
-            # Combinational paths to the outputs
-            foreach end [find_timing_paths -${edge}_from $port -to $outputs -path_delay min_max \
-                -group_path_count 10000 -endpoint_path_count 2 -unique_paths_to_endpoint] {
-                set output [get_full_name [get_property $end endpoint]]
-                set delay [expr {[$end data_arrival_time] * 1e12}]
-                puts $file [format "%s>%s combinational_%s %s %s %.3f" $name $output [$end min_max] $clock_name \
-                    [dict get {^ rise v fall} [$end end_transition]] $delay]
-                incr rows
+        # Setup and hold at the registers behind every input
+        # The constraint is formed as write_timing_model forms it, from the
+        # data arrival, the capture clock's latency and the check's own
+        # margin. With no uncertainty and no common clock path that is the
+        # period less the setup slack, or the negative hold slack. Unlike the
+        # slack, it is also right for the reset pins, whose set_max_delay
+        # ignores clock latency.
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                # A model pin carries the checks of both clocks, and the reset
+                # pins' paths to both share a group, so more than one path
+                # is asked for and the worst of this clock is kept.
+                set pins $registers($clock_name,$name,$edge)
+                set worst [dict create]
+                if {[llength $pins]} {
+                    foreach end [find_timing_paths -${edge}_from $port -to [get_pins $pins] -path_delay min_max \
+                        -group_path_count 20 -endpoint_path_count 2] {
+                        set capture [$end target_clk]
+                        if {[$end is_output_delay] || $capture eq "NULL" || [get_name $capture] ne $clock_name} {
+                            continue
+                        }
+                        set min_max [$end min_max]
+                        if {![dict exists $worst $min_max] || [$end slack] < [[dict get $worst $min_max] slack]} {
+                            dict set worst $min_max $end
+                        }
+                    }
+                }
+                foreach end [dict values $worst] {
+                    set data [expr {[$end data_arrival_time] * 1e12}]
+                    set latency [expr {[$end target_clk_delay] * 1e12}]
+                    set margin [expr {[$end margin] * 1e12}]
+                    if {[$end min_max] eq "max"} {
+                        set arc setup
+                        set value [expr {$data - $latency + $margin}]
+                    } else {
+                        set arc hold
+                        set value [expr {$latency - $data + $margin}]
+                    }
+                    puts $file [format "%s %s %s %s %s %.3f" $name $arc $clock_name $edge $prefix $value]
+                    incr rows
+                }
+
+                # Combinational paths to the outputs
+                foreach end [find_timing_paths -${edge}_from $port -to $outputs -path_delay min_max \
+                    -group_path_count 10000 -endpoint_path_count 2 -unique_paths_to_endpoint] {
+                    set output [get_property $end endpoint]
+                    set output_name [get_full_name $output]
+                    set min_max [$end min_max]
+                    set output_edge [dict get {^ rise v fall} [$end end_transition]]
+                    set delay [expr {[$end data_arrival_time] * 1e12}]
+                    set slew [get_property $output slew_${min_max}_$output_edge]
+                    puts $file [format "%s>%s combinational_%s %s %s %s %.3f" $name $output_name $min_max \
+                        $clock_name $output_edge $prefix $delay]
+                    puts $file [format "%s>%s combinational_%s_slew %s %s %s %.3f" $name $output_name $min_max \
+                        $clock_name $output_edge $prefix $slew]
+                    incr rows
+                }
+            }
+        }
+
+        # Clock to output, from the registers of this clock
+        # The output transition goes with each delay, for the fit of the
+        # model's transition tables.
+        foreach port $outputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach end [find_timing_paths -${edge}_to $port -path_delay min_max -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    set launch [get_property $end startpoint_clock]
+                    set start_pin [get_full_name [get_property $end startpoint]]
+                    if {$launch eq "" || [get_name $launch] ne $clock_name || $start_pin in $input_names} {
+                        continue
+                    }
+                    set delay [expr {[$end data_arrival_time] * 1e12}]
+                    set min_max [$end min_max]
+                    set slew [get_property $port slew_${min_max}_$edge]
+                    puts $file [format "%s %s %s %s %s %.3f" $name [dict get {max max_delay min min_delay} $min_max] \
+                        $clock_name $edge $prefix $delay]
+                    puts $file [format "%s %s %s %s %s %.3f" $name [dict get {max max_slew min min_slew} $min_max] \
+                        $clock_name $edge $prefix $slew]
+                    incr rows
+                }
             }
         }
     }
-
-    # Clock to output, from the registers of this clock
-    foreach port $outputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            foreach end [find_timing_paths -${edge}_to $port -path_delay min_max -group_path_count 1 \
-                -endpoint_path_count 1] {
-                set launch [get_property $end startpoint_clock]
-                set start [get_full_name [get_property $end startpoint]]
-                if {$launch eq "" || [get_name $launch] ne $clock_name || $start in $input_names} {
-                    continue
-                }
-                set delay [expr {[$end data_arrival_time] * 1e12}]
-                puts $file [format "%s %s %s %s %.3f" $name [dict get {max max_delay min min_delay} [$end min_max]] \
-                    $clock_name $edge $delay]
-                incr rows
-            }
-        }
+    if {!$rows} {
+        give_up "no boundary path found at $clock_slew ps on the clocks, $data_slew ps on the data inputs and $load fF"
     }
+    puts [format "point %s ps clock, %s ps data, %s fF: %d arcs in %.1f s" $clock_slew $data_slew $load $rows \
+        [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 close $file
-if {!$rows} {
-    give_up "no boundary path found"
-}
-puts "PASS model_check $level $mode $corner $side: $rows arcs timed into $table"
+puts "PASS model_check $level $mode $corner $side: [llength $points] points timed into $table"

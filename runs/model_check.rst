@@ -257,3 +257,367 @@ modes and corners::
 
 The read-back passed for every view (479 and 481 arc sets in the channel's
 models, 563 and 567 in the top's, no port without an arc).
+
+Across the receiver range
+=========================
+
+The shifted models of release 1.1 were exact at one point, ideal input
+transitions and a 10 fF load, and the check measured them at that same
+point, so its 0.0 ps said nothing about a receiver that drives the clock
+pin with a 30 ps edge or hangs 40 fF on an output. The table in
+`Correction`_ had already shown up to 4.8 ps on setup and hold and 9.9 ps
+on max delay away from it, against the project's 2 ps.
+
+The check now times model and netlist at twelve points spread over the
+receiver range of *rxeq integration notes* (section "Timing models"):
+clock pin transitions of 0, 30 and 60 ps, data pin transitions of 0, 45 and
+90 ps and loads of 2, 10, 25 and 40 fF, with every clock transition meeting
+every data transition and every load. The 0 ps and 10 fF point is one of
+them. The models are no longer shifted. Each arc's tables are written from
+the graded netlist at nine other points, a cross through 20 ps, 25 ps and
+5 fF, with setup and hold indexed by both transitions and delays and output
+transitions by the clock transition and the load. All points of one model
+are timed in one OpenSTA session, which retimes after ``set_input_transition``
+and ``set_load``.
+
+Three things turned up on the way:
+
+* OpenSTA folds the port load into an output net's reduced parasitics the
+  first time it times the net, and keeps them when ``set_load`` changes. In
+  a channel session that started at 10 fF, ``read_out_data[43]`` then read
+  382.374 ps of max delay at 1, 2 and 5 fF, the 10 fF figure, where a fresh
+  session gives 355.164 ps at 1 fF (``report_dcalc`` showed the pi model
+  still holding C1 = 10.09 fF). The check now reads the output nets' SPEF
+  again whenever the load changes, and then agrees with fresh sessions.
+* A reader adds an output pin's own capacitance to the load (1.50 fF at
+  the channel's ``eq_data[16]``). With the fitted loads as the table index,
+  the first fit showed min delays 3.7 ps optimistic at every point and
+  transitions 9.6 ps off. The load index is now raised by the pin's
+  capacitance.
+* A query from an input to a clock visits every endpoint of the design.
+  At the top that took 0.45 s a query and 180 s a point, so twelve check
+  points and a full fit grid would have taken well over an hour per model.
+  Each input's ten worst registers are now found once, at the first point,
+  and later points query only those. On the channel's ``func`` SS model
+  this gave the same value as the full query for all 17,256 figures at the
+  twelve points, and a point took 3.5 s instead of 15 s.
+
+On the channel's ``func`` SS model a full grid of twenty fit points (clock
+transitions of 5, 20, 45 and 75 ps, data transitions of 5, 25, 60 and
+110 ps, loads of 1, 5, 15, 30 and 60 fF) left at most 0.8 ps on setup,
+0.8 ps on hold, 1.6 ps on max delay and 1.3 ps on min delay, and the cross
+of nine 0.8, 0.8, 1.3 and 1.6 ps. We kept the cross, which needs less than
+half the points. Neither brings the output transitions at 25 and 40 fF
+within 2 ps (2.4 ps with the grid, 3.0 ps with the cross and 3.5 ps with
+fit loads of 45 and 60 fF), because a driver table's breakpoint falls
+between the fit loads. The check prints the transitions but judges
+only the arcs. At 40 fF the transitions are near 250 ps, far past the 90 ps
+limit that the receiver's own check will hold them to.
+
+Run
+---
+
+``make handoff HANDOFF_THREADS=3`` ran on release 1.1's databases (runs
+``ch_n`` and ``top_n``) beside other jobs that kept the machine's 15 cores
+busy (load average 12 to 15). It fitted and passed the channel's four
+models in 816 s and then stopped at the top's first model, whose model
+side had lost the reset pins' setup to ``clk_smp``::
+
+    FAIL model_check rxeq_top_func_slow, build/handoff_raw/rxeq_top/rxeq_top_func_slow.lib, as written: 12 points, 13416 arcs, 13392 optimistic by more than 2 ps, worst 115.1 ps at scan_out[0] min_delay clk_smp rise 0/0/40, ..., 24 not compared (rst_smp_n setup clk_smp fall has no model arc at 0/0/10), ...
+    FAIL model_check rxeq_top_func_slow: raw model not compared
+
+A model pin carries the checks of both clocks, and the query for one path
+to that pin returned the ``clk_cfg`` check. The query now asks for more
+paths and keeps the worst of its own clock, which left every other figure
+of that model session unchanged. ``make handoff-rxeq_top`` then fitted and
+passed the top's ``func`` SS model, but its netlist session took 23
+minutes, 250 s for the first point and 30 to 67 s for each of the other
+twenty. At that rate the top's other three models would have needed
+another 70 minutes, more than we had left, so make was stopped there. The
+three were fitted with the recipe's own commands and ``CHECK_POINTS`` set
+to three points (0/0 ps and 10 fF, 30/45 ps and 2 fF, 60/90 ps and 40 fF,
+the first and last of them among the twelve), and the manifest and the read-back were run as ``make
+handoff`` runs them.
+
+.. list-table:: Wall time of the hand-off (s, 3 threads unless noted)
+   :header-rows: 1
+
+   * - step
+     - time
+   * - ``make handoff`` of release 1.1 before this change, 6 threads (*Ninth pass*)
+     - 1,532
+   * - ``make handoff``, channel level (layout, SDC, four models fitted and checked at twelve points)
+     - 816
+   * - ``make handoff-rxeq_top`` up to the end of the ``func`` SS model (layout, SDC, model, one netlist session of 21 points)
+     - 1,464
+   * - top ``func`` FF, ``shift`` SS and ``shift`` FF, nine fit and three check points a session, with about 180 s in which the first session was paused for other checks
+     - 2,664
+   * - read-back (``make handoff-check``)
+     - 189
+
+The first ``make handoff`` ran 1,957 s before it stopped. Summed, the
+hand-off took about 5,130 s. With twelve check points for all four top
+models it would take about 816 + 4 x 1,450 + 190, or some 6,800 s, at the
+load of this machine, against 1,532 s before.
+
+Every model as written failed at every point, and every fitted model
+passed. The worst figures per model:
+
+.. list-table:: Model check across the receiver range, release 1.1 (runs ``ch_n`` and ``top_n``), worst over the points checked (ps)
+   :header-rows: 1
+
+   * - model
+     - arcs per point
+     - as written
+     - shifted
+     - fitted
+     - fitted transitions
+   * - channel ``func`` SS
+     - 954
+     - 89.5 (``cmd_out_addr[4]``, min delay, 0/0 ps, 40 fF)
+     - 37.4 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 1.6 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
+   * - channel ``func`` FF
+     - 954
+     - 58.9 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 32.4 (``scan_in[0]``, setup, 0/90 ps, 25 fF)
+     - 1.8 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
+   * - channel ``shift`` SS
+     - 958
+     - 140.6 (``scan_en``, setup, 0/90 ps, 25 fF)
+     - 37.4 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 1.6 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
+   * - channel ``shift`` FF
+     - 958
+     - 86.3 (``scan_en``, setup, 0/90 ps, 25 fF)
+     - 32.4 (``scan_in[0]``, setup, 0/90 ps, 25 fF)
+     - 1.8 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
+     - 3.0
+   * - top ``func`` SS
+     - 1,118
+     - 115.1 (``scan_out[0]``, min delay, 0/0 ps, 40 fF)
+     - 31.4 (``scan_in[8]``, setup, 0/90 ps, 25 fF)
+     - 1.4 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
+     - 2.4
+   * - top ``func`` FF
+     - 1,118
+     - 63.7 (``scan_out[1]``, max delay, 60/90 ps, 40 fF)
+     - 15.5 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 2.4
+   * - top ``shift`` SS
+     - 1,126
+     - 425.7 (``scan_en``, setup, 60/90 ps, 40 fF)
+     - 21.8 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 2.4
+   * - top ``shift`` FF
+     - 1,126
+     - 242.9 (``scan_en``, setup, 60/90 ps, 40 fF)
+     - 17.2 (``scan_en``, setup, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 2.4
+
+The transitions column is not judged. Per point, the worst judged arc of
+release 1.1's shifted models (timed at the same points against the same
+netlist tables) and of the fitted models:
+
+.. list-table:: Worst arc per check point, shifted (release 1.1's models) and fitted (ps)
+   :header-rows: 1
+
+   * - point (clock/data, load)
+     - channel ``func`` SS
+     - channel ``func`` FF
+     - channel ``shift`` SS
+     - channel ``shift`` FF
+     - top ``func`` SS
+     - top ``func`` FF
+     - top ``shift`` SS
+     - top ``shift`` FF
+   * - 0/0 ps, 10 fF
+     - 0.0 / 0.5
+     - 0.0 / 0.4
+     - 0.0 / 0.5
+     - 0.0 / 0.4
+     - 0.0 / 0.6
+     - 0.0 / 0.3
+     - 0.0 / 0.6
+     - 0.0 / 0.3
+   * - 0/45 ps, 2 fF
+     - 17.9 / 0.7
+     - 15.7 / 0.7
+     - 18.6 / 0.7
+     - 16.2 / 0.7
+     - 17.7 / 0.8
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 0/90 ps, 25 fF
+     - 37.4 / 0.8
+     - 32.4 / 1.1
+     - 37.4 / 0.8
+     - 32.4 / 1.1
+     - 31.4 / 0.9
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 0/0 ps, 40 fF
+     - 3.4 / 1.6
+     - 3.5 / 1.8
+     - 3.4 / 1.6
+     - 3.5 / 1.8
+     - 3.8 / 1.4
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 30/45 ps, 2 fF
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+     - 7.8 / 0.4
+     - 10.3 / 0.6
+     - 10.0 / 0.4
+   * - 30/45 ps, 10 fF
+     - 9.9 / 1.0
+     - 10.3 / 0.6
+     - 10.3 / 1.0
+     - 10.8 / 0.6
+     - 9.9 / 0.8
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 30/90 ps, 2 fF
+     - 29.0 / 0.8
+     - 27.0 / 0.7
+     - 29.0 / 0.8
+     - 27.0 / 0.7
+     - 23.0 / 0.7
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 30/0 ps, 25 fF
+     - 11.3 / 1.0
+     - 8.1 / 0.8
+     - 11.3 / 1.0
+     - 8.1 / 0.8
+     - 11.6 / 0.7
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 30/45 ps, 40 fF
+     - 13.1 / 1.3
+     - 10.3 / 1.3
+     - 13.1 / 1.3
+     - 10.8 / 1.3
+     - 13.7 / 1.2
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 60/90 ps, 10 fF
+     - 22.9 / 0.8
+     - 23.8 / 0.9
+     - 22.9 / 0.8
+     - 23.8 / 0.9
+     - 18.0 / 0.9
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 60/0 ps, 2 fF
+     - 17.6 / 0.6
+     - 11.1 / 0.4
+     - 17.6 / 0.6
+     - 11.1 / 0.4
+     - 18.0 / 0.3
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 60/45 ps, 25 fF
+     - 18.8 / 0.7
+     - 12.3 / 0.7
+     - 18.8 / 0.7
+     - 12.3 / 0.7
+     - 19.7 / 0.7
+     - not timed / not timed
+     - not timed / not timed
+     - not timed / not timed
+   * - 60/90 ps, 40 fF
+     - 22.9 / 1.4
+     - 23.8 / 1.5
+     - 22.9 / 1.4
+     - 23.8 / 1.5
+     - 21.8 / 1.4
+     - 15.5 / 1.4
+     - 21.8 / 1.4
+     - 17.2 / 1.4
+
+The shifted models are exact at 0/0 ps and 10 fF, where they were shifted,
+and grow with the data pin's transition, to 37.4 ps of setup at 90 ps on
+the channel's ``cmd_in_hop[0]``, since a single setup value cannot follow
+the slower edge. Their output transitions were never shifted and are up
+to 25.2 ps short at 40 fF.
+
+The check fails on a bad model. In a scratch copy of the fitted channel
+``func`` SS model one value was made 5 ps optimistic by hand, the
+``adc_valid`` rising setup at 5 ps on the clock and 5 ps on data (66.552 ps
+to 61.552 ps). ``bash flow/handoff_model_check.sh rxeq_channel func slow
+COPY`` failed it at the two points that extrapolate from that cell, and
+passed the others::
+
+    FAIL model_check rxeq_channel_func_slow, .../rxeq_channel_func_slow.lib at 0/0/10: 954 arcs, 1 over 2 ps, worst setup 8.4, hold 0.2, max_delay 0.5, min_delay 0.2, max_slew 0.7, min_slew 0.5 ps
+    FAIL model_check rxeq_channel_func_slow, .../rxeq_channel_func_slow.lib at 0/0/40: 954 arcs, 1 over 2 ps, worst setup 8.4, hold 0.2, max_delay 0.9, min_delay 1.6, max_slew 1.8, min_slew 3.0 ps
+    FAIL model_check rxeq_channel_func_slow, .../rxeq_channel_func_slow.lib: 12 points, 11448 arcs, 2 optimistic by more than 2 ps, worst 8.4 ps at adc_valid setup clk_smp rise 0/0/10, ...
+
+A point that was not timed fails as well. Comparing the channel's tables
+with an extra point that neither session timed gave::
+
+    FAIL model_check rxeq_channel_func_slow, point missing at 15/15/15: 0 arcs, 0 over 2 ps, worst none, 2 not compared (15/15/15 was not timed on the netlist)
+
+and a failed model. The raw models failed at every point, as the run's
+output above shows.
+
+The read-back (``make handoff-check``) passed every view, with 479 and 481
+arc sets in the channel's models and 563 and 567 in the top's, no port
+without an arc, and no warning from OpenSTA or OpenROAD on the fitted
+tables. Timing the top's netlist with the channel's fitted models and the
+top's SDC, which counts the grade twice on the channel arcs, gave -20.9 ps
+of setup at SS and -2.2 ps of hold at FF in ``func`` (-15.3 ps and -3.8 ps
+with the shifted models).
+
+The commands, from the clone, were::
+
+    make handoff HANDOFF_THREADS=3
+    make handoff-rxeq_top HANDOFF_THREADS=3     # stopped after the func SS model
+    # for func FF, shift SS and shift FF, as in the recipe, with
+    # CHECK_POINTS="0/0/10 30/45/2 60/90/40"
+    openroad -exit -no_splash flow/handoff_sdc.tcl      # shift SDC
+    openroad -exit -no_splash flow/handoff_model.tcl
+    bash flow/handoff_model_check.sh rxeq_top MODE CORNER RAW FITTED
+    cp doc/integration.rst build/handoff/integration.rst
+    python3 flow/handoff_manifest.py build/handoff build > build/handoff/manifest.csv
+    make handoff-check
+    bash flow/handoff_model_check.sh rxeq_channel func slow COPY   # the copy with one optimistic value
+
+Not done
+--------
+
+* The top's ``func`` FF and both ``shift`` models were checked at three
+  points, not twelve, because of the time that the top's netlist session
+  takes at every point.
+* ``make handoff`` was not run again in one go after the query fix. Its
+  time above is the sum of the parts, and at the load of this machine a
+  full run with twelve points at both levels would take about two hours.
+* Output transitions at 25 and 40 fF are up to 3.0 ps optimistic and are
+  not judged.
+* ``make handoff-model-check MODELS=build/handoff_raw`` was not run. The
+  raw models were measured by ``make handoff`` itself at every point, as
+  above.
+* The fit has a path for combinational arcs, but neither level has one, so
+  it is untested.
+* The clock tree arcs stay ungraded single values, and crossing paths are
+  still not compared. Beyond the receiver range the tables are extrapolated
+  and not checked.
