@@ -2,6 +2,34 @@
 rxeq release notes
 =======================
 
+After release 1.1
+=================
+
+These changes are on the main line but in no release yet. No clean
+rebuild has run with them, so every figure of release 1.1 below still
+stands for the hand-off.
+
+* The clock tree stage spreads the trunk cells so that the trunk route's
+  pin windows of two cells never meet, and a long pin's window covers only
+  its far end.
+* The full route keeps every trunk wire of the trunk route, which is
+  encoded with the wire type FIXED before it.
+* ``clk_cfg`` enters the top on M6 at the same place on the east edge.
+* The hand-off models are fitted over the receiver range (clock pin 0 to
+  60 ps, data pin 0 to 90 ps, 2 to 40 fF) and checked at twelve points that
+  the fit did not use. ``make handoff`` takes about four times as long.
+
+Trial builds from release 1.1's databases left 4 of 185 top trunk nets off
+M6-M7 (run ``top_o4``, worst 1.64 um) and 3 of 87 channel trunk nets off
+M5-M6 (run ``ch_o2``), against 48 of 125 and 22 of 87 in release 1.1, and
+the channel's trunk route with the current flow left none of 103 (run
+``ch_o4``). The top trial failed the sign-off command's electrical check:
+the spread moved the configuration link's request slot gates 31 to 51 um
+from their first buffers, which gave up to 270 ps of slew at SS. That must
+be fixed before the next clean rebuild. The records are in *Clock trunks on layers* (section "Trunk
+cells apart, trunk wires fixed") and *Hand-off timing models and the
+grade* (section "Across the receiver range").
+
 Release 1.1
 ===========
 

@@ -187,6 +187,14 @@ proc keep_trunks_on_layers {} {
     set grid_y [$grid getGridY]
     set pin_margin 250
     set die [$block getDieArea]
+    # The grid lists each gcell's low edge only, so the die's far edges
+    # close the last row and column
+    if {[lindex $grid_x end] < [$die xMax]} {
+        lappend grid_x [$die xMax]
+    }
+    if {[lindex $grid_y end] < [$die yMax]} {
+        lappend grid_y [$die yMax]
+    }
     foreach layer $trunk_layers {
         dict set blocked [$layer getName] [blocked_boxes $layer]
     }
@@ -238,7 +246,15 @@ proc keep_trunks_on_layers {} {
             if {!$on_trunk} {
                 set changed 1
             }
+            # A lower-layer box of one gcell keeps the route's way on both
+            # trunk layers. Dropped, it left a net whose route ran through
+            # such boxes alone with guides in pieces (DRT-0218).
             if {!$segment} {
+                if {!$on_trunk} {
+                    foreach target $trunk_layers {
+                        lappend keep [list $target $coordinates]
+                    }
+                }
                 continue
             }
             set horizontal [expr {[$box dx] >= [$box dy]}]
@@ -330,6 +346,52 @@ proc keep_trunks_on_layers {} {
     utl::info FLW 50 "$moved lower-layer segments of $nets clock trunk nets moved to [join [trunk_layer_names] -], $shifted segments moved off a strap"
 }
 
+# Window of the trunk route around a trunk pin, half a micron around it
+# A long pin gets its window at one end only, the end away from the cell's
+# other trunk pins. A BUFx24's output spans 1.3 um, and with a window along
+# all of it the trunk nets ran up to 1.45 um on M4 within it, or on into
+# the window of the cell's input.
+proc trunk_pin_window {iterm trunk_names} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {$dbu / 2}]
+    set longest [expr {$dbu / 5}]
+    set box [$iterm getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    if {max($x1 - $x0, $y1 - $y0) > $longest} {
+        set others {}
+        foreach other [[$iterm getInst] getITerms] {
+            set net [$other getNet]
+            if {$other ne $iterm && $net ne "NULL" && [$net getName] in $trunk_names} {
+                lappend others [expr {$horizontal ? [lindex [$other getAvgXY] 1] : [lindex [$other getAvgXY] 2]}]
+            }
+        }
+        set low [expr {$horizontal ? $x0 : $y0}]
+        set high [expr {$horizontal ? $x1 : $y1}]
+        set middle [expr {($low + $high) / 2}]
+        set pull 0
+        foreach position $others {
+            incr pull [expr {$position < $middle ? 1 : -1}]
+        }
+        if {$pull > 0} {
+            set low [expr {$high - $longest / 2}]
+        } elseif {$pull < 0} {
+            set high [expr {$low + $longest / 2}]
+        } else {
+            set low [expr {$middle - $longest / 4}]
+            set high [expr {$middle + $longest / 4}]
+        }
+        if {$horizontal} {
+            set x0 $low
+            set x1 $high
+        } else {
+            set y0 $low
+            set y1 $high
+        }
+    }
+    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
 # Detailed route of the trunk nets alone
 # Even routed alone, the detailed router joined trunk pins a few microns
 # apart on M2 to M4, outside the guides, since that saves vias, and it
@@ -360,16 +422,25 @@ proc route_trunks_first {} {
     }
 
     # Open spans: the trunk pins, macros and channels, and each layer's straps
-    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
     set open {}
     foreach net $trunks {
         foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend open [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            lappend open [trunk_pin_window $iterm $trunk_names]
         }
     }
     set windows [llength $open]
+    set clearance [expr {[$block getDbUnitsPerMicron] / 10}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend open [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
@@ -400,6 +471,9 @@ proc route_trunks_first {} {
     # the channels and the first rows of the bands have no rows. On M2 they
     # stay a spacing clear of the rails, and along a band edge without rows,
     # where a trunk net ran 10.7 um of M2 in that gap, a strip closes it.
+    # Bands over the whole die left 29 shorts on M2 in the channel's trunk
+    # route and 116 at the top, so the strip between the core and the die
+    # edge stays open. Every port stays open as well.
     set keepout [odb::dbNet_create $block trunk_keepout]
     $keepout setSpecial
     set swire [odb::dbSWire_create $keepout ROUTED]
@@ -472,7 +546,7 @@ proc route_trunks_first {} {
 
     # A few stubborn violations can stay beside the keep-out. The full route
     # clears them, so this route stops earlier.
-    detailed_route -droute_end_iter 20 -verbose 1
+    detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::reports/route_trunks.drc.rpt
 
     odb::dbNet_destroy $keepout
     dict for {name guides} $saved {
@@ -482,4 +556,389 @@ proc route_trunks_first {} {
             odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
         }
     }
+}
+
+# Trunk wires fixed for the full route
+# In a session of its own the full route moved trunk wires that the trunk
+# route had put on their layers, because it rips up every net in a
+# violation. The router leaves a net alone whose wire is FIXED and keeps
+# every spacing rule against it, so the trunk wires are encoded again as
+# FIXED, shape for shape. A net that the trunk route left in a violation
+# stays with the router.
+proc fix_trunk_wires {} {
+    set report $::reports/route_trunks.drc.rpt
+    set markers ""
+    if {[file exists $report]} {
+        set channel [open $report]
+        set markers [read $channel]
+        close $channel
+    }
+    set fixed 0
+    set skipped {}
+    foreach net [clock_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        if {[string first [$net getName] $markers] >= 0} {
+            lappend skipped [$net getName]
+            continue
+        }
+        set_wire_type $wire FIXED
+        incr fixed
+    }
+    utl::info FLW 55 "$fixed trunk nets fixed for the full route, [llength $skipped] left to it: [join $skipped]"
+}
+
+# A wire encoded again, shape for shape, with every path of one type
+proc set_wire_type {wire type} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch -- $op \
+            $::odb::dbWireDecoder_PATH {
+                lappend ops [list path [$decoder getLayer] NULL]
+            } $::odb::dbWireDecoder_JUNCTION {
+                lappend ops [list junction [$decoder getJunctionValue] NULL]
+            } $::odb::dbWireDecoder_SHORT {
+                lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]]
+            } $::odb::dbWireDecoder_VWIRE {
+                lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]]
+            } $::odb::dbWireDecoder_RULE {
+                lset ops end 2 [$decoder getRule]
+            } $::odb::dbWireDecoder_POINT {
+                lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+            } $::odb::dbWireDecoder_POINT_EXT {
+                lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+            } $::odb::dbWireDecoder_VIA {
+                lappend ops [list via [$decoder getJunctionId] [$decoder getVia]]
+            } $::odb::dbWireDecoder_TECH_VIA {
+                lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]
+            } $::odb::dbWireDecoder_RECT {
+                # The decoder's rectangle has no Tcl wrapper, so its four
+                # offsets are read from the wire's data at the opcode
+                set index [$decoder getJunctionId]
+                lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+            } $::odb::dbWireDecoder_ITERM {
+                lappend ops [list iterm [$decoder getITerm]]
+            } $::odb::dbWireDecoder_BTERM {
+                lappend ops [list bterm [$decoder getBTerm]]
+            } default {
+                utl::error FLW 56 "Wire of [[$wire getNet] getName]: opcode $op not handled"
+            }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids {}
+    foreach entry $ops {
+        set args [lrange $entry 1 end]
+        switch -- [lindex $entry 0] {
+            path {
+                lassign $args layer rule
+                if {$rule eq "NULL"} {
+                    $encoder newPath $layer $type
+                } else {
+                    $encoder newPath $layer $type $rule
+                }
+            }
+            junction {
+                lassign $args junction rule
+                if {$rule eq "NULL"} {
+                    $encoder newPath [dict get $ids $junction] $type
+                } else {
+                    $encoder newPath [dict get $ids $junction] $type $rule
+                }
+            }
+            short {
+                lassign $args junction layer
+                $encoder newPathShort [dict get $ids $junction] $layer $type
+            }
+            vwire {
+                lassign $args junction layer
+                $encoder newPathVirtualWire [dict get $ids $junction] $layer $type
+            }
+            point {
+                dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]]
+            }
+            via {
+                dict set ids [lindex $args 0] [$encoder addVia [lindex $args 1]]
+            }
+            tech_via {
+                dict set ids [lindex $args 0] [$encoder addTechVia [lindex $args 1]]
+            }
+            rect {
+                $encoder addRect {*}$args
+            }
+            iterm {
+                $encoder addITerm [lindex $args 0]
+            }
+            bterm {
+                $encoder addBTerm [lindex $args 0]
+            }
+        }
+    }
+    $encoder end
+}
+# Trunk cells spread so that their pin windows stay apart
+# The trunk route opens the layers below the trunk layers only in a window
+# around each trunk pin, row band by row band. Where the windows of two
+# cells meet, a trunk net can run through them on those layers, and most
+# misses of the clock-layer check did so (release 1.1: 7 of 8 in the
+# channel's trunk route, 36 of 45 at the top). Each cell with a pin on a
+# trunk or local clock net therefore goes to the nearest free site, up to
+# 40 um away, where its windows keep one free row band, or a gap across,
+# from every other such cell's windows. Local nets count because a move can
+# stretch one past the shortest trunk span. The cells are then locked, and
+# the other cells are legalized around them. They stay locked until global
+# routing is done, so that repairs legalize around them too.
+proc trunk_windows_of {inst trunk_names margin band_origin row_height} {
+    set windows {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $trunk_names [$net getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set band0 [expr {int(floor(([$box yMin] - $margin - $band_origin) / double($row_height)))}]
+        set band1 [expr {int(floor(([$box yMax] + $margin - $band_origin - 1) / double($row_height)))}]
+        lappend windows [list [$inst getName] $x0 $x1 $band0 $band1]
+    }
+    return $windows
+}
+
+# Whether a cell clocks a RAM or a channel, whose buffers stand where the
+# clock plan puts them
+proc drives_macro {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Cells that spread_trunk_cells locked, free again
+proc release_trunk_cells {} {
+    set released 0
+    set names {}
+    foreach net [concat [clock_trunk_nets] $::trunk_local_nets] {
+        dict set names [$net getName] 1
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $names [$net getName]]} {
+                $inst setPlacementStatus PLACED
+                incr released
+                break
+            }
+        }
+    }
+    utl::info FLW 58 "$released trunk cells released"
+}
+
+proc windows_conflict {windows settled bins bin_width gap} {
+    foreach window $windows {
+        lassign $window name x0 x1 band0 band1
+        set seen {}
+        for {set bin [expr {int(floor(($x0 - $gap) / double($bin_width)))}]} {$bin <= int(floor(($x1 + $gap) / double($bin_width)))} {incr bin} {
+            if {![dict exists $bins $bin]} {
+                continue
+            }
+            foreach index [dict get $bins $bin] {
+                if {[dict exists $seen $index]} {
+                    continue
+                }
+                dict set seen $index 1
+                lassign [lindex $settled $index] other ox0 ox1 oband0 oband1
+                if {$other eq $name} {
+                    continue
+                }
+                if {$ox0 < $x1 + $gap && $ox1 > $x0 - $gap && $oband0 <= $band1 + 1 && $oband1 >= $band0 - 1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc spread_trunk_cells {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {$dbu / 2}]
+    set gap [expr {$dbu / 10}]
+    set bin_width [expr {2 * $dbu}]
+    set reach [expr {40 * $dbu}]
+    # Local nets count too, since a cell's move can make one a trunk net
+    set trunk_names {}
+    foreach net [concat [clock_trunk_nets] $::trunk_local_nets] {
+        dict set trunk_names [$net getName] 1
+    }
+
+    # Rows by height
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set first [[lindex [$block getRows] 0] getBBox]
+    set row_height [$first dy]
+    set band_origin [$first yMin]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+    # Cells that carry trunk pins, and the fixed cells they must not overlap
+    set movable {}
+    set settled {}
+    set bins {}
+    set taken {}
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        set windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height]
+        set master [$inst getMaster]
+        if {[llength $windows] && ![$master isBlock] && $status ni {FIRM LOCKED COVER} && [$master getHeight] == $row_height
+                && ![drives_macro $inst]} {
+            lappend movable [list [expr {-[$master getWidth]}] [$inst getName] $inst]
+            continue
+        }
+        if {$status in {FIRM LOCKED COVER} || [$master isBlock] || [$master isPad] || [llength $windows]} {
+            set box [$inst getBBox]
+            for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+                dict lappend taken $y [list [$box xMin] [$box xMax]]
+            }
+        }
+        foreach window $windows {
+            set index [llength $settled]
+            lappend settled $window
+            lassign $window name x0 x1
+            for {set bin [expr {int(floor($x0 / double($bin_width)))}]} {$bin <= int(floor($x1 / double($bin_width)))} {incr bin} {
+                dict lappend bins $bin $index
+            }
+        }
+    }
+
+    # Offsets nearest first
+    set offsets {}
+    for {set dy 0} {$dy * $row_height <= $reach} {incr dy} {
+        for {set dx 0} {$dx * $site_width + $dy * $row_height <= $reach} {incr dx} {
+            foreach sy [expr {$dy ? {1 -1} : {1}}] {
+                foreach sx [expr {$dx ? {1 -1} : {1}}] {
+                    lappend offsets [list [expr {$dx * $site_width + $dy * $row_height}] [expr {$sx * $dx * $site_width}] [expr {$sy * $dy * $row_height}]]
+                }
+            }
+        }
+    }
+    set offsets [lsort -integer -index 0 $offsets]
+
+    set moved 0
+    set stuck {}
+    set distance 0
+    foreach entry [lsort -index 0 -integer [lsort -index 1 $movable]] {
+        set inst [lindex $entry 2]
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        set width [[$inst getMaster] getWidth]
+        set flipped [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+
+        # Windows relative to the cell's origin, for either row orientation
+        set relative {}
+        foreach candidate [list $orient $flipped] {
+            $inst setOrient $candidate
+            $inst setLocation $x $y
+            dict set relative $candidate [lmap iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![dict exists $trunk_names [$net getName]]} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                list [$inst getName] [expr {[$box xMin] - $margin - $x}] [expr {[$box xMax] + $margin - $x}] \
+                    [expr {[$box yMin] - $margin - $y}] [expr {[$box yMax] + $margin - $y}]
+            }]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+
+        set placed 0
+        foreach offset $offsets {
+            lassign $offset cost dx dy
+            set cx [expr {$x + $dx}]
+            set cy [expr {$y + $dy}]
+            if {![dict exists $rows $cy]} {
+                continue
+            }
+            set row_orient ""
+            foreach segment [dict get $rows $cy] {
+                lassign $segment rx0 rx1 ro
+                if {$cx >= $rx0 && $cx + $width <= $rx1 && ($cx - $rx0) % $site_width == 0} {
+                    set row_orient $ro
+                }
+            }
+            if {$row_orient eq ""} {
+                continue
+            }
+            set free 1
+            if {[dict exists $taken $cy]} {
+                foreach span [dict get $taken $cy] {
+                    if {[lindex $span 0] < $cx + $width && [lindex $span 1] > $cx} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set candidate_orient [expr {$row_orient eq "R0" ? ($orient in {R0 MY} ? $orient : $flipped) : ($orient in {MX R180} ? $orient : $flipped)}]
+            set windows [lmap window [dict get $relative $candidate_orient] {
+                lassign $window name x0 x1 y0 y1
+                list $name [expr {$x0 + $cx}] [expr {$x1 + $cx}] \
+                    [expr {int(floor(($y0 + $cy - $band_origin) / double($row_height)))}] \
+                    [expr {int(floor(($y1 + $cy - $band_origin - 1) / double($row_height)))}]
+            }]
+            if {[windows_conflict $windows $settled $bins $bin_width $gap]} {
+                continue
+            }
+            if {$dx || $dy || $candidate_orient ne $orient} {
+                $inst setOrient $candidate_orient
+                $inst setLocation $cx $cy
+                incr moved
+                incr distance $cost
+            }
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            lappend stuck [$inst getName]
+            set windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height]
+            set cy $y
+            set cx $x
+        }
+        foreach window $windows {
+            set index [llength $settled]
+            lappend settled $window
+            lassign $window name x0 x1
+            for {set bin [expr {int(floor($x0 / double($bin_width)))}]} {$bin <= int(floor($x1 / double($bin_width)))} {incr bin} {
+                dict lappend bins $bin $index
+            }
+        }
+        # A cell that found no place stays movable for the legalizer
+        if {$placed} {
+            dict lappend taken $cy [list $cx [expr {$cx + $width}]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    utl::info FLW 57 [format "%d of %d trunk cells moved, %.1f um in all; %d left where they were: %s" \
+        $moved [llength $movable] [expr {$distance / double($dbu)}] [llength $stuck] [join $stuck]]
 }

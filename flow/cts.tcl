@@ -159,6 +159,11 @@ foreach name $rams {
         $name [$net getName] [$buffer getName] $advance [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
+
+# Trunk cells apart
+source flow/clock_trunks.tcl
+spread_trunk_cells
+detailed_placement
 estimate_parasitics -placement
 
 # Port budgets against the tree

@@ -83,7 +83,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sig
 	    || (tail -20 $(BUILD)/$(1)/logs/place.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/place.log)
 
-$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(call level_setup,$(1)) flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) \
+$(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/place.odb $(call level_setup,$(1)) flow/cts.tcl flow/clock_trunks.tcl $(wildcard flow/$(1)/clock.tcl) \
     $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 

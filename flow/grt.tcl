@@ -126,6 +126,8 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 split_clock_nets 50
 detailed_placement
+spread_trunk_cells
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -138,6 +140,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_timing.rpt
+release_trunk_cells
 keep_trunks_on_layers
 
 # Antennas

@@ -564,8 +564,259 @@ The channel's changed views were not carried into a top build.
 
 The next steps follow from the causes above. A hold of the trunk wires
 needs the router to keep every spacing rule to them, for instance by
-routing them as ordinary nets that it may not rip up, which the installed
-router does not offer. The pin windows of different nets must not
+routing them as ordinary nets that it may not rip up. We took the router
+to offer no such thing, which was wrong (see `Trunk cells apart, trunk
+wires fixed`_). The pin windows of different nets must not
 join, for instance by spreading the configuration link's slot gates or
 routing the trunks in groups whose windows stay apart, and ``clk_cfg``
 needs the lower layers closed between its port and the core.
+
+Trunk cells apart, trunk wires fixed
+====================================
+
+Release 1.1 (runs ``ch_n`` and ``top_n``) left 22 of 87 channel trunk nets
+and 48 of 125 top trunk nets off their layers. Every earlier attempt acted
+on guides, keep-outs, routing order or a second route. This pass acted on
+where the trunk cells stand, on how the full route treats the trunk wires,
+and on the ``clk_cfg`` port. Each change was judged on trial routes that
+start from release 1.1's databases, with ``scripts/check_clock_layers.tcl``
+and ``scripts/trunk_miss_causes.tcl`` on every database.
+
+Trunk wires fixed for the full route
+------------------------------------
+
+The full route moved trunk wires because its repair iterations rip up
+and route again every net in a violation, trunk nets included. The
+detailed router's reader (``drt``, ``io::Parser``) marks a net fixed when
+the first path of its wire has the wire type FIXED, and ``FlexDR::main``
+then runs its rip-up-all iterations in incremental mode only. In the trial
+below no fixed net was moved, and the routing check found no spacing fault
+against one, so the router keeps every rule against a fixed wire, which it
+did not against the special wires of ``ch_m``. Our earlier note that wire
+type FIXED did not hold the trunks was wrong. ``fix_trunk_wires`` (``flow/clock_trunks.tcl``, called in
+``flow/route.tcl``) now encodes every trunk wire again as FIXED, shape for
+shape, after the trunk route. A net that the trunk route left in a
+violation is not fixed.
+
+The first version lost the wires' patch rectangles, because the decoder's
+rectangle has no Tcl wrapper and the substitute read every patch as empty.
+Its trial (run ``ch_o1``, the full route of ``ch_n``'s trunk route at 7
+threads, 42 min 47 s, violations 3,807, 286, 158, 3, 0) left exactly the
+trunk route's 8 of 87 nets off their layers, so the full route moved none,
+but the sign-off command's routing check failed it::
+
+    fail rules/Min_Area/M2: 282 in .../routing/violations.txt: clk_smp at 37.125 44.055 um, ...
+    fail rules/Min_Area/M4: 187 in .../routing/violations.txt: ...
+    fail rules/Corner_Spacing/M5: 3 in .../routing/violations.txt: ...
+
+The rectangles are now read from the wire's own data. On ``ch_n``'s trunk
+route every one of the 87 wires came back with the same data words, only
+the path opcodes changed (ROUTED to FIXED), and encoding them back to
+ROUTED gave the original wires exactly.
+
+Trunk cells apart
+-----------------
+
+``spread_trunk_cells`` moves every cell with a pin on a trunk or local
+clock net to the nearest free site, up to 40 um away, where its pin
+windows (the trunk route's, banded on the row grid as the keep-out is)
+keep one free row band, or a gap of 0.1 um across, from the windows of
+every other such cell. Cells that clock a RAM or a channel stay where the
+clock plan puts them. The cells are then locked, the rest is legalized
+around them, and they stay locked through the repairs of global routing.
+
+The first version ran in global routing after the first repair and kept
+apart only windows of different trunk nets. On release 1.1's global
+routes, with a fresh global route and a trunk route after it (approximate
+trials ``ch_s1`` and ``top_s1``):
+
+.. list-table:: Trunk route misses by cause, before and after the first spread
+   :header-rows: 1
+
+   * - trunk route
+     - channel
+     - top
+   * - release 1.1 (``ch_n``, ``top_n``)
+     - 8 of 87: 7 through other nets' windows, 1 between its own pins
+     - 45 of 125: 36 through other nets' windows, 7 outside, 2 own pins
+   * - cells apart, first version (``ch_s1``, ``top_s1``)
+     - 3 of 87: 2 through, 1 own pins (105 of 324 cells moved, 186.4 um)
+     - 41 of 151: 28 through, 5 outside, 8 own pins (266 of 522 cells, 722.4 um)
+
+At the top most misses stayed in the configuration link's request slots.
+Moving a slot gate away from its first buffer had stretched their joining
+net past the shortest trunk span, and that net's pins had not been kept
+apart. The flow run of this version (``ch_o2``, channel, from global
+routing on with the trunk wires fixed) also left one data pin at 101.2 ps
+of slew at SS (``u_fir.u_stage4.u_gate.u_icg/SE``, limit 90 ps), because
+no repair followed the spread. At the top (``top_o1``, from the floorplan)
+the incremental global route after the spread sent ``net8329`` 455 um round
+through the south band, and the stage stopped at its gate::
+
+    [ERROR FLW-0030] Not ready for detailed routing: setup -249.0 ps, hold 4.6 ps
+
+The spread now runs in the tree stage, before the first global route, and
+again in global routing only for the split buffers. Windows of any two
+cells are kept apart, whatever their nets, and local clock nets count.
+
+Windows at the end of long pins
+-------------------------------
+
+In the flow run of the new spread (``ch_o3``) the trunk route left 4 of 103
+nets off M5-M6. Two ran 1.45 and 1.19 um of M4 within the window of their
+own ``BUFx24`` output, whose M1 pin spans 1.29 um, and two ran from that
+window into the window of the same cell's input. A long pin's window
+(``trunk_pin_window``) now covers 0.1 um at the end of the pin away from
+the cell's other trunk pins, plus the 0.5 um margin. On ``ch_o3``'s global
+route the trunk route then left none of the 103 nets off (``ch_w``).
+
+At the top a net whose route ran only through lower-layer guide boxes of
+one gcell each lost its guides between its pins in the guide rewrite, and
+the trunk route stopped (``top_o3``)::
+
+    [ERROR DRT-0218] Guide is not connected to design for net u_cfg_link.u_request_storage.slot\[2\].gated_clk
+
+Such a box now becomes a box on both trunk layers, and the gcell grid is
+closed at the die's far edges, where the last row had given boxes of no
+height.
+
+The configuration clock port
+----------------------------
+
+``clk_cfg`` now enters on M6 at the east edge (``flow/rxeq_top/floorplan.tcl``),
+beside the other link ports on M4. With its pin on a trunk layer the net
+no longer drops to M2 between the core and the die edge, and it passes
+the check in every top trial since. Extending the keep-out from the core
+to the die edge was tried as well, with every port open: the trunk route
+stood at 29 M2 shorts in the channel and 116 at the top for several
+iterations, so it was dropped.
+
+Trial builds
+------------
+
+Every trial starts from release 1.1's databases (``ch_n``, ``top_n``) and
+runs the flow's own stages with make. The top trials time the channels
+through ``ch_n``'s views.
+
+.. list-table:: Trunk nets off their layers in the trials (worst piece)
+   :header-rows: 1
+
+   * - run
+     - what it adds
+     - after the trunk route
+     - after the full route
+     - final database
+   * - ``ch_n``, ``top_n`` (release 1.1)
+     -
+     - 8 of 87; 45 of 125
+     - 22 of 87; 48 of 125
+     - 22 of 87 (2.26 um); 48 of 125 (6.01 um)
+   * - ``ch_o1`` (channel, from ``ch_n``'s trunk route, 7 threads)
+     - trunk wires FIXED, first encoding
+     - 8 of 87
+     - 8 of 87, none moved
+     - not built
+   * - ``ch_o2`` (channel, from global routing, 4 threads)
+     - first spread, wires FIXED
+     - 3 of 87
+     - 3 of 87 (1.69 um of M2), none moved
+     - 3 of 87
+   * - ``ch_w`` (channel, trunk route of ``ch_o3``'s global route)
+     - spread in the tree stage, windows at the end of long pins
+     - 0 of 103
+     -
+     -
+   * - ``top_o4`` (top, from the floorplan, 5 threads)
+     - ``clk_cfg`` on M6, spread in the tree stage, long-pin windows, guide fix, wires FIXED
+     - 4 of 185 (1.64 um of M4)
+     - 4 of 185, none moved
+     - 4 of 185 (1.64 um of M4)
+
+More nets count as trunk nets after the spread (103 in the channel, 185 at
+the top), because cells that stood side by side now stand apart and their
+nets span more than the shortest trunk span. Each of them is checked. The
+four top nets that still miss belong to the configuration link's request
+slots in the north band. Three run 1.06 to 1.64 um along the top edge of
+the core, just outside their windows (``scripts/trunk_miss_causes.tcl``:
+outside by 0.12 to 0.42 um), and one 1.02 um of M5 through the window of
+one other cell.
+
+The full route of ``top_o4`` with 185 trunk nets fixed went 8,043, 984,
+554, 40 and 0 violations in 43 min 32 s at 5 threads. ``ch_o2``'s went
+3,874 and on to 0. The sign-off command on ``ch_o2`` (``--only
+routing,drc,placement,slack,electrical,clocks``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_fir.u_stage4.u_gate.u_icg/SE 0.1012 ns (at most 0.09)
+
+The slew is the first spread's, which ran after the repairs. Setup and hold
+in the final stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ch_n``
+     - ``ch_o2``
+     - ``top_n``
+     - ``top_o4``
+   * - setup WNS at SS
+     - +21.2 ps
+     - +15.0 ps
+     - +18.6 ps
+     - +15.5 ps
+   * - hold WNS at FF
+     - +7.0 ps
+     - +6.9 ps
+     - +5.8 ps
+     - +0.4 ps
+   * - cells
+     - 25,618
+     - 25,628
+     - 26,998
+     - 27,427
+
+The sign-off command on ``top_o4`` (``--only
+routing,drc,slack,electrical,clocks``, the channels timed through
+``ch_n``'s views) passed slack in every mode and corner but failed the
+electrical check::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 32 pins over; worst clkbuf_0_u_cfg_link.u_request_storage.slot[4].gated_clk/A 0.2699 ns (at most 0.09), u_cfg_link.u_request_storage.slot[4].u_gate.u_icg/GCLK 0.2684 ns (at most 0.09)
+    PASS  slack        36 of 36 items passed
+
+The spread moved the request slots' clock gates 31 to 51 um away from
+their first buffers (slot 4: gate at x = 355.0 um, buffer at 304.4 um), to
+find free windows in the crowded north band, and an ``ICGx1`` cannot drive
+that wire. The tree's own repairs leave clock nets alone, so nothing
+caught it before sign-off. A gate and the buffer that it alone drives must
+move together, or the gate must stay within a few microns of it. The hold
+at FF also fell from +5.8 ps to +0.4 ps in the final report.
+
+TOP_REST
+
+Not done
+--------
+
+* No clean rebuild ran with these changes, and the current flow has one
+  known fault at the top: the spread pulls the request slots' clock gates
+  away from their first buffers (``top_o4``, 270 ps of slew at SS). It
+  must be fixed, and a trial must pass the sign-off command's electrical
+  check, before the clean rebuild of release 1.2.
+* ``ch_o4``, the channel with the current flow, got through its trunk route
+  (0 of 103) but its full route, final stage and sign-off run had not
+  finished when this record was written. CH_O4
+* The trials ran none of our own checks but the clock-layer check: no
+  flat timing, port-register skew, clock slew, scan shift or four-state
+  check, and no ``make handoff``. The top trials timed the channels through
+  ``ch_n``'s views, not through views of a channel built with the changes.
+* The four top nets that still miss run just outside the core's north
+  edge or through one other cell's window. Closing the strip between the
+  core and the die edge with the keep-out left M2 shorts that the trunk
+  route did not clear, and no other fix was tried.
+* No layout picture was made of the trials.

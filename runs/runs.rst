@@ -482,6 +482,106 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 26,998
      - 3,538
+   * - ``ch_s1``
+     - channel
+     - first spread on ``ch_n``'s global route, global route again and trunk route, 2 to 3 threads: 105 of 324 trunk cells moved (186.4 um), clock layers 3 of 87 after the trunk route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_s1``
+     - top
+     - the same on ``top_n``'s global route with ``clk_cfg`` on M6: 266 of 522 trunk cells moved (722.4 um), clock layers 41 of 151 after the trunk route, ``clk_cfg`` passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_o3``
+     - channel
+     - ``make`` from the tree stage with the spread there, 4 threads: 169 of 362 trunk cells moved (319.0 um), global route setup +1.9 ps, hold +8.1 ps; trunk route 4 of 103; stopped in the full route for ``ch_o4``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_o1``
+     - channel
+     - full route of ``ch_n``'s trunk route with the trunk wires FIXED (first encoding), 7 threads: no trunk wire moved, clock layers 8 of 87; sign-off routing check failed (597 minimum-area and 4 corner-spacing markers on trunk wires whose patch rectangles the encoding had lost)
+     -
+     -
+     -
+     -
+     - 0 by the router
+     -
+     -
+   * - ``ch_o2``
+     - channel
+     - ``make`` from global routing on ``ch_n``'s tree, first spread of the trunk cells, trunk wires FIXED, 4 threads: clock layers 3 of 87 after the trunk route and in the final database; sign-off routing, DRC, slack, placement, clocks pass, electrical fails (1 pin at 101.2 ps)
+     - +15.0
+     -
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 25,628
+     -
+   * - ``top_o1``
+     - top
+     - ``make`` from the floorplan with ``clk_cfg`` on M6 and the first spread in global routing: stopped at the global-route gate, setup -249.0 ps (one net 455 um round the south band)
+     - -249.0
+     - -5,827
+     -
+     - 0
+     -
+     -
+     -
+   * - ``top_o3``
+     - top
+     - spread in the tree stage, 5 threads: global route setup -5.4 ps, hold +10.7 ps; trunk route stopped with DRT-0218 (guides in pieces)
+     - -5.4
+     -
+     - +10.7 (FF)
+     - 0
+     -
+     - 27,385
+     -
+   * - ``ch_w``
+     - channel
+     - trunk route of ``ch_o3``'s global route with windows at the far end of long pins, 2 threads: clock layers 0 of 103
+     -
+     -
+     -
+     -
+     - 0 by the router
+     -
+     -
+   * - ``top_o4``
+     - top
+     - ``top_o3``'s tree with the guide fix and long-pin windows, through route, ECO and final, 5 threads: clock layers 4 of 185 after the trunk route, the full route and in the final database; full route 43 min 32 s
+     - +15.5
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0
+     - 27,427
+     -
+   * - ``ch_o4``
+     - channel
+     - current flow from ``ch_o3``'s tree and the fixed guide rewrite, 7 threads: trunk route 0 of 103 trunk nets off M5-M6, 103 fixed for the full route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%

@@ -8,14 +8,12 @@ set trunk_layers [trunk_layer_names]
 set trunks [clock_trunk_nets]
 set dbu [$block getDbUnitsPerMicron]
 
-# Pin windows of the trunk-first route, half a micron around each trunk pin
-set margin [expr {$dbu / 2}]
+# Pin windows of the trunk-first route
+set trunk_names [lmap net $trunks {$net getName}]
 set windows {}
 foreach net $trunks {
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend windows [list [$net getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lappend windows [list [$net getName] {*}[trunk_pin_window $iterm $trunk_names]]
     }
 }
 

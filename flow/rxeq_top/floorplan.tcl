@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 
 # Pins
 proc place_port {name layer x y} {
-    set size [expr {$layer eq "M5" ? {0.024 0.192} : {0.192 0.024}}]
+    set size [dict get {M4 {0.192 0.024} M5 {0.024 0.192} M6 {0.192 0.032}} $layer]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
@@ -107,8 +107,13 @@ foreach name [concat rst_smp_n scan_en scan_mode \
 }
 
 # Configuration link on the east edge, from the north band down
+# Its clock comes in on M6, a trunk layer, because from an M4 pin the trunk
+# route ran 6 um of M2 between the core and the die edge, where its
+# keep-out does not reach.
 set y [expr {$die_height - 0.6}]
-foreach name [concat clk_cfg rst_cfg_n cfg_valid cfg_ready \
+place_port clk_cfg M6 $die_width $y
+set y [expr {$y - 0.144}]
+foreach name [concat rst_cfg_n cfg_valid cfg_ready \
         [lmap bit [lsort -integer [lmap port [get_ports cfg_data*] {scan [get_full_name $port] {cfg_data[%d]}}]] {string cat "cfg_data\[$bit\]"}] \
         cfg_rsp_valid cfg_rsp_ready \
         [lmap bit [lsort -integer [lmap port [get_ports cfg_rsp_data*] {scan [get_full_name $port] {cfg_rsp_data[%d]}}]] {string cat "cfg_rsp_data\[$bit\]"}]] {
