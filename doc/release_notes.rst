@@ -25,8 +25,9 @@ M5-M6 (run ``ch_o2``), against 48 of 125 and 22 of 87 in release 1.1, and
 the channel's trunk route with the current flow left none of 103 (run
 ``ch_o4``). The top trial failed the sign-off command's electrical check:
 the spread moved the configuration link's request slot gates 31 to 51 um
-from their first buffers, which gave up to 270 ps of slew at SS. That must
-be fixed before the next clean rebuild. The records are in *Clock trunks on layers* (section "Trunk
+from their first buffers, which gave up to 270 ps of slew at SS, and it
+failed the routing check with 14 opens and 7 shorts in the north band. Both
+must be fixed before the next clean rebuild. The records are in *Clock trunks on layers* (section "Trunk
 cells apart, trunk wires fixed") and *Hand-off timing models and the
 grade* (section "Across the receiver range").
 

@@ -798,19 +798,31 @@ caught it before sign-off. A gate and the buffer that it alone drives must
 move together, or the gate must stay within a few microns of it. The hold
 at FF also fell from +5.8 ps to +0.4 ps in the final report.
 
-TOP_REST
+The same run passed clocks (16 of 16) and DRC (3 of 3), and failed routing::
+
+    fail opens: 14 of 28069 signal nets open: net7914 (_25283_/A2 on M1 at 364.330 104.895 um does not reach _25644_/A), ...
+    fail shorts: 7 shorts: net7399 to net8802 on V1 at 249.669 102.789 um, ...
+    fail rules/Short/M1: 22 ...
+    fail rules/Corner_Spacing/M5: 1 ...: clknet_0_u_cfg_link.u_request_storage.slot[11].gated_clk and net7405 at 330.324 105.899 um
+
+The full route itself had ended with no violation, and every marker lies
+in the north band (y = 100 to 106 um), where the spread and the ECO moved
+cells, so the opens and shorts most likely come from the ECO's incremental
+route or its put-back wires there. One marker is between a fixed trunk wire
+and a signal wire. This was not diagnosed further in the trial.
 
 Not done
 --------
 
-* No clean rebuild ran with these changes, and the current flow has one
-  known fault at the top: the spread pulls the request slots' clock gates
-  away from their first buffers (``top_o4``, 270 ps of slew at SS). It
-  must be fixed, and a trial must pass the sign-off command's electrical
-  check, before the clean rebuild of release 1.2.
+* No clean rebuild ran with these changes, and the current flow has two
+  known faults at the top: the spread pulls the request slots' clock gates
+  away from their first buffers (``top_o4``, 270 ps of slew at SS), and
+  ``top_o4`` fails the routing check in the north band (14 opens, 7
+  shorts). Both must be fixed, and a trial must pass the sign-off command's
+  electrical and routing checks, before the clean rebuild of release 1.2.
 * ``ch_o4``, the channel with the current flow, got through its trunk route
   (0 of 103) but its full route, final stage and sign-off run had not
-  finished when this record was written. CH_O4
+  finished when this record was written, and it was stopped.
 * The trials ran none of our own checks but the clock-layer check: no
   flat timing, port-register skew, clock slew, scan shift or four-state
   check, and no ``make handoff``. The top trials timed the channels through

@@ -564,7 +564,7 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
    * - ``top_o4``
      - top
-     - ``top_o3``'s tree with the guide fix and long-pin windows, through route, ECO and final, 5 threads: clock layers 4 of 185 after the trunk route, the full route and in the final database; full route 43 min 32 s
+     - ``top_o3``'s tree with the guide fix and long-pin windows, through route, ECO and final, 5 threads: clock layers 4 of 185 after the trunk route, the full route and in the final database; full route 43 min 32 s; sign-off slack, clocks, DRC pass, electrical fails (32 pins over 90 ps at the request slot gates, worst 270 ps) and routing fails (14 opens, 7 shorts in the north band)
      - +15.5
      - 0
      - +0.4 (FF)
@@ -574,7 +574,7 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
    * - ``ch_o4``
      - channel
-     - current flow from ``ch_o3``'s tree and the fixed guide rewrite, 7 threads: trunk route 0 of 103 trunk nets off M5-M6, 103 fixed for the full route
+     - current flow from ``ch_o3``'s tree and the fixed guide rewrite, 7 threads: trunk route 0 of 103 trunk nets off M5-M6, 103 fixed for the full route; stopped in the full route at the end of the session
      -
      -
      -

@@ -39,7 +39,8 @@ in on M6. Trial builds from release 1.1's databases left 4 of 185 top trunk
 nets and 3 of 87 channel trunk nets off their layers (runs `top_o4` and
 `ch_o2`), but no clean rebuild has run with these changes yet, and the top trial
 failed the sign-off command's slew check at the configuration link's
-clock gates, which the spread had moved away from their buffers. The
+clock gates, which the spread had moved away from their buffers, and its
+routing check (14 opens and 7 shorts in the north band). The
 hand-off models are now fitted over the receiver's range of transitions
 and loads and checked at points that the fit did not use. The release, its hand-off
 views and its open items are described in
