@@ -759,9 +759,10 @@ are compared and printed as well, but not judged. The check's worst figures
 on release 1.1 (runs ``ch_n`` and ``top_n``) are below. "As written" is the
 output of ``write_timing_model``, "shifted" the models that release 1.1
 handed over (each arc shifted onto the netlist at ideal transitions and
-10 fF) and "fitted" the models that ``make handoff`` now writes, here on release 1.1's databases. The top's
-``func`` FF and ``shift`` models were checked at three points only (0/0 ps
-and 10 fF, 30/45 ps and 2 fF, 60/90 ps and 40 fF), because the
+10 fF) and "fitted" the models that ``make handoff`` now writes, here on release 1.1's databases. Every fitted
+model was checked at all twelve points. The as-written and shifted figures
+of the top's ``func`` FF and ``shift`` models are from three points only
+(0/0 ps and 10 fF, 30/45 ps and 2 fF, 60/90 ps and 40 fF), because the
 top's netlist takes up to a minute a point (*Hand-off timing models and the
 grade*, section "Across the receiver range"). A point is written as clock
 and data transition, then load:
@@ -809,19 +810,19 @@ and data transition, then load:
      - 1,118
      - 63.7 (``scan_out[1]``, max delay, 60/90 ps, 40 fF)
      - 15.5 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 1.5 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
      - 2.4
    * - top ``shift`` SS
      - 1,126
      - 425.7 (``scan_en``, setup, 60/90 ps, 40 fF)
      - 21.8 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
      - 2.4
    * - top ``shift`` FF
      - 1,126
      - 242.9 (``scan_en``, setup, 60/90 ps, 40 fF)
      - 17.2 (``scan_en``, setup, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 1.5 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
      - 2.4
 
 The receiver adds its own clock uncertainty and its own on-chip variation

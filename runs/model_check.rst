@@ -360,6 +360,20 @@ hand-off took about 5,130 s. With twelve check points for all four top
 models it would take about 816 + 4 x 1,450 + 190, or some 6,800 s, at the
 load of this machine, against 1,532 s before.
 
+The three top models that had been checked at three points were then
+checked at all twelve, with the recipe's check command and no fit
+(``flow/handoff_model_check.sh rxeq_top MODE CORNER FITTED``, one thread
+each, the three side by side beside two trial builds, about 15 minutes
+each), on the fitted models that the run above wrote::
+
+    PASS model_check rxeq_top_func_fast, .../rxeq_top_func_fast.lib: 12 points, 13416 arcs, 0 optimistic by more than 2 ps, worst 1.5 ps at pd_data[93] min_delay clk_smp fall 0/0/40, output transitions 2.4 ps at worst (cfg_rsp_data[2] min_slew 0/0/40)
+    PASS model_check rxeq_top_shift_slow, .../rxeq_top_shift_slow.lib: 12 points, 13512 arcs, 0 optimistic by more than 2 ps, worst 1.4 ps at pd_data[93] min_delay clk_smp fall 0/0/40, output transitions 2.4 ps at worst (cfg_rsp_data[2] min_slew 0/0/40)
+    PASS model_check rxeq_top_shift_fast, .../rxeq_top_shift_fast.lib: 12 points, 13512 arcs, 0 optimistic by more than 2 ps, worst 1.5 ps at pd_data[93] min_delay clk_smp fall 0/0/40, output transitions 2.4 ps at worst (cfg_rsp_data[2] min_slew 0/0/40)
+
+So every fitted model of both levels, corners and modes has now been
+measured at all twelve check points. The as-written and shifted figures of
+those three models below are still from the three points.
+
 Every model as written failed at every point, and every fitted model
 passed. The worst figures per model:
 
@@ -406,19 +420,19 @@ passed. The worst figures per model:
      - 1,118
      - 63.7 (``scan_out[1]``, max delay, 60/90 ps, 40 fF)
      - 15.5 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 1.5 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
      - 2.4
    * - top ``shift`` SS
      - 1,126
      - 425.7 (``scan_en``, setup, 60/90 ps, 40 fF)
      - 21.8 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 1.4 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
      - 2.4
    * - top ``shift`` FF
      - 1,126
      - 242.9 (``scan_en``, setup, 60/90 ps, 40 fF)
      - 17.2 (``scan_en``, setup, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 60/90 ps, 40 fF)
+     - 1.5 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
      - 2.4
 
 The transitions column is not judged. Per point, the worst judged arc of
@@ -452,27 +466,27 @@ netlist tables) and of the fitted models:
      - 18.6 / 0.7
      - 16.2 / 0.7
      - 17.7 / 0.8
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.6
+     - not timed / 0.8
+     - not timed / 0.6
    * - 0/90 ps, 25 fF
      - 37.4 / 0.8
      - 32.4 / 1.1
      - 37.4 / 0.8
      - 32.4 / 1.1
      - 31.4 / 0.9
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.6
+     - not timed / 0.9
+     - not timed / 0.6
    * - 0/0 ps, 40 fF
      - 3.4 / 1.6
      - 3.5 / 1.8
      - 3.4 / 1.6
      - 3.5 / 1.8
      - 3.8 / 1.4
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 1.5
+     - not timed / 1.4
+     - not timed / 1.5
    * - 30/45 ps, 2 fF
      - not timed / not timed
      - not timed / not timed
@@ -488,63 +502,63 @@ netlist tables) and of the fitted models:
      - 10.3 / 1.0
      - 10.8 / 0.6
      - 9.9 / 0.8
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.5
+     - not timed / 0.8
+     - not timed / 0.5
    * - 30/90 ps, 2 fF
      - 29.0 / 0.8
      - 27.0 / 0.7
      - 29.0 / 0.8
      - 27.0 / 0.7
      - 23.0 / 0.7
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.3
+     - not timed / 0.7
+     - not timed / 0.4
    * - 30/0 ps, 25 fF
      - 11.3 / 1.0
      - 8.1 / 0.8
      - 11.3 / 1.0
      - 8.1 / 0.8
      - 11.6 / 0.7
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.7
+     - not timed / 0.7
+     - not timed / 0.7
    * - 30/45 ps, 40 fF
      - 13.1 / 1.3
      - 10.3 / 1.3
      - 13.1 / 1.3
      - 10.8 / 1.3
      - 13.7 / 1.2
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 1.3
+     - not timed / 1.2
+     - not timed / 1.3
    * - 60/90 ps, 10 fF
      - 22.9 / 0.8
      - 23.8 / 0.9
      - 22.9 / 0.8
      - 23.8 / 0.9
      - 18.0 / 0.9
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.5
+     - not timed / 0.9
+     - not timed / 0.6
    * - 60/0 ps, 2 fF
      - 17.6 / 0.6
      - 11.1 / 0.4
      - 17.6 / 0.6
      - 11.1 / 0.4
      - 18.0 / 0.3
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.4
+     - not timed / 0.3
+     - not timed / 0.4
    * - 60/45 ps, 25 fF
      - 18.8 / 0.7
      - 12.3 / 0.7
      - 18.8 / 0.7
      - 12.3 / 0.7
      - 19.7 / 0.7
-     - not timed / not timed
-     - not timed / not timed
-     - not timed / not timed
+     - not timed / 0.6
+     - not timed / 0.7
+     - not timed / 0.6
    * - 60/90 ps, 40 fF
      - 22.9 / 1.4
      - 23.8 / 1.5
@@ -605,9 +619,10 @@ The commands, from the clone, were::
 Not done
 --------
 
-* The top's ``func`` FF and both ``shift`` models were checked at three
-  points, not twelve, because of the time that the top's netlist session
-  takes at every point.
+* The top's ``func`` FF and both ``shift`` models were fitted in sessions
+  that checked three points; their check at all twelve ran afterwards, on
+  its own, and passed (above). Their as-written and shifted models were
+  measured at the three points only.
 * ``make handoff`` was not run again in one go after the query fix. Its
   time above is the sum of the parts, and at the load of this machine a
   full run with twelve points at both levels would take about two hours.

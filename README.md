@@ -74,7 +74,7 @@ commit `4a8e355` that is release 1.1.
 | static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_n`, `top_n` |
 | block power at TT | | 121.7 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_n` |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_n`, `top_n` |
-| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | release 1.1's shifted models: 0.0 ps at their fitting point (ideal transitions, 10 fF) but up to 37.4 ps optimistic elsewhere in the receiver range (channel setup at a 90 ps data transition); models fitted over the range: every model passes, worst 1.8 ps at twelve check points (top `func` FF and `shift` models at three); output transitions up to 3.0 ps off, not judged | `make handoff` on `ch_n`, `top_n` |
+| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | release 1.1's shifted models: 0.0 ps at their fitting point (ideal transitions, 10 fF) but up to 37.4 ps optimistic elsewhere in the receiver range (channel setup at a 90 ps data transition); models fitted over the range: every model passes, worst 1.8 ps at twelve check points, every model of both levels; output transitions up to 3.0 ps off, not judged | `make handoff` on `ch_n`, `top_n` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
