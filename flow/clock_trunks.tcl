@@ -692,7 +692,29 @@ proc set_wire_type {wire type} {
 # stretch one past the shortest trunk span. The cells are then locked, and
 # the other cells are legalized around them. They stay locked until global
 # routing is done, so that repairs legalize around them too.
-proc trunk_windows_of {inst trunk_names margin band_origin row_height} {
+#
+# Cells joined by a local net, such as a clock gate and the first buffer
+# that its output alone drives, move together by one offset, so that the
+# net stays as short as the tree made it, and windows of one group never
+# count against each other. Windows of one trunk net do: when they were let
+# meet (trial top_p1), loads stood next to their driver and the trunk route
+# joined them on M3 (10 of 131 top nets off their layers, against 4 of
+# 185 before). Moved one by one, the request slot
+# gates of the configuration link went 31 to 51 um from their first buffers
+# in trial top_o4, and their outputs reached 270 ps of slew at SS. A group
+# with a cell that must stay (one that clocks a RAM or a channel, or is
+# fixed) stays whole. A clock gate and a buffer that its output alone
+# drives form a group whatever the span of that net: the tree builder can
+# put the two more than the shortest trunk span apart, and the gate cannot
+# drive a longer wire.
+#
+# Keeping moved cells' windows inside the core's rows, since the keep-out
+# ends at the core, was tried (trial top_p3) and dropped: it moved more
+# cells in the north band (1,472 um against 1,293 um without it), left
+# setup at -19.8 ps after global routing against -11.5 ps without it
+# (top_g1), and one buffer that found no place ran 13.5 um of M4 along the
+# core's north edge.
+proc trunk_windows_of {inst trunk_names margin band_origin row_height group} {
     set windows {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -704,7 +726,7 @@ proc trunk_windows_of {inst trunk_names margin band_origin row_height} {
         set x1 [expr {[$box xMax] + $margin}]
         set band0 [expr {int(floor(([$box yMin] - $margin - $band_origin) / double($row_height)))}]
         set band1 [expr {int(floor(([$box yMax] + $margin - $band_origin - 1) / double($row_height)))}]
-        lappend windows [list [$inst getName] $x0 $x1 $band0 $band1]
+        lappend windows [list [$inst getName] $x0 $x1 $band0 $band1 [$net getName] $group]
     }
     return $windows
 }
@@ -751,7 +773,7 @@ proc release_trunk_cells {} {
 
 proc windows_conflict {windows settled bins bin_width gap} {
     foreach window $windows {
-        lassign $window name x0 x1 band0 band1
+        lassign $window name x0 x1 band0 band1 net group
         set seen {}
         for {set bin [expr {int(floor(($x0 - $gap) / double($bin_width)))}]} {$bin <= int(floor(($x1 + $gap) / double($bin_width)))} {incr bin} {
             if {![dict exists $bins $bin]} {
@@ -762,8 +784,8 @@ proc windows_conflict {windows settled bins bin_width gap} {
                     continue
                 }
                 dict set seen $index 1
-                lassign [lindex $settled $index] other ox0 ox1 oband0 oband1
-                if {$other eq $name} {
+                lassign [lindex $settled $index] other ox0 ox1 oband0 oband1 onet ogroup
+                if {$ogroup eq $group} {
                     continue
                 }
                 if {$ox0 < $x1 + $gap && $ox1 > $x0 - $gap && $oband0 <= $band1 + 1 && $oband1 >= $band0 - 1} {
@@ -775,6 +797,32 @@ proc windows_conflict {windows settled bins bin_width gap} {
     return 0
 }
 
+proc settle_windows {windows settledVar binsVar bin_width} {
+    upvar $settledVar settled $binsVar bins
+    foreach window $windows {
+        set index [llength $settled]
+        lappend settled $window
+        lassign $window name x0 x1
+        for {set bin [expr {int(floor($x0 / double($bin_width)))}]} {$bin <= int(floor($x1 / double($bin_width)))} {incr bin} {
+            dict lappend bins $bin $index
+        }
+    }
+}
+
+# Longest local clock net, in um
+proc longest_local_net {} {
+    set longest 0.0
+    set name ""
+    foreach net $::trunk_local_nets {
+        set span [pin_span $net]
+        if {$span > $longest} {
+            set longest $span
+            set name [$net getName]
+        }
+    }
+    return [list $longest $name]
+}
+
 proc spread_trunk_cells {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -784,9 +832,13 @@ proc spread_trunk_cells {} {
     set reach [expr {40 * $dbu}]
     # Local nets count too, since a cell's move can make one a trunk net
     set trunk_names {}
-    foreach net [concat [clock_trunk_nets] $::trunk_local_nets] {
+    foreach net [clock_trunk_nets] {
         dict set trunk_names [$net getName] 1
     }
+    foreach net $::trunk_local_nets {
+        dict set trunk_names [$net getName] 1
+    }
+    lassign [longest_local_net] longest_before longest_before_net
 
     # Rows by height
     set rows {}
@@ -801,30 +853,101 @@ proc spread_trunk_cells {} {
 
     # Cells that carry trunk pins, and the fixed cells they must not overlap
     set movable {}
-    set settled {}
-    set bins {}
-    set taken {}
+    set carriers {}
     foreach inst [$block getInsts] {
         set status [$inst getPlacementStatus]
-        set windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height]
         set master [$inst getMaster]
-        if {[llength $windows] && ![$master isBlock] && $status ni {FIRM LOCKED COVER} && [$master getHeight] == $row_height
-                && ![drives_macro $inst]} {
-            lappend movable [list [expr {-[$master getWidth]}] [$inst getName] $inst]
+        set windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height ""]
+        if {[llength $windows]} {
+            dict set carriers [$inst getName] $inst
+            if {![$master isBlock] && $status ni {FIRM LOCKED COVER} && [$master getHeight] == $row_height
+                    && ![drives_macro $inst]} {
+                dict set movable [$inst getName] $inst
+            }
+        }
+    }
+
+    # Groups: cells joined by local nets
+    set group_of {}
+    set members {}
+    foreach name [dict keys $carriers] {
+        dict set group_of $name $name
+        dict set members $name [list $name]
+    }
+    set joining $::trunk_local_nets
+    foreach net [clock_trunk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]
+                && [llength [$net getITerms]] == 2} {
+            lappend joining $net
+        }
+    }
+    foreach net $joining {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[dict exists $carriers $name]} {
+                lappend names $name
+            }
+        }
+        set root [dict get $group_of [lindex $names 0]]
+        foreach name [lrange $names 1 end] {
+            set other [dict get $group_of $name]
+            if {$other eq $root} {
+                continue
+            }
+            foreach member [dict get $members $other] {
+                dict set group_of $member $root
+                dict lappend members $root $member
+            }
+            dict unset members $other
+        }
+    }
+
+    # A group moves only if all its cells may; the others stay as they are
+    set taken {}
+    set settled {}
+    set bins {}
+    set groups {}
+    foreach root [lsort [dict keys $members]] {
+        set names [lsort [dict get $members $root]]
+        set whole 1
+        set width 0
+        foreach name $names {
+            if {![dict exists $movable $name]} {
+                set whole 0
+            }
+            incr width [[[dict get $carriers $name] getMaster] getWidth]
+        }
+        if {$whole} {
+            lappend groups [list [expr {-$width}] $root $names]
             continue
         }
-        if {$status in {FIRM LOCKED COVER} || [$master isBlock] || [$master isPad] || [llength $windows]} {
+        foreach name $names {
+            set inst [dict get $carriers $name]
+            settle_windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height $root] settled bins $bin_width
+        }
+    }
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[dict exists $movable $name] && [dict exists $members [dict get $group_of $name]]} {
+            set root [dict get $group_of $name]
+            set whole 1
+            foreach member [dict get $members $root] {
+                if {![dict exists $movable $member]} {
+                    set whole 0
+                }
+            }
+            if {$whole} {
+                continue
+            }
+        }
+        if {$status in {FIRM LOCKED COVER} || [$master isBlock] || [$master isPad] || [dict exists $carriers $name]} {
             set box [$inst getBBox]
             for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
                 dict lappend taken $y [list [$box xMin] [$box xMax]]
-            }
-        }
-        foreach window $windows {
-            set index [llength $settled]
-            lappend settled $window
-            lassign $window name x0 x1
-            for {set bin [expr {int(floor($x0 / double($bin_width)))}]} {$bin <= int(floor($x1 / double($bin_width)))} {incr bin} {
-                dict lappend bins $bin $index
             }
         }
     }
@@ -843,102 +966,116 @@ proc spread_trunk_cells {} {
     set offsets [lsort -integer -index 0 $offsets]
 
     set moved 0
+    set moved_groups 0
+    set cells 0
     set stuck {}
     set distance 0
-    foreach entry [lsort -index 0 -integer [lsort -index 1 $movable]] {
-        set inst [lindex $entry 2]
-        lassign [$inst getLocation] x y
-        set orient [$inst getOrient]
-        set width [[$inst getMaster] getWidth]
-        set flipped [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
-
-        # Windows relative to the cell's origin, for either row orientation
-        set relative {}
-        foreach candidate [list $orient $flipped] {
-            $inst setOrient $candidate
+    foreach entry [lsort -index 0 -integer $groups] {
+        lassign $entry unused root names
+        # Each cell's place, and its windows relative to its origin for
+        # either row orientation
+        set info {}
+        foreach name $names {
+            set inst [dict get $carriers $name]
+            incr cells
+            lassign [$inst getLocation] x y
+            set orient [$inst getOrient]
+            set flipped [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+            set relative {}
+            foreach candidate [list $orient $flipped] {
+                $inst setOrient $candidate
+                $inst setLocation $x $y
+                dict set relative $candidate [lmap iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || ![dict exists $trunk_names [$net getName]]} {
+                        continue
+                    }
+                    set box [$iterm getBBox]
+                    list $name [expr {[$box xMin] - $margin - $x}] [expr {[$box xMax] + $margin - $x}] \
+                        [expr {[$box yMin] - $margin - $y}] [expr {[$box yMax] + $margin - $y}] [$net getName]
+                }]
+            }
+            $inst setOrient $orient
             $inst setLocation $x $y
-            dict set relative $candidate [lmap iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || ![dict exists $trunk_names [$net getName]]} {
-                    continue
-                }
-                set box [$iterm getBBox]
-                list [$inst getName] [expr {[$box xMin] - $margin - $x}] [expr {[$box xMax] + $margin - $x}] \
-                    [expr {[$box yMin] - $margin - $y}] [expr {[$box yMax] + $margin - $y}]
-            }]
+            dict set info $name [list $inst $x $y $orient $flipped [[$inst getMaster] getWidth] $relative]
         }
-        $inst setOrient $orient
-        $inst setLocation $x $y
 
         set placed 0
         foreach offset $offsets {
             lassign $offset cost dx dy
-            set cx [expr {$x + $dx}]
-            set cy [expr {$y + $dy}]
-            if {![dict exists $rows $cy]} {
-                continue
-            }
-            set row_orient ""
-            foreach segment [dict get $rows $cy] {
-                lassign $segment rx0 rx1 ro
-                if {$cx >= $rx0 && $cx + $width <= $rx1 && ($cx - $rx0) % $site_width == 0} {
-                    set row_orient $ro
-                }
-            }
-            if {$row_orient eq ""} {
-                continue
-            }
-            set free 1
-            if {[dict exists $taken $cy]} {
-                foreach span [dict get $taken $cy] {
-                    if {[lindex $span 0] < $cx + $width && [lindex $span 1] > $cx} {
-                        set free 0
-                        break
+            set plan {}
+            set windows {}
+            set fits 1
+            foreach name $names {
+                lassign [dict get $info $name] inst x y orient flipped width relative
+                set cx [expr {$x + $dx}]
+                set cy [expr {$y + $dy}]
+                set row_orient ""
+                if {[dict exists $rows $cy]} {
+                    foreach segment [dict get $rows $cy] {
+                        lassign $segment rx0 rx1 ro
+                        if {$cx >= $rx0 && $cx + $width <= $rx1 && ($cx - $rx0) % $site_width == 0} {
+                            set row_orient $ro
+                        }
                     }
                 }
+                if {$row_orient eq ""} {
+                    set fits 0
+                    break
+                }
+                if {[dict exists $taken $cy]} {
+                    foreach span [dict get $taken $cy] {
+                        if {[lindex $span 0] < $cx + $width && [lindex $span 1] > $cx} {
+                            set fits 0
+                            break
+                        }
+                    }
+                }
+                if {!$fits} {
+                    break
+                }
+                set candidate_orient [expr {$row_orient eq "R0" ? ($orient in {R0 MY} ? $orient : $flipped) : ($orient in {MX R180} ? $orient : $flipped)}]
+                foreach window [dict get $relative $candidate_orient] {
+                    lassign $window wname x0 x1 y0 y1 net
+                    set window [list $wname [expr {$x0 + $cx}] [expr {$x1 + $cx}] \
+                        [expr {int(floor(($y0 + $cy - $band_origin) / double($row_height)))}] \
+                        [expr {int(floor(($y1 + $cy - $band_origin - 1) / double($row_height)))}] $net $root]
+                    lappend windows $window
+                }
+                lappend plan [list $inst $cx $cy $candidate_orient $width [expr {$dx || $dy || $candidate_orient ne $orient}]]
             }
-            if {!$free} {
+            if {!$fits || [windows_conflict $windows $settled $bins $bin_width $gap]} {
                 continue
             }
-            set candidate_orient [expr {$row_orient eq "R0" ? ($orient in {R0 MY} ? $orient : $flipped) : ($orient in {MX R180} ? $orient : $flipped)}]
-            set windows [lmap window [dict get $relative $candidate_orient] {
-                lassign $window name x0 x1 y0 y1
-                list $name [expr {$x0 + $cx}] [expr {$x1 + $cx}] \
-                    [expr {int(floor(($y0 + $cy - $band_origin) / double($row_height)))}] \
-                    [expr {int(floor(($y1 + $cy - $band_origin - 1) / double($row_height)))}]
-            }]
-            if {[windows_conflict $windows $settled $bins $bin_width $gap]} {
-                continue
+            foreach step $plan {
+                lassign $step inst cx cy candidate_orient width changed
+                if {$changed} {
+                    $inst setOrient $candidate_orient
+                    $inst setLocation $cx $cy
+                    incr moved
+                    incr distance $cost
+                }
+                dict lappend taken $cy [list $cx [expr {$cx + $width}]]
+                $inst setPlacementStatus LOCKED
             }
-            if {$dx || $dy || $candidate_orient ne $orient} {
-                $inst setOrient $candidate_orient
-                $inst setLocation $cx $cy
-                incr moved
-                incr distance $cost
+            if {$dx || $dy} {
+                incr moved_groups
             }
             set placed 1
             break
         }
+        # A group that found no place stays movable for the legalizer
         if {!$placed} {
-            lappend stuck [$inst getName]
-            set windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height]
-            set cy $y
-            set cx $x
-        }
-        foreach window $windows {
-            set index [llength $settled]
-            lappend settled $window
-            lassign $window name x0 x1
-            for {set bin [expr {int(floor($x0 / double($bin_width)))}]} {$bin <= int(floor($x1 / double($bin_width)))} {incr bin} {
-                dict lappend bins $bin $index
+            lappend stuck {*}$names
+            set windows {}
+            foreach name $names {
+                lappend windows {*}[trunk_windows_of [dict get $carriers $name] $trunk_names $margin $band_origin $row_height $root]
             }
         }
-        # A cell that found no place stays movable for the legalizer
-        if {$placed} {
-            dict lappend taken $cy [list $cx [expr {$cx + $width}]]
-            $inst setPlacementStatus LOCKED
-        }
+        settle_windows $windows settled bins $bin_width
     }
-    utl::info FLW 57 [format "%d of %d trunk cells moved, %.1f um in all; %d left where they were: %s" \
-        $moved [llength $movable] [expr {$distance / double($dbu)}] [llength $stuck] [join $stuck]]
+    lassign [longest_local_net] longest_after longest_after_net
+    utl::info FLW 57 [format "%d of %d trunk cells in %d groups moved (%d groups), %.1f um in all; longest local net %.1f um before (%s), %.1f um after (%s); %d left where they were: %s" \
+        $moved $cells [llength $groups] $moved_groups [expr {$distance / double($dbu)}] \
+        $longest_before $longest_before_net $longest_after $longest_after_net [llength $stuck] [join $stuck]]
 }

@@ -5,7 +5,11 @@ source flow/clock_trunks.tcl
 proc instance_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        set nets [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net eq "NULL" ? "" : [$net getName]}
+        }]
+        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
     }
     return $state
 }
@@ -40,15 +44,47 @@ proc place_new_cells {before} {
 
 proc route_changes {before step} {
     global reports
+    set block [ord::get_db_block]
     set changed 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    set repinned 0
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
+        set nets [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net eq "NULL" ? "" : [$net getName]}
+        }]
         if {[dict exists $before $name]} {
-            lassign [dict get $before $name] location old_master
+            lassign [dict get $before $name] location old_master old_nets
             # A Vt swap keeps every pin shape, since the kit's L, R and SL
-            # cells differ only in their implant layers, so its nets need no route.
+            # cells differ only in their implant layers, so its nets need no
+            # route.
             if {$location eq [$inst getLocation] && [vt_base $old_master] eq [vt_base $master]} {
+                # A pin that changed nets, as in a pin swap or where a
+                # buffer now drives it, needs the wires of its old and new
+                # nets routed again, and only those: in trial top_o4 the
+                # setup step swapped the pins of 7 cells, the wires were
+                # kept, and the sign-off routing check found 14 opens and 7
+                # shorts at them; in trial top_p3 all nets of such cells
+                # were routed again, and four clock trunk nets of clock gates
+                # whose enable got a hold buffer left their layers.
+                set moved_pins 0
+                foreach old $old_nets new $nets {
+                    if {$old eq $new} {
+                        continue
+                    }
+                    incr moved_pins
+                    foreach net_name [list $old $new] {
+                        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+                        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                            odb::dbWire_destroy [$net getWire]
+                        }
+                    }
+                }
+                if {$moved_pins} {
+                    incr repinned
+                    incr changed
+                }
                 continue
             }
         }
@@ -60,6 +96,7 @@ proc route_changes {before step} {
             }
         }
     }
+    utl::info FLW 59 "$repinned cells kept their place with pins on other nets"
     utl::info FLW 40 "$changed instances added, moved or resized"
     # Nothing to route when no cell changed its place or pin shapes
     if {$changed == 0} {

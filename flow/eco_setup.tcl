@@ -36,7 +36,9 @@ foreach net [$block getNets] {
         lappend set_aside $net $wire
     }
 }
-repair_timing -setup -setup_margin 20 -sequence vt_swap
+# Pin swaps are left out: they move nets from pin to pin under wires that
+# this step keeps.
+repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap
 foreach {net wire} $set_aside {
     if {[$net getWire] ne "NULL"} {
         utl::error FLW 56 "[$net getName] has a new wire after the Vt swaps"

@@ -140,6 +140,20 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_timing.rpt
+
+# Setup again where the hold buffers' legalization lost it
+# The trunk cells are locked here, so the legalizer moves other cells
+# further to make room for the hold buffers. In trial top_p2 it moved cells
+# up to 11.2 um among the configuration link's request slots, and setup at
+# SS went from -5.2 ps after its repair to -26.4 ps. The step runs only on
+# a setup miss, so a level that meets setup here is not changed by it.
+estimate_parasitics -global_routing
+if {[worst_slack -max] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/grt.congestion_setup.rpt
+}
 release_trunk_cells
 keep_trunks_on_layers
 
