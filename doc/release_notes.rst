@@ -11,25 +11,36 @@ stands for the hand-off.
 
 * The clock tree stage spreads the trunk cells so that the trunk route's
   pin windows of two cells never meet, and a long pin's window covers only
-  its far end.
+  its far end. Cells joined by a local clock net, and a clock gate with the
+  buffer that it alone drives, move together.
 * The full route keeps every trunk wire of the trunk route, which is
   encoded with the wire type FIXED before it.
 * ``clk_cfg`` enters the top on M6 at the same place on the east edge.
+* The ECO's setup step makes no pin swaps, and a pin that changed nets has
+  the wires of its old and new nets routed again.
+* Global routing repairs setup once more when the legalization of the hold
+  buffers loses it.
 * The hand-off models are fitted over the receiver range (clock pin 0 to
   60 ps, data pin 0 to 90 ps, 2 to 40 fF) and checked at twelve points that
-  the fit did not use. ``make handoff`` takes about four times as long.
+  the fit did not use; on release 1.1's databases every model of both
+  levels passes at all twelve, worst 1.8 ps. ``make handoff`` takes about
+  four times as long.
 
-Trial builds from release 1.1's databases left 4 of 185 top trunk nets off
-M6-M7 (run ``top_o4``, worst 1.64 um) and 3 of 87 channel trunk nets off
-M5-M6 (run ``ch_o2``), against 48 of 125 and 22 of 87 in release 1.1, and
-the channel's trunk route with the current flow left none of 103 (run
-``ch_o4``). The top trial failed the sign-off command's electrical check:
-the spread moved the configuration link's request slot gates 31 to 51 um
-from their first buffers, which gave up to 270 ps of slew at SS, and it
-failed the routing check with 14 opens and 7 shorts in the north band. Both
-must be fixed before the next clean rebuild. The records are in *Clock trunks on layers* (section "Trunk
-cells apart, trunk wires fixed") and *Hand-off timing models and the
-grade* (section "Across the receiver range").
+Trial builds from release 1.1's databases: the channel left none of 86
+trunk nets off M5-M6 and passed the six sign-off checks that it ran
+(placement, slack, electrical, clocks, routing, DRC) and our clock-slew
+check (run ``ch_p2``), against 22 of 87 in release 1.1. The best top trial
+left 3 of 135 trunk nets off M6-M7 after its full route and 7 of 135 after
+its ECO (run ``top_p3``), against 48 of 125, and passed the routing, DRC and
+placement checks, but failed slack (setup -24.5 ps, hold -0.2 ps),
+port-register skew (71.1 ps on ``clk_smp``, 110.3 ps on ``clk_cfg``) and
+slew (219.7 ps at a request slot's clock gate) in the configuration link's
+north band. No trial ran with the flow as it now stands, and no clean
+rebuild, so every figure of release 1.1 below still stands for the
+hand-off. The records are in *Clock trunks on layers* (sections "Trunk
+cells apart, trunk wires fixed" and "Gates kept with their buffers") and
+*Hand-off timing models and the grade* (section "Across the receiver
+range").
 
 Release 1.1
 ===========

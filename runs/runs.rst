@@ -574,11 +574,71 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
    * - ``ch_o4``
      - channel
-     - current flow from ``ch_o3``'s tree and the fixed guide rewrite, 7 threads: trunk route 0 of 103 trunk nets off M5-M6, 103 fixed for the full route; stopped in the full route at the end of the session
+     - current flow from ``ch_o3``'s tree and the fixed guide rewrite, 7 threads: trunk route 0 of 103 trunk nets off M5-M6, 103 fixed for the full route; the full route finished after the session's record (45 min 11 s); final database 0 of 103; sign-off placement, slack, electrical, clocks, routing, DRC pass; own clock-slew check fails at SS (62.4 ps at a shadow gate's first buffer)
+     - +21.7
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - ``ch_p1``
+     - channel
+     - trunk cells moved in groups, windows of one trunk net allowed to meet, 4 threads: trunk route 0 of 85; stopped in the full route
      -
      -
      -
      -
+     -
+     -
+     -
+   * - ``top_p1``
+     - top
+     - the same from the floorplan, 8 threads: trunk route 10 of 131 (six of them between a ``BUFx24`` output and a load beside it); stopped in the full route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_p2``
+     - top
+     - groups, windows of one trunk net kept apart, moved windows kept inside the core, 8 threads: stopped at the global-route gate (setup -26.4 ps after the hold buffers' legalization)
+     - -26.4
+     - -131.6
+     - +12.0 (FF)
+     - 0
+     -
+     - 27,271
+     -
+   * - ``top_p3``
+     - top
+     - ``top_p2`` with setup repaired again in global routing (-19.8 ps at the gate), ECO without pin swaps, 8 threads: clock layers 3 of 135 after the trunk and full route, 7 of 135 after the ECO; full route 32 min 33 s; sign-off placement, routing, DRC pass; slack (setup -24.5 ps, hold -0.2 ps), clocks (port-register skew 71.1 ps on ``clk_smp``, 110.3 ps on ``clk_cfg``) and electrical (7 pins, worst 219.7 ps at slot 15's gate) fail
+     - -24.5
+     - -112.2
+     - -0.2 (FF)
+     - 0
+     - 0
+     - 27,328
+     - 3,565.6
+   * - ``ch_p2``
+     - channel
+     - as ``top_p3`` (setup met in global routing), 4 threads: clock layers 0 of 86 after the trunk route, the full route and in the final database; full route 65 min 10 s; sign-off placement, slack, electrical, clocks, routing, DRC pass; own clock-slew check passes (49.3 ps at SS)
+     - +22.4
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 25,632
+     - 3,442.5
+   * - ``top_g1``
+     - top
+     - ``top_p3``'s flow without the core rule, tree stage and global route only, 4 threads: 1,293 um of trunk-cell moves (1,472 um with the rule), setup -11.5 ps after global routing
+     - -11.5
+     -
+     - +10.7 (FF)
+     - 0
      -
      -
      -
