@@ -30,8 +30,9 @@ Trial builds from release 1.1's databases: the channel left none of 86
 trunk nets off M5-M6 and passed the six sign-off checks that it ran
 (placement, slack, electrical, clocks, routing, DRC) and our clock-slew
 check (run ``ch_p2``), against 22 of 87 in release 1.1. The best top trial
-left 3 of 135 trunk nets off M6-M7 after its full route and 7 of 135 after
-its ECO (run ``top_p3``), against 48 of 125, and passed the routing, DRC and
+left 3 of 135 trunk nets off M6-M7 after its full route and, with the ECO
+change, in its final database (runs ``top_p3``, ``top_p3e``), against 48 of
+125, and passed the routing, DRC and
 placement checks, but failed slack (setup -24.5 ps, hold -0.2 ps),
 port-register skew (71.1 ps on ``clk_smp``, 110.3 ps on ``clk_cfg``) and
 slew (219.7 ps at a request slot's clock gate) in the configuration link's

@@ -632,6 +632,16 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 25,632
      - 3,442.5
+   * - ``top_p3e``
+     - top
+     - ECO and final stages again on ``top_p3``'s full route, only the nets of changed pins routed again, 4 threads: clock layers 3 of 135 in the final database; sign-off routing passes; slack (setup -21.4 ps, hold -4.4 ps), clocks (port-register skew 71.1 ps on ``clk_smp``, 120.4 ps on ``clk_cfg``) and electrical (240.2 ps at slot 15's gate) fail
+     - -21.4
+     - -90.8
+     - -4.4 (FF)
+     - 0
+     - 0
+     - 27,328
+     -
    * - ``top_g1``
      - top
      - ``top_p3``'s flow without the core rule, tree stage and global route only, 4 threads: 1,293 um of trunk-cell moves (1,472 um with the rule), setup -11.5 ps after global routing
