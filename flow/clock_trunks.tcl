@@ -708,6 +708,12 @@ proc set_wire_type {wire type} {
 # put the two more than the shortest trunk span apart, and the gate cannot
 # drive a longer wire.
 #
+# Cells that the top's clock plan placed (flow/rxeq_top/clock.tcl marks
+# them) stay where the plan and its balancing put them, with their groups.
+# Moved, the output stage's tap and data buffers went 9 um apart on either
+# side of their gate in trial top_p3, whose output then reached 94 ps of
+# slew at SS and brought that stage's registers 70 ps late.
+#
 # Keeping moved cells' windows inside the core's rows, since the keep-out
 # ends at the core, was tried (trial top_p3) and dropped: it moved more
 # cells in the north band (1,472 um against 1,293 um without it), left
@@ -729,6 +735,11 @@ proc trunk_windows_of {inst trunk_names margin band_origin row_height group} {
         lappend windows [list [$inst getName] $x0 $x1 $band0 $band1 [$net getName] $group]
     }
     return $windows
+}
+
+proc planned_clock_cell {inst} {
+    set property [odb::dbBoolProperty_find $inst clock_plan]
+    return [expr {$property ne "NULL" && [$property getValue]}]
 }
 
 # Whether a cell clocks a RAM or a channel, whose buffers stand where the
@@ -861,7 +872,7 @@ proc spread_trunk_cells {} {
         if {[llength $windows]} {
             dict set carriers [$inst getName] $inst
             if {![$master isBlock] && $status ni {FIRM LOCKED COVER} && [$master getHeight] == $row_height
-                    && ![drives_macro $inst]} {
+                    && ![drives_macro $inst] && ![planned_clock_cell $inst]} {
                 dict set movable [$inst getName] $inst
             }
         }
@@ -909,6 +920,7 @@ proc spread_trunk_cells {} {
     set settled {}
     set bins {}
     set groups {}
+    set fixed_conflicts {}
     foreach root [lsort [dict keys $members]] {
         set names [lsort [dict get $members $root]]
         set whole 1
@@ -923,10 +935,14 @@ proc spread_trunk_cells {} {
             lappend groups [list [expr {-$width}] $root $names]
             continue
         }
+        set windows {}
         foreach name $names {
-            set inst [dict get $carriers $name]
-            settle_windows [trunk_windows_of $inst $trunk_names $margin $band_origin $row_height $root] settled bins $bin_width
+            lappend windows {*}[trunk_windows_of [dict get $carriers $name] $trunk_names $margin $band_origin $row_height $root]
         }
+        if {[windows_conflict $windows $settled $bins $bin_width $gap]} {
+            lappend fixed_conflicts $root
+        }
+        settle_windows $windows settled bins $bin_width
     }
     foreach inst [$block getInsts] {
         set status [$inst getPlacementStatus]
@@ -1078,4 +1094,5 @@ proc spread_trunk_cells {} {
     utl::info FLW 57 [format "%d of %d trunk cells in %d groups moved (%d groups), %.1f um in all; longest local net %.1f um before (%s), %.1f um after (%s); %d left where they were: %s" \
         $moved $cells [llength $groups] $moved_groups [expr {$distance / double($dbu)}] \
         $longest_before $longest_before_net $longest_after $longest_after_net [llength $stuck] [join $stuck]]
+    utl::info FLW 60 "[llength $fixed_conflicts] groups that must stay meet another's windows: [join $fixed_conflicts]"
 }

@@ -37,8 +37,10 @@ report_stage grt_first
 # output can't carry a longer wire: placed at the far half, it gave the gate
 # 92 ps. Even beside it, the second BUFx24 took an ICGx1 to 75 ps, so a gate
 # that feeds a split net becomes an ICGx2. At the top, where tree nets span
-# up to 200 um and their wire sets the slew, the copy goes to the far half.
-# The target leaves 10 ps for the detailed route.
+# up to 200 um and their wire sets the slew, the copy goes to the far half,
+# unless a clock gate drives the buffer: placed 75 um away, a request slot's
+# copy gave its gate 142 ps at SS in trial top_p3. The target leaves 10 ps
+# for the detailed route.
 proc split_clock_nets {target} {
     set block [ord::get_db_block]
     set nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
@@ -85,7 +87,9 @@ proc split_clock_nets {target} {
                 set far_y [expr {round($cy)}]
             }
         }
-        if {$::level ne "rxeq_top"} {
+        set gate [[[$driver findITerm A] getNet] getFirstDriverInst]
+        set gated [expr {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]}]
+        if {$::level ne "rxeq_top" || $gated} {
             set far_x $driver_x
             set far_y $driver_y
         }
@@ -103,7 +107,6 @@ proc split_clock_nets {target} {
         }
         $copy setLocation $far_x $far_y
         $copy setPlacementStatus PLACED
-        set gate [[[$driver findITerm A] getNet] getFirstDriverInst]
         if {$gate ne "NULL" && [regsub {^ICGx1_} [[$gate getMaster] getName] ICGx2_ stronger]} {
             $gate swapMaster [[ord::get_db] findMaster $stronger]
             utl::info FLW 33 "[$gate getName] is now $stronger"
@@ -146,16 +149,24 @@ global_route -end_incremental -congestion_report_file $reports/grt.congestion_ti
 # further to make room for the hold buffers. In trial top_p2 it moved cells
 # up to 11.2 um among the configuration link's request slots, and setup at
 # SS went from -5.2 ps after its repair to -26.4 ps. The step runs only on
-# a setup miss, so a level that meets setup here is not changed by it.
+# a setup miss, so a level that meets setup here is not changed by it. In
+# trial top_g1 one round brought the worst path from -11.4 ps to +10.7 ps
+# by the repair's own estimate and back to -11.5 ps once routed, so it runs
+# up to three rounds.
 estimate_parasitics -global_routing
-if {[worst_slack -max] < 0} {
+for {set round 1} {$round <= 3 && [worst_slack -max] < 0} {incr round} {
+    utl::info FLW 61 [format "Setup round %d from %.1f ps" $round [worst_slack -max]]
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt.congestion_setup.rpt
+    estimate_parasitics -global_routing
 }
+set before [worst_slack -max]
 release_trunk_cells
 keep_trunks_on_layers
+estimate_parasitics -global_routing
+utl::info FLW 62 [format "Setup %.1f ps before the trunk guides, %.1f ps after" $before [worst_slack -max]]
 
 # Antennas
 # The kit has no antenna rules, so this normally changes nothing

@@ -12,6 +12,9 @@
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set south_y 2430
 
+# Our buffers carry the property clock_plan, so that the trunk spread
+# leaves them where the balancing put them.
+
 proc place_clock_buffer {master name x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
@@ -21,6 +24,7 @@ proc place_clock_buffer {master name x y input_net} {
     [$inst findITerm Y] connect $output
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
+    odb::dbBoolProperty_create $inst clock_plan 1
     return $output
 }
 
