@@ -834,13 +834,13 @@ proc longest_local_net {} {
     return [list $longest $name]
 }
 
-proc spread_trunk_cells {} {
+proc spread_trunk_cells {{reach_um 40}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set margin [expr {$dbu / 2}]
     set gap [expr {$dbu / 10}]
     set bin_width [expr {2 * $dbu}]
-    set reach [expr {40 * $dbu}]
+    set reach [expr {$reach_um * $dbu}]
     # Local nets count too, since a cell's move can make one a trunk net
     set trunk_names {}
     foreach net [clock_trunk_nets] {

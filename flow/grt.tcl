@@ -40,7 +40,8 @@ report_stage grt_first
 # up to 200 um and their wire sets the slew, the copy goes to the far half,
 # unless a clock gate drives the buffer: placed 75 um away, a request slot's
 # copy gave its gate 142 ps at SS in trial top_p3. The target leaves 10 ps
-# for the detailed route.
+# for the detailed route. A clock gate over the target becomes an ICGx2: in
+# trial top_q1 a request slot's ICGx1 read 53.0 ps here and 60.5 ps routed.
 proc split_clock_nets {target} {
     set block [ord::get_db_block]
     set nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
@@ -55,7 +56,7 @@ proc split_clock_nets {target} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [llength $loads] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![llength $loads]} {
             continue
         }
         set worst 0.0
@@ -63,6 +64,14 @@ proc split_clock_nets {target} {
             set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
         }
         if {$worst <= $target} {
+            continue
+        }
+        if {[regsub {^ICGx1_} [[$driver getMaster] getName] ICGx2_ stronger]} {
+            $driver swapMaster [[ord::get_db] findMaster $stronger]
+            utl::info FLW 34 [format "%s is now %s: %.1f ps at the slow corner" [$driver getName] $stronger $worst]
+            continue
+        }
+        if {[llength $loads] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
             continue
         }
 
@@ -129,7 +138,12 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 split_clock_nets 50
 detailed_placement
-spread_trunk_cells
+
+# The tree stage locked the trunk cells, so this spread places the split
+# copies and new buffers, within 10 um. In trial top_q1 it took a copy 32 um
+# further from the net that feeds it, whose input then reached 64.8 ps at
+# SS once routed.
+spread_trunk_cells 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion_design.rpt
 estimate_parasitics -global_routing

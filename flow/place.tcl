@@ -30,7 +30,14 @@ report_stage global_place
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+
+# The top's worst path, the configuration link's read pointer with 900 ps
+# of logic at SS, left this repair at +3.2 ps with no margin (release 1.1)
+# and lost 25 to 30 ps in the tree and the first global route. With the
+# trunk cells spread, the global-route repair then reached only +0.3 and
+# +5.5 ps (trials top_q2, top_q1), so the top keeps 20 ps here.
+set setup_margin [expr {$level eq "rxeq_top" ? 20 : 0}]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Legalization
 detailed_placement
