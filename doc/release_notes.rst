@@ -18,8 +18,12 @@ stands for the hand-off.
 * ``clk_cfg`` enters the top on M6 at the same place on the east edge.
 * The ECO's setup step makes no pin swaps, and a pin that changed nets has
   the wires of its old and new nets routed again.
-* Global routing repairs setup once more when the legalization of the hold
-  buffers loses it.
+* Global routing repairs setup in up to three more rounds when the
+  legalization of the hold buffers loses it.
+* At the top, the buffers that the clock plan places keep their place in
+  the spread, a split copy of a buffer that a clock gate drives stays
+  beside it, a clock gate over 50 ps in global routing becomes an
+  ``ICGx2``, and the placement repair keeps 20 ps of setup.
 * The hand-off models are fitted over the receiver range (clock pin 0 to
   60 ps, data pin 0 to 90 ps, 2 to 40 fF) and checked at twelve points that
   the fit did not use; on release 1.1's databases every model of both
@@ -29,19 +33,17 @@ stands for the hand-off.
 Trial builds from release 1.1's databases: the channel left none of 86
 trunk nets off M5-M6 and passed the six sign-off checks that it ran
 (placement, slack, electrical, clocks, routing, DRC) and our clock-slew
-check (run ``ch_p2``), against 22 of 87 in release 1.1. The best top trial
-left 3 of 135 trunk nets off M6-M7 after its full route and, with the ECO
-change, in its final database (runs ``top_p3``, ``top_p3e``), against 48 of
-125, and passed the routing, DRC and
-placement checks, but failed slack (setup -24.5 ps, hold -0.2 ps),
-port-register skew (71.1 ps on ``clk_smp``, 110.3 ps on ``clk_cfg``) and
-slew (219.7 ps at a request slot's clock gate) in the configuration link's
-north band. No trial ran with the flow as it now stands, and no clean
-rebuild, so every figure of release 1.1 below still stands for the
-hand-off. The records are in *Clock trunks on layers* (sections "Trunk
-cells apart, trunk wires fixed" and "Gates kept with their buffers") and
-*Hand-off timing models and the grade* (section "Across the receiver
-range").
+check (run ``ch_q1``), against 22 of 87 in release 1.1. At the top,
+``top_q1`` left none of 134 trunk nets off M6-M7, against 48 of 125, and
+passed the same six sign-off checks (setup +4.1 ps, hold +5.1 ps,
+port-register skew 33.6 ps), but our clock-slew check read 64.8 ps at SS.
+With the fixes for that, ``top_q3`` passed our clock-slew check (54.1 ps)
+and left 1 of 132 off, but missed setup by 2.4 ps on the configuration
+link's read pointer. No clean rebuild ran, so every figure of release 1.1
+below still stands for the hand-off. The records are in *Clock trunks on
+layers* (sections "Trunk cells apart, trunk wires fixed", "Gates kept with
+their buffers" and "The clock plan kept in place") and *Hand-off timing
+models and the grade* (section "Across the receiver range").
 
 Release 1.1
 ===========

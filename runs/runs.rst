@@ -652,6 +652,46 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
      -
      -
+   * - ``ch_q1``
+     - channel
+     - the flow of ``ch_p2`` without the core rule, a clock gate and the buffer it alone drives moved together, 4 threads beside ``top_q1``: clock layers 0 of 86 after the trunk route, the full route and in the final database; full route 84 min 25 s; sign-off placement, slack, electrical, clocks, routing, DRC pass; own clock-slew check passes (49.3 ps at SS)
+     - +22.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 25,630
+     - 3,442.3
+   * - ``top_q1``
+     - top
+     - as ``ch_q1``, with the clock plan's buffers left in place by the spread, split copies of gate-driven buffers beside them and up to three setup rounds in global routing (+1.6 ps after them), 8 threads from the placement of ``top_g1``: clock layers 0 of 134 after the trunk route, the full route and in the final database; full route 39 min 11 s; sign-off placement, slack, electrical, clocks, routing, DRC pass; own clock-slew check fails (64.8 ps at a split copy's input, 60.5 ps at slot 15's gate)
+     - +4.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 27,222
+     - 3,557.2
+   * - ``top_q2``
+     - top
+     - ``top_q1``'s tree, global routing again with gates over 50 ps made ``ICGx2`` and the spread there held to 10 um, 8 threads: setup -11.6 ps after three repair rounds; stopped at the start of the trunk route
+     - -11.6
+     - -31.7
+     - +10.7 (FF)
+     - 0
+     -
+     - 27,163
+     -
+   * - ``top_q3``
+     - top
+     - ``top_q2``'s flow with 20 ps kept in the placement repair, from the placement, 8 threads: setup -3.4 ps after global routing; clock layers 1 of 132 after the trunk route, the full route and in the final database (1.02 um of M5); full route 34 min 30 s; sign-off placement, electrical, clocks, routing, DRC pass, slack fails (setup -2.4 ps at SS, 2 endpoints); own clock-slew check passes (54.1 ps at SS)
+     - -2.4
+     - -4.0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 27,216
+     - 3,557.0
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%

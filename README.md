@@ -35,13 +35,16 @@ routed netlist with the grade and corrected, and on this build every model
 passed at both levels, modes and corners
 ([Hand-off timing models and the grade](runs/model_check.rst)). Since release 1.1 the flow keeps the trunk
 cells apart, moving a clock gate together with the buffer that it alone
-drives, fixes the trunk wires for the full route, brings `clk_cfg` in on
-M6 and keeps pin swaps out of the ECO. A channel trial from release 1.1's
-databases left none of 86 trunk nets off their layers and passed the six
-sign-off checks that it ran and our clock-slew check (run `ch_p2`); the
-best top trial left 3 of 135 in its final database (run `top_p3e`), and failed the sign-off command's slack, clock-skew and slew checks in
-the configuration link's north band (runs `top_p3`, `top_p3e`), so no clean rebuild has
-run with these changes yet. The
+drives and leaving the top's own clock buffers where their balancing put
+them, fixes the trunk wires for the full route, brings `clk_cfg` in on
+M6 and keeps pin swaps out of the ECO. Trials from release 1.1's
+databases: the channel left none of 86 trunk nets off their layers and
+passed the six sign-off checks that it ran and our clock-slew check (run
+`ch_q1`); at the top, `top_q1` left none of 134 off and passed the same six
+sign-off checks, but failed our clock-slew check (64.8 ps), and `top_q3`,
+with that fixed, left 1 of 132 off and missed setup by 2.4 ps on the
+configuration link's read pointer. So no clean rebuild has run with these
+changes yet. The
 hand-off models are now fitted over the receiver's range of transitions
 and loads and checked at points that the fit did not use. The release, its hand-off
 views and its open items are described in
@@ -71,7 +74,7 @@ commit `4a8e355` that is release 1.1.
 | SLVT share | at most 35% at each level | channel 0.2%, top 1.7% | `ch_n`, `top_n` |
 | max transition, data | 90 ps | met at both levels, every corner (worst 89.4 ps channel, 85.5 ps top) | `ch_n`, `top_n` |
 | max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.2 ps, top worst 52.4 ps at SS | `ch_n`, `top_n` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | open: channel 22 of 87 trunk nets with pieces of 1.0 to 2.3 um off their layers; top 48 of 125, up to 6.0 um of M2 on `clk_cfg` between its port and the core (trials since: channel 0 of 86 with the sign-off checks that it ran passing, top 3 of 135 in the final database after the ECO change, with slack, skew and slew failing) | `ch_n`, `top_n` (`ch_p2`, `top_p3`, `top_p3e`) |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | open: channel 22 of 87 trunk nets with pieces of 1.0 to 2.3 um off their layers; top 48 of 125, up to 6.0 um of M2 on `clk_cfg` between its port and the core (trials since: channel 0 of 86 with the six sign-off checks that it ran and our clock-slew check passing; top 0 of 134 with the six sign-off checks passing and our clock-slew check failing, and 1 of 132 with our clock-slew check passing and setup 2.4 ps short) | `ch_n`, `top_n` (`ch_q1`, `top_q1`, `top_q3`) |
 | static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_n`, `top_n` |
 | block power at TT | | 121.7 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_n` |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_n`, `top_n` |
