@@ -11,7 +11,7 @@ read_constraints 1
 set_layers
 report_stage eco_setup_start
 
-# Vt swaps only
+# Vt swaps only, scan flops included
 # They make no new nets and move no cell, so every net keeps its extracted
 # parasitics and its wires. Setup repaired on placement estimates lost 24 ps
 # on the link's read pointer, and the slew repair's wire buffers on estimates
@@ -37,7 +37,10 @@ foreach net [$block getNets] {
     }
 }
 # Pin swaps are left out: they move nets from pin to pin under wires that
-# this step keeps.
+# this step keeps. Scan flops first get their SLVT twins where setup is
+# short, which keeps the layout too; the hold repair has run by now, so a
+# flop keeps its twin only with 5 ps of hold left.
+swap_scan_flops_vt 20 5
 repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_pin_swap
 foreach {net wire} $set_aside {
     if {[$net getWire] ne "NULL"} {

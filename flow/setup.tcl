@@ -143,3 +143,58 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
         -corner slow -format full_clock_expanded > $reports/$stage.setup.rpt
 }
+
+# Scan flops to SLVT on paths short of a setup margin
+# Scan flops stay out of repair_timing (set_dont_use SDF*), so each keeps the
+# LVT that scan replacement gave it. The configuration link's read pointer
+# feeds itself through about 30 stages, and in trial top_q3 its routed path
+# missed setup by 2.4 ps at SS after every repair; the SLVT twins of its ten
+# flops, which have the same layout but for the threshold layer, took that
+# database to +17.4 ps without a new wire. A flop whose own hold paths
+# (scan shift included) then fall under hold_guard at FF goes back to its
+# first threshold.
+proc swap_scan_flops_vt {setup_margin hold_guard} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        foreach end {startpoint endpoint} {
+            set pin [get_property $path $end]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regsub {^(SDF.*_ASAP7_75t_)(L|R)$} $master {\1SL} faster]} {
+                dict set candidates [get_full_name $cell] [list $master $faster]
+            }
+        }
+    }
+    set before [worst_slack -max]
+    unset_case_analysis [get_ports scan_en]
+    dict for {name masters} $candidates {
+        replace_cell [get_cells $name] [lindex $masters 1]
+    }
+    set kept 0
+    dict for {name masters} $candidates {
+        set cell [get_cells $name]
+        set hold [expr {min([worst_hold_through $cell -from], [worst_hold_through $cell -to])}]
+        if {$hold < $hold_guard} {
+            replace_cell $cell [lindex $masters 0]
+            utl::info FLW 64 [format "%s stays %s: %.1f ps of hold at FF as %s" $name \
+                [lindex $masters 0] $hold [lindex $masters 1]]
+        } else {
+            incr kept
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    utl::info FLW 63 [format "%d of %d scan flops on paths under %.0f ps made SLVT: setup %.1f ps before, %.1f ps after" \
+        $kept [dict size $candidates] $setup_margin $before [worst_slack -max]]
+}
+
+proc worst_hold_through {cell direction} {
+    set paths [find_timing_paths -path_delay min -corner fast $direction $cell]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
