@@ -993,6 +993,8 @@ module rxeq_top_tb;
         rst_smp_n = 0;
         rst_cfg_n = 0;
         run(40);
+        while (cfg_reset_edges < CFG_RESET_CYCLES)
+            @(smp_cycle);
         rst_smp_n = 1;
         rst_cfg_n = 1;
         run(4);
@@ -2332,25 +2334,418 @@ module rxeq_top_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Configuration reset against packets, link open time
+
+    // Model state that an LMS_CTRL write changes, kept so that a dropped write can be undone
+    bit [255:0] saved_entry;
+    bit         saved_entry_known;
+    int         saved_shadow[MAX_TAPS];
+    bit         saved_written[MAX_TAPS];
+    bit         saved_swap_pending;
+    int         saved_lms_ctrl;
+    bit         saved_lms_done;
+    bit         saved_lms_running;
+    bit         saved_lms_uncertain;
+    int         saved_lms_entry;
+    bit [255:0] saved_lms_snapshot;
+    bit         saved_lms_snapshot_known;
+
+    function automatic void lms_model_save(int c, int entry);
+        saved_entry = coef_store[entry];
+        saved_entry_known = coef_known[entry];
+        saved_shadow = channel[c].shadow;
+        saved_written = channel[c].written;
+        saved_swap_pending = channel[c].swap_pending;
+        saved_lms_ctrl = lms_ctrl;
+        saved_lms_done = lms_done;
+        saved_lms_running = lms_running;
+        saved_lms_uncertain = lms_uncertain;
+        saved_lms_entry = lms_entry;
+        saved_lms_snapshot = lms_snapshot;
+        saved_lms_snapshot_known = lms_snapshot_known;
+    endfunction
+
+    function automatic void lms_model_restore(int c, int entry);
+        coef_store[entry] = saved_entry;
+        coef_known[entry] = saved_entry_known;
+        channel[c].shadow = saved_shadow;
+        channel[c].written = saved_written;
+        channel[c].swap_pending = saved_swap_pending;
+        lms_ctrl = saved_lms_ctrl;
+        lms_done = saved_lms_done;
+        lms_running = saved_lms_running;
+        lms_uncertain = saved_lms_uncertain;
+        lms_entry = saved_lms_entry;
+        lms_snapshot = saved_lms_snapshot;
+        lms_snapshot_known = saved_lms_snapshot_known;
+    endfunction
+
+    // LMS_CTRL for channel 1, shape 2, no arm
+    localparam int PASS_CHANNEL = 1;
+    localparam int PASS_SHAPE = 2;
+
+    function automatic bit [31:0] pass_control(int set, int mu);
+        return {15'd0, 5'(mu), 1'b0, 3'(PASS_SHAPE), 6'(set), 2'(PASS_CHANNEL)};
+    endfunction
+
+    // Written taps, a readable bank, a shape and entries 50 to 53 for passes on channel 1
+    task automatic prepare_passes();
+        int values[MAX_TAPS];
+        requests.random_taps(values);
+        requests.send_taps(PASS_CHANNEL, 0, values);
+        requests.write_random_shape(PASS_SHAPE);
+        for (int set = 50; set < 54; set++)
+            requests.write_entry(64 * PASS_CHANNEL + set, requests.random_entry(200000));
+        configure_channel(PASS_CHANNEL, 0, 0, 0, 0, 0, 16);
+        adc_queue[PASS_CHANNEL].push_back({2'b11, 10'($urandom), 10'($urandom)});
+        repeat (63)
+            adc_queue[PASS_CHANNEL].push_back({2'b10, 10'($urandom), 10'($urandom)});
+        wait_flip(PASS_CHANNEL);
+        requests.write_channel(PASS_CHANNEL, ADDR_REF_CTRL, 0);
+        sync();
+    endtask
+
+    // STATUS and LMS_CTRL as the host reads them
+    task automatic read_status_control(output bit [31:0] status, output bit [31:0] control);
+        requests.read(TOP_STATUS, 1, 1);
+        requests.read(TOP_LMS_CTRL, 1, 1);
+        wait_replies();
+        status = captured.size() > 0 ? captured[0] : 32'hffffffff;
+        control = captured.size() > 1 ? captured[1] : 32'hffffffff;
+        captured.delete();
+    endtask
+
+    // Sends a packet, then drops rst_cfg_n delay_ns after the clk_cfg edge
+    // that takes its last word and holds it for the minimum length. The
+    // delay must be above half a clk_cfg period.
+    task automatic send_and_reset(bit [31:0] words[$], real delay_ns);
+        for (int i = 0; i < words.size(); i++)
+            requests.queue.push_back({1'b0, i == words.size() - 1, words[i]});
+        while (requests.queue.size())
+            @(cfg_cycle);
+
+        // cfg_cycle comes at the falling edge after the edge that took the word
+        #(delay_ns - cfg_half_ps / 1000.0);
+        rst_cfg_n = 0;
+        reset_cfg();
+        wait_link_open();
+    endtask
+
+    // Reset times run from just after the last word to past the end of the
+    // packet in steps of half a clk_smp period. That covers every clk_smp
+    // cycle of the packet and four phases of clk_cfg.
+    function automatic real sweep_delay(int step);
+        return 1.25 + 0.5 * step;
+    endfunction
+
+    function automatic int sweep_steps(int words);
+        return 2 * (2 * words + 16);
+    endfunction
+
+    // Only the first torn cases of a sweep are printed, so that every part runs
+    function automatic void torn_packet(int torn, string text);
+        errors++;
+        if (torn <= 4)
+            $display("MISMATCH %s (%0t)", text, $time);
+    endfunction
+
+    task automatic test_reset_packet();
+        int torn;
+        int passes;
+        power_up();
+        prepare_passes();
+
+        // top WRITE of STATUS (clear packet_error) and LMS_CTRL
+        torn = 0;
+        passes = 0;
+        for (int step = 0; step < sweep_steps(3); step++) begin
+            bit [31:0] control;
+            bit [31:0] status;
+            bit [31:0] control_read;
+            bit cleared;
+            bit started;
+            control = pass_control(51 - step % 2, 10 + step % 6);
+            requests.send('{header(OP_WRITE, 1, TOP_STATUS) | 32'h0001_0000, 32'h0});
+            requests.write_top(TOP_STATUS, 8);
+            sync();
+            lms_model_save(PASS_CHANNEL, 64 * PASS_CHANNEL + control[7:2]);
+            send_and_reset('{header(OP_WRITE, 2, TOP_STATUS), 32'h2, control}, sweep_delay(step));
+
+            read_status_control(status, control_read);
+            cleared = !status[1];
+            started = control_read == control;
+            if (cleared != started) begin
+                torn++;
+                torn_packet(torn, $sformatf("top WRITE: packet_error %s, pass %s (STATUS %08h, LMS_CTRL %08h) after rst_cfg_n %0.2f ns behind its last word",
+                               cleared ? "cleared" : "kept", started ? "started" : "not started", status, control_read,
+                               sweep_delay(step)));
+            end
+            if (!started)
+                lms_model_restore(PASS_CHANNEL, 64 * PASS_CHANNEL + control[7:2]);
+            packet_error = status[1];
+            passes += started;
+            if (started)
+                lms_wait();
+            else if (lms_uncertain)
+                fail("testbench lost track of the pass");
+        end
+        $display("top WRITE: %0d reset times, %0d torn, %0d passes started", sweep_steps(3), torn, passes);
+
+        // A WRITE that reaches LMS_CTRL while a pass runs waits whole, so its
+        // STATUS word clears the done of the pass before
+        for (int round = 0; round < 4; round++) begin
+            bit [31:0] status;
+            requests.write_top(TOP_STATUS, 8);
+            requests.write_top(TOP_LMS_CTRL, pass_control(52, 9));
+            run_cfg(round * 40);
+            requests.send('{header(OP_WRITE, 2, TOP_STATUS), 32'h8, pass_control(53, 10 + round)});
+            requests.read(TOP_STATUS, 1, 1);
+            wait_replies();
+            status = captured.pop_back();
+            if (status[3:2] != 2'b01)
+                fail($sformatf("STATUS %08h right after a WRITE of STATUS 8 and LMS_CTRL sent during a pass, busy without done expected",
+                               status));
+            lms_wait();
+        end
+
+        // rst_cfg_n while that WRITE waits for the pass drops it whole
+        torn = 0;
+        for (int round = 0; round < 8; round++) begin
+            bit [31:0] status;
+            bit [31:0] control;
+            bit [31:0] control_read;
+            bit cleared;
+            bit started;
+            requests.send('{header(OP_WRITE, 1, TOP_STATUS) | 32'h0001_0000, 32'h0});
+            requests.write_top(TOP_STATUS, 8);
+            requests.write_top(TOP_LMS_CTRL, pass_control(52, 9));
+            sync();
+            control = pass_control(53, 8 + round);
+            lms_model_save(PASS_CHANNEL, 64 * PASS_CHANNEL + 53);
+            send_and_reset('{header(OP_WRITE, 2, TOP_STATUS), 32'h2, control}, 1.25 + 75.5 * round);
+
+            read_status_control(status, control_read);
+            cleared = !status[1];
+            started = control_read == control;
+            if (cleared != started) begin
+                torn++;
+                torn_packet(torn, $sformatf("top WRITE held by a pass: packet_error %s, second pass %s (STATUS %08h, LMS_CTRL %08h) after rst_cfg_n %0.2f ns behind its last word",
+                               cleared ? "cleared" : "kept", started ? "started" : "not started", status, control_read,
+                               1.25 + 75.5 * round));
+            end
+            if (!started)
+                lms_model_restore(PASS_CHANNEL, 64 * PASS_CHANNEL + 53);
+            packet_error = status[1];
+            lms_wait();
+        end
+        $display("top WRITE held by a pass: 8 reset times, %0d torn", torn);
+
+        // channel WRITE of DESKEW_K0 to TRIM_OFFSET1, read back whole
+        torn = 0;
+        for (int step = 0; step < sweep_steps(5); step++) begin
+            bit [15:0] old_value[4];
+            bit [15:0] new_value[4];
+            bit [15:0] mask[4];
+            int new_count;
+            int old_count;
+            old_value[0] = 16'(channel[0].deskew_k[0] & 'hff);
+            old_value[1] = 16'(channel[0].deskew_k[1] & 'hff);
+            old_value[2] = 16'(channel[0].trim_offset[0] & 'hfff);
+            old_value[3] = 16'(channel[0].trim_offset[1] & 'hfff);
+            for (int i = 0; i < 4; i++) begin
+                mask[i] = i < 2 ? 16'hff : 16'hfff;
+                do
+                    new_value[i] = 16'($urandom) & mask[i];
+                while (new_value[i] == old_value[i]);
+            end
+            send_and_reset('{header(OP_WRITE, 4, channel_address(0, ADDR_DESKEW_K0)), {16'($urandom), new_value[0]},
+                             {16'($urandom), new_value[1]}, {16'($urandom), new_value[2]}, {16'($urandom), new_value[3]}},
+                           sweep_delay(step));
+
+            requests.read(channel_address(0, ADDR_DESKEW_K0), 8, 1);
+            wait_replies();
+            new_count = 0;
+            old_count = 0;
+            for (int i = 0; i < 4; i++) begin
+                bit [15:0] value;
+                value = captured.size() == 8 ? captured[2 * i][15:0] : 16'hffff;
+                if (value == new_value[i])
+                    new_count++;
+                else if (value == old_value[i])
+                    old_count++;
+                else
+                    fail($sformatf("channel 0 register %02h reads %04h, old %04h new %04h", ADDR_DESKEW_K0 + i, value,
+                                   old_value[i], new_value[i]));
+                if (i < 2)
+                    channel[0].deskew_k[i] = int'(sext(value & 'hff, 8));
+                else
+                    channel[0].trim_offset[i - 2] = int'(sext(value & 'hfff, 12));
+            end
+            if (new_count != 4 && old_count != 4) begin
+                torn++;
+                torn_packet(torn, $sformatf("channel WRITE %0d of 4 registers new after rst_cfg_n %0.2f ns behind its last word",
+                               new_count, sweep_delay(step)));
+            end
+            captured.delete();
+        end
+        $display("channel WRITE: %0d reset times, %0d torn", sweep_steps(5), torn);
+
+        // shape store WRITE of words 0x20 to 0x23, eight halves
+        begin
+            bit [63:0] values[$];
+            for (int i = 0; i < 4; i++)
+                values.push_back({$urandom, $urandom});
+            requests.write_shape('h20, 4, values);
+            sync();
+        end
+        torn = 0;
+        for (int step = 0; step < sweep_steps(9); step++) begin
+            bit [31:0] old_half[8];
+            bit [31:0] new_half[8];
+            bit [31:0] words[$];
+            int new_count;
+            int old_count;
+            for (int i = 0; i < 8; i++) begin
+                old_half[i] = shape_store['h20 + i / 2][32 * (i % 2) +: 32];
+                do
+                    new_half[i] = $urandom;
+                while (new_half[i] == old_half[i]);
+            end
+            words = '{header(OP_WRITE, 8, SHAPE_BASE + 'h40)};
+            for (int i = 0; i < 8; i++)
+                words.push_back(new_half[i]);
+            send_and_reset(words, sweep_delay(step));
+
+            requests.read(SHAPE_BASE + 'h40, 8, 1);
+            wait_replies();
+            new_count = 0;
+            old_count = 0;
+            for (int i = 0; i < 8; i++) begin
+                bit [31:0] value;
+                value = captured.size() == 8 ? captured[i] : ~new_half[i];
+                if (value == new_half[i])
+                    new_count++;
+                else if (value == old_half[i])
+                    old_count++;
+                else
+                    fail($sformatf("shape word %02h half %0d reads %08h, old %08h new %08h", 'h20 + i / 2, i % 2, value,
+                                   old_half[i], new_half[i]));
+                shape_store['h20 + i / 2][32 * (i % 2) +: 32] = value;
+            end
+            if (new_count != 8 && old_count != 8) begin
+                torn++;
+                torn_packet(torn, $sformatf("shape store WRITE %0d of 8 halves new after rst_cfg_n %0.2f ns behind its last word",
+                               new_count, sweep_delay(step)));
+            end
+            captured.delete();
+        end
+        $display("shape store WRITE: %0d reset times, %0d torn", sweep_steps(9), torn);
+    endtask
+
+    // cfg_ready after each reset on an idle link rises at edge 3 after the
+    // pin rises. The pin moves just after a falling clk_cfg edge, clear of
+    // the synchronizer's window.
+    task automatic check_open_edge(bit sample_reset, int length);
+        int opened;
+        opened = 0;
+        while (cfg_ready !== 1'b1 && opened < 200) begin
+            @(cfg_cycle);
+            opened = sample_reset ? smp_release_edges_cfg : cfg_release_edges;
+        end
+        if (opened != 3)
+            fail($sformatf("cfg_ready rises at clk_cfg edge %0d after %s rose (low for %0d %s cycles), edge 3 expected",
+                           opened, sample_reset ? "rst_smp_n" : "rst_cfg_n", length, sample_reset ? "clk_smp" : "clk_cfg"));
+    endtask
+
+    task automatic test_cfg_open();
+        int lengths[6] = '{0, 1, 4, 8, 16, 48};
+        power_up();
+
+        // rst_smp_n alone for comparison
+        for (int round = 0; round < 2; round++) begin
+            sync();
+            @(cfg_cycle);
+            rst_smp_n = 0;
+            run(SMP_RESET_CYCLES + round);
+            @(cfg_cycle);
+            rst_smp_n = 1;
+            check_open_edge(1, SMP_RESET_CYCLES + round);
+            requests.write_top(TOP_STATUS, 1);
+            requests.read(TOP_STATUS, 1);
+            wait_replies();
+        end
+
+        // idle link, rst_cfg_n alone at and above the minimum length
+        for (int round = 0; round < 12; round++) begin
+            int length;
+            length = CFG_RESET_CYCLES + lengths[round % 6];
+            sync();
+            cfg_shift_ps = 2 * $urandom_range(0, 500);
+            @(cfg_cycle);
+            rst_cfg_n = 0;
+            while (cfg_reset_edges < length)
+                @(cfg_cycle);
+            rst_cfg_n = 1;
+            check_open_edge(0, length);
+
+            // the link works straight away
+            requests.write_channel(3, ADDR_REF_START, $urandom_range(0, 1023));
+            requests.read_channel(3, ADDR_REF_START);
+            requests.read(TOP_ID, 1);
+            wait_replies();
+        end
+
+        // rst_cfg_n at the minimum length in mid-traffic, with no pass running
+        for (int round = 0; round < 8; round++) begin
+            hold_all();
+            valid_stall = 20;
+            ready_stall = 30;
+            requests.random_traffic(20, 4'b1111, 1);
+            run_cfg($urandom_range(5, 60));
+            @(cfg_cycle);
+            rst_cfg_n = 0;
+            while (cfg_reset_edges < CFG_RESET_CYCLES)
+                @(cfg_cycle);
+            rst_cfg_n = 1;
+            valid_stall = 0;
+            ready_stall = 0;
+            forget_touched();
+            check_open_edge(0, CFG_RESET_CYCLES);
+            settle_all();
+        end
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         $display("top test %s, seed %0d", test_name, seed);
 
-        case (test_name)
-            "workload": test_workload();
-            "stream": test_stream();
-            "link": test_link();
-            "taps": test_taps();
-            "lms": test_lms();
-            "reset_smp": test_reset_smp();
-            "reset_cfg": test_reset_cfg();
-            "reset_both": test_reset_both();
-            "reset_sweep": test_reset_sweep();
-            "reset_taps": test_reset_taps();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        // A comma list runs several tests one after another
+        begin
+            int start;
+            start = 0;
+            for (int i = 0; i <= test_name.len(); i++)
+                if (i == test_name.len() || test_name[i] == ",") begin
+                    case (test_name.substr(start, i - 1))
+                        "workload": test_workload();
+                        "stream": test_stream();
+                        "link": test_link();
+                        "taps": test_taps();
+                        "lms": test_lms();
+                        "reset_smp": test_reset_smp();
+                        "reset_cfg": test_reset_cfg();
+                        "reset_both": test_reset_both();
+                        "reset_sweep": test_reset_sweep();
+                        "reset_taps": test_reset_taps();
+                        "reset_packet": test_reset_packet();
+                        "cfg_open": test_cfg_open();
+                        default: fail($sformatf("unknown test %s", test_name.substr(start, i - 1)));
+                    endcase
+                    start = i + 1;
+                end
+        end
         sync();
         run(20);
         if (expected_reply.size() || requests.queue.size())
