@@ -2335,7 +2335,7 @@ module rxeq_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Configuration reset against packets, link open time
+    // Configuration reset against packets, link open time, decoder rules
 
     // Model state that an LMS_CTRL write changes, kept so that a dropped write can be undone
     bit [255:0] saved_entry;
@@ -2716,6 +2716,95 @@ module rxeq_top_tb;
         end
     endtask
 
+    // A READ whose last word lies in the next channel returns zeros and sets packet_error
+    task automatic test_read_cross();
+        int lengths[3] = '{2, 3, 8};
+        power_up();
+        for (int c = 0; c < 4; c++) begin
+            int values[MAX_TAPS];
+            requests.random_taps(values, 2047);
+            for (int j = 0; j < MAX_TAPS; j++)
+                if (values[j] == 0)
+                    values[j] = 1 + j;
+            requests.send_taps(c, 0, values);
+        end
+        sync();
+
+        for (int c = 0; c < 3; c++) begin
+            requests.read(channel_address(c, 'hfc), 8);
+            requests.read(channel_address(c + 1, ADDR_SHADOW_TAP), 8);
+            requests.read(TOP_STATUS, 1);
+            foreach (lengths[n]) begin
+                int length;
+                length = lengths[n];
+                for (int back = 1; back < length; back++) begin
+                    requests.read(channel_address(c + 1, 0) - back, length);
+                    requests.read(TOP_STATUS, 1);
+                    requests.write_top(TOP_STATUS, 2);
+                end
+            end
+            wait_replies();
+        end
+        requests.read(TOP_STATUS, 1);
+    endtask
+
+    // STATUS read back to back over the end of a pass: busy, then done, never neither
+    task automatic test_status_poll();
+        int gaps;
+        int reads;
+        power_up();
+        prepare_passes();
+        gaps = 0;
+        reads = 0;
+
+        for (int pass = 0; pass < 32; pass++) begin
+            bit busy_seen;
+            bit done_seen;
+            bit reported;
+            int count;
+            busy_seen = 0;
+            done_seen = 0;
+            reported = 0;
+            count = 0;
+            cfg_shift_ps = 2 * $urandom_range(0, 500);
+            run(pass % 7);
+            requests.write_top(TOP_STATUS, 8);
+            requests.write_top(TOP_LMS_CTRL, pass_control(50 + pass % 4, 8 + pass % 8));
+
+            // Reads that follow each other closely keep their phase to the
+            // LMS_CTRL write, so a read of 1 to 8 words shifts it by a cycle a pass
+            requests.read(TOP_ID, 1 + pass % 8);
+            while (!done_seen || requests.queue.size() || expected_reply.size()) begin
+                if (!done_seen)
+                    while (requests.queue.size() < 4)
+                        requests.read(TOP_STATUS, 1, 1);
+                @(cfg_cycle);
+                while (captured.size()) begin
+                    bit [31:0] status;
+                    status = captured.pop_front();
+                    count++;
+                    if (!reported && !(status[3:2] == 2'b01 && !done_seen) && !(status[3:2] == 2'b10 && busy_seen)) begin
+                        if (status[3:2] == 2'b00)
+                            gaps++;
+                        reported = 1;
+                        fail($sformatf("pass %0d: STATUS %08h at read %0d, busy %0b before, done %0b before", pass, status,
+                                       count, busy_seen, done_seen));
+                    end
+                    busy_seen |= status[2];
+                    done_seen |= status[3] && !status[2];
+                end
+                if (count > 2000) begin
+                    fail($sformatf("pass %0d: no done after %0d STATUS reads", pass, count));
+                    break;
+                end
+            end
+            reads += count;
+            lms_uncertain = 0;
+            lms_running = 0;
+        end
+        $display("STATUS polled over 32 passes: %0d reads, %0d passes with a read of neither busy nor done", reads, gaps);
+    endtask
+
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
@@ -2741,6 +2830,8 @@ module rxeq_top_tb;
                         "reset_taps": test_reset_taps();
                         "reset_packet": test_reset_packet();
                         "cfg_open": test_cfg_open();
+                        "read_cross": test_read_cross();
+                        "status_poll": test_status_poll();
                         default: fail($sformatf("unknown test %s", test_name.substr(start, i - 1)));
                     endcase
                     start = i + 1;
