@@ -53,7 +53,9 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=reset_taps"
+      "+test=reset_taps",
+      "+test=reset_packet,cfg_open",
+      "+test=status_poll,read_cross"
     ]
   },
   "spec": "doc/spec.rst",
