@@ -2,48 +2,138 @@
 rxeq release notes
 =======================
 
-After release 1.1
-=================
+Release 1.2
+===========
 
-These changes are on the main line but in no release yet. No clean
-rebuild has run with them, so every figure of release 1.1 below still
-stands for the hand-off.
+Release 1.2 is the third hand-off of ``rxeq_top``, the four-channel lidar
+receive equalizer on ASAP7 at 1.0 GHz, with its channel partition
+``rxeq_channel``, and the first that is signed off. Its design, constraints
+and flow are those of commit ``86639c2``. Every figure below comes from one
+clean rebuild of that commit, ``make signoff JOBS=8`` from a fresh clone
+with an empty build folder (runs ``ch_s`` and ``top_s``, recorded in
+*Tenth pass*), and the views from ``make handoff`` on that build. Nothing
+was pulled into the clone while it ran, no signature was edited, and the
+run was not stopped. Later commits up to the one that declares the release
+in the README change documents, run records, pictures and
+``runs/signoff.csv`` only.
+
+The RTL is frozen at commit ``956f2f5``, as in releases 1.0 and 1.1.
+
+Status
+------
+
+Release 1.2 is signed off: the sign-off command gave ``SIGNOFF PASS`` at
+both levels, in the clean rebuild and in the release runs, and every own
+check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - channel (``ch_s``)
+     - top (``top_s``)
+   * - sign-off command
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup at SS, hold at FF
+     - +22.5 ps, +6.2 ps
+     - +21.4 ps, +8.7 ps
+   * - flat timing of both levels
+     -
+     - pass: setup +21.4 ps at SS, hold +6.5 ps at FF and +22.0 ps at
+       SS, port-register skew within 19.2 ps
+   * - clock slew at every clock-tree pin
+     - pass, 49.3 ps at SS
+     - pass, 52.1 ps at SS
+   * - clock trunks on their layers
+     - pass, 0 of 86 trunk nets off M5-M6
+     - pass, 0 of 132 trunk nets off M6-M7
+   * - layout (SLVT share, utilization, channel widths)
+     - pass
+     - pass
+   * - scan shift through every chain
+     - pass
+     - pass
+   * - four-state check after reset
+     -
+     - pass
+   * - timing model check of ``make handoff``, twelve points each
+     - pass at SS and FF in both modes, worst 1.4 ps (as written, up to
+       140.6 ps optimistic)
+     - pass at SS and FF in both modes, worst 1.3 ps (as written, up to
+       403.0 ps optimistic)
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+
+Changes since release 1.1
+-------------------------
 
 * The clock tree stage spreads the trunk cells so that the trunk route's
   pin windows of two cells never meet, and a long pin's window covers only
   its far end. Cells joined by a local clock net, and a clock gate with the
-  buffer that it alone drives, move together.
+  buffer that it alone drives, move together. At the top the buffers that
+  the clock plan places keep their place.
 * The full route keeps every trunk wire of the trunk route, which is
-  encoded with the wire type FIXED before it.
-* ``clk_cfg`` enters the top on M6 at the same place on the east edge.
+  encoded with the wire type FIXED before it. ``clk_cfg`` enters the top
+  on M6 at the same place on the east edge.
+* In global routing a clock gate over 50 ps becomes an ``ICGx2``, a split
+  copy of a buffer that a clock gate drives stays beside it, the spread
+  moves cells 10 um at most, and setup is repaired in up to three more
+  rounds when the legalization of the hold buffers loses it. The top's
+  placement repair keeps 20 ps of setup.
+* Scan flops, which the flow keeps out of ``repair_timing``, get their
+  SLVT twins (same outline and pins) where a path is still short of setup
+  after the global-route repair and in the ECO's setup step. In this build
+  the ECO's step made 14 scan flops SLVT, and setup went from -11.6 to
+  +4.8 ps before the other cells' Vt swaps; the configuration link's read
+  pointer had ended every earlier top trial within 10 ps of zero.
 * The ECO's setup step makes no pin swaps, and a pin that changed nets has
   the wires of its old and new nets routed again.
-* Global routing repairs setup in up to three more rounds when the
-  legalization of the hold buffers loses it.
-* At the top, the buffers that the clock plan places keep their place in
-  the spread, a split copy of a buffer that a clock gate drives stays
-  beside it, a clock gate over 50 ps in global routing becomes an
-  ``ICGx2``, and the placement repair keeps 20 ps of setup.
 * The hand-off models are fitted over the receiver range (clock pin 0 to
-  60 ps, data pin 0 to 90 ps, 2 to 40 fF) and checked at twelve points that
-  the fit did not use; on release 1.1's databases every model of both
-  levels passes at all twelve, worst 1.8 ps. ``make handoff`` takes about
-  four times as long.
+  60 ps, data pin 0 to 90 ps, 2 to 40 fF) and checked at twelve points
+  that the fit did not use (*Hand-off timing models and the grade*,
+  section "Across the receiver range"). ``make handoff`` takes about three
+  times as long as in release 1.1.
 
-Trial builds from release 1.1's databases: the channel left none of 86
-trunk nets off M5-M6 and passed the six sign-off checks that it ran
-(placement, slack, electrical, clocks, routing, DRC) and our clock-slew
-check (run ``ch_q1``), against 22 of 87 in release 1.1. At the top,
-``top_q1`` left none of 134 trunk nets off M6-M7, against 48 of 125, and
-passed the same six sign-off checks (setup +4.1 ps, hold +5.1 ps,
-port-register skew 33.6 ps), but our clock-slew check read 64.8 ps at SS.
-With the fixes for that, ``top_q3`` passed our clock-slew check (54.1 ps)
-and left 1 of 132 off, but missed setup by 2.4 ps on the configuration
-link's read pointer. No clean rebuild ran, so every figure of release 1.1
-below still stands for the hand-off. The records are in *Clock trunks on
-layers* (sections "Trunk cells apart, trunk wires fixed", "Gates kept with
-their buffers" and "The clock plan kept in place") and *Hand-off timing
-models and the grade* (section "Across the receiver range").
+The hand-off holds the files listed under release 1.1 below.
+
+Known limitations
+-----------------
+
+* The timing models pass at the twelve check points, but their output
+  transitions are printed and not judged: up to 2.9 ps off at 40 fF. This
+  is the item in ``signoff/pending``. The clock-tree arcs are not graded.
+* The top's SDC derates every cell, the channel instances included. Timing
+  the top's netlist with the channel's graded models and that SDC counts
+  the grade twice on the channel arcs; set the channel instances' cell
+  derates to 1.0 (*rxeq integration notes*, section "Timing models").
+* The kit's SRAMs have typical timing views only and no layout. Paths
+  through an SRAM, the SRAM power, the block power and the IR drops are
+  estimates, and DRC and LVS take the SRAMs as their LEF pins.
+* The kit has no LVS deck and no antenna rules. LVS is a trace of metal and
+  vias to the cells' pins, and antennas are not checked.
+* DRC runs on the windows that the sign-off command draws, not the whole die.
+* The top carries 4,519 hold buffers (HB1xp67), so it has 27,323 cells
+  against the 18,000 of the size estimate.
+* The pin windows of the trunk route and its row-wise keep-out still allow
+  a piece off the trunk layers longer than 1 um: trials ``top_q3`` and
+  ``top_r1``, built on another tree, left one 1.02 um piece of M5 at a
+  request slot's buffer. A rebuild whose tree puts a trunk pin so can fail
+  the clock-layer check (*Clock trunks on layers*, section "Scan flops on
+  the read pointer").
+
+Rebuilding
+----------
+
+As for release 1.1 below: ``make signoff JOBS=8``, then ``make handoff
+HANDOFF_THREADS=6``. The clean rebuild took 3 hours 17 minutes, from 03:25
+to 06:41 UTC, with other runs beside it (up to 15 threads at once), so its
+stage times (*Tenth pass*) are longer than on a machine to itself: channel
+build 3,748 s, top build 5,921 s, sign-off command 531 s and 1,063 s, own
+checks 537 s. ``make handoff`` ran in its parts while the build and the
+sign-off command ran: 910 s for the channel at 3 threads, 3,605 s for the
+top at 4 threads, and 173 s for the manifest and the read-back.
 
 Release 1.1
 ===========

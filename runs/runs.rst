@@ -692,6 +692,56 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 27,216
      - 3,557.0
+   * - ``top_q3s``
+     - top
+     - ``top_q3``'s ECO setup step and final stage again with scan flops made SLVT on paths under 20 ps, on ``top_q3``'s extracted databases, 4 threads: 12 of 12 flops swapped, setup -1.4 to +18.3 ps by the step's estimate, no wire or place changed; sign-off slack, electrical, clocks pass (setup +18.3 ps at SS, hold +8.9 ps at FF, port skew 33.2 ps); own clock-slew check passes (54.1 ps at SS); clock layers 1 of 132 (``top_q3``'s wires); routing and DRC not run
+     - +18.3
+     - 0.0
+     - +8.9 (FF)
+     - 0
+     -
+     - 27,216
+     - 3,556.9
+   * - ``top_r1k``
+     - top
+     - trunk route only, from ``top_r1``'s global route, 3 threads, with pin windows at most 1 um across and the keep-out on M3 to M5 cut at every window edge in place of whole rows (114,272 keep-out shapes against 38,817): the router stood at 20% of its first pass after 17 min (``top_r1``'s whole trunk route took 27 min at 4 threads); stopped, change dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_r1``
+     - top
+     - committed flow from ``top_q3``'s tree, global routing on, 4 threads: 2 scan flops made SLVT in global routing (+8.2 to +14.8 ps), setup +2.6 ps after the hold legalization; clock layers 1 of 132 after the trunk route, the full route and in the final database (the same 1.02 um of M5 as ``top_q3``); the ECO's setup step made 4 flops SLVT and changed no wire; sign-off slack, electrical, clocks, routing pass (setup +20.6 ps, hold +9.0 ps, port skew 32.7 ps); own clock-slew check passes (54.6 ps at SS); DRC and placement not run
+     - +20.6
+     - 0.0
+     - +9.0 (FF)
+     - 0
+     -
+     - 27,204
+     - 3,555.5
+   * - ``ch_s``
+     - channel
+     - clean ``make signoff`` of ``86639c2``, release 1.2, 8 threads: SIGNOFF PASS, 28 passed (29 with the lock in the release run); figures equal to ``ch_q1``'s; clock layers 0 of 86
+     - +22.5
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 25,630
+     - 3,442.3
+   * - ``top_s``
+     - top
+     - same run: SIGNOFF PASS, 29 passed (30 with the lock in the release run); the ECO's setup step made 14 scan flops SLVT (-11.6 to +4.8 ps) and changed no wire; clock layers 0 of 132 at the trunk route, the full route and the final database; flat timing, clock slew (52.1 ps), layout, scan shift, four-state pass; ``make handoff``: every fitted model passes at its twelve points (worst 1.4 ps), every view read back
+     - +21.4
+     - 0.0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 27,323
+     - 3,560.9
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -711,6 +761,7 @@ Records:
    seventh_pass
    eighth_pass
    ninth_pass
+   tenth_pass
    clock_trunks
    model_check
    own_checks
