@@ -352,7 +352,7 @@ with both clocks running.
      - clears
      - keeps
    * - ``rst_smp_n``
-     - 32 ``clk_smp`` cycles (32 ns)
+     - 32 ``clk_smp`` cycles and 16 ``clk_cfg`` cycles, whichever is longer
      - the sample domain, which is every channel register, both coefficient
        banks and their written flags, the averager, the chains, the decoder,
        the chain masters and the LMS engine. A pass in progress is abandoned.
@@ -361,7 +361,7 @@ with both clocks running.
      - the link's committed pointers, so the packet being carried out runs
        again from its header, and the SRAM contents
    * - ``rst_cfg_n``
-     - 16 ``clk_cfg`` cycles (32 ns)
+     - 32 ``clk_smp`` cycles and 16 ``clk_cfg`` cycles, whichever is longer
      - the configuration half of the link, and then the link by request and
        acknowledge. Requests and replies in flight are dropped.
        ``cfg_ready`` and ``cfg_rsp_valid`` are 0 from the third edge.

@@ -107,8 +107,9 @@ Channel ports
 
 ``rxeq_channel`` has one clock, ``clk_smp``, and one reset, ``rst_smp_n``, which
 it synchronizes itself exactly as the top does, so both levels leave reset on
-the same edge. The command chain runs outward from the center (``cmd_in`` on
-the inner edge, ``cmd_out`` on the outer edge); the read chain runs inward.
+the same edge, or one edge apart where the pin changes close to a clock edge.
+The command chain runs outward from the center (``cmd_in`` on the inner edge,
+``cmd_out`` on the outer edge); the read chain runs inward.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +302,7 @@ bits on reads (unused bits read 0). Every register resets to 0 unless stated.
      - bits 11 to 0: tap t of the active bank
    * - 0x20
      - ``SWAP_CTRL``
-     - W
+     - W, reads 0
      - bit 0 arm, bit 1 disarm
    * - 0x21, 0x22
      - ``DESKEW_K0``, ``DESKEW_K1``
@@ -341,6 +342,10 @@ bits on reads (unused bits read 0). Every register resets to 0 unless stated.
        sign-extended from 12 bits
 
 Writes to other addresses are ignored; reads of them return 0.
+
+A write takes effect before the reply of any later ``READ``. Which valid pair
+is the first to use it, and the order in which two writes of one packet reach
+the sample stream, are free.
 
 Configuration link
 ==================
@@ -391,9 +396,9 @@ decoder carries packets out in order. A packet that breaks a rule below is
 dropped whole and sets ``packet_error``; a dropped read still returns length
 words, each 0, so that the host stays aligned.
 
-Every accepted ``READ`` gets exactly length reply words, in request order. A
-read's reply words are released to ``cfg_rsp`` all together when the read has
-been carried out.
+Every accepted ``READ`` gets exactly length reply words, in request order. No
+reply word of a read reaches ``cfg_rsp`` before the read has been carried out,
+and the words may reach it with gaps.
 
 A packet that finds the decoder idle starts a fixed number of edges after its
 last word. Take the ``clk_cfg`` edge that accepts the last word as edge 0, let
@@ -463,12 +468,16 @@ Top registers
      - ``LMS_CTRL``
      - W, R
      - bits 1 to 0 channel, 7 to 2 set, 10 to 8 shape, bit 11 arm, bits 16 to
-       12 step shift. A write starts a pass; while a pass runs, the write waits
-       for it to end.
+       12 step shift. Bits 31 to 17 are ignored and read 0. A write starts a
+       pass; while a pass runs, the write waits for it to end.
    * - 0x03
      - ``LMS_CYCLES``
      - R
-     - cycles of the last pass, from start to the end of its writeback
+     - cycles of the last completed pass, counted as in `LMS pass`_. A read
+       during a pass returns the previous pass's count.
+
+``rst_smp_n`` resets every top register but ``ID`` to 0 and sets
+``smp_reset_seen``.
 
 LMS pass
 ========

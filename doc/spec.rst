@@ -78,7 +78,8 @@ passes ``rxeq_reset_sync`` in its domain. After that it acts as a
 synchronous clear, because no ASAP7 scan flop has an asynchronous reset.
 ``scan_mode`` = 1 bypasses the synchronizers, so the tester controls reset in
 capture. The channel synchronizes ``rst_smp_n`` itself, the same way, so the
-channel and the top leave reset on the same edge.
+channel and the top leave reset on the same edge, or one edge apart where the
+pin changes close to a clock edge.
 
 Every clock gate is an ICG behind ``rxeq_clock_gate``. Its functional enable
 is the unit's enable ORed with the domain's synchronized reset, so a gated
@@ -195,15 +196,16 @@ The following points are settled here.
   shot of each run and ``REF_START`` at every shot, so a register write in
   mid-run cannot split a window or a run.
 * While ``REF_LOCK`` is 1 a completed run waits for its flip. Shot pairs in
-  that time increment ``held_shots`` (saturating at 255) and are not summed.
-  The flip happens in the first cycle after the lock clears, and the next shot
-  starts a new run. ``held_shots`` clears at the flip.
+  that time increment ``held_shots`` (saturating at 255) while the enable
+  (``REF_CTRL`` bit 4) is set, and are not summed. The flip happens in the
+  first cycle after the lock clears, and the next shot starts a new run.
+  ``held_shots`` clears at the flip.
 * Clearing the enable (``REF_CTRL`` bit 4) drops the open shot and sets the
   run count to zero. A completed run that waits for the lock still flips.
 * After reset bank 0 is readable (``STATUS`` bit 5 = 0) and bank 1
-  accumulates. The register files keep their contents over reset, so the
-  readable bank holds whatever it held before. A host or LMS pass should wait
-  for ``ref_ready``.
+  accumulates, and the averages of bank 0 use n = 0 until the first flip. The
+  register files keep their contents over reset, so the readable bank holds
+  whatever it held before. A host or LMS pass should wait for ``ref_ready``.
 
 Chains
 ------
@@ -284,13 +286,13 @@ A dropped ``READ`` of length 9 to 15 returns length words of 0, which the
 16-word response FIFO holds. Inside a legal target, top registers and channel
 registers that are not listed read 0 and ignore writes, and so do the
 read-only ones. A ``WRITE`` of several words to a channel sends one command
-per register, in order. Bits 31 to 16 of each payload word are ignored, and so
-are bits 15 to 12 and 31 to 28 of a ``TAPS`` word.
+per register, in order. Bits 31 to 16 of each channel payload word are
+ignored, and so are bits 15 to 12 and 31 to 28 of a ``TAPS`` word.
 
 A write to ``LMS_CTRL`` starts a pass. If a pass is already running, the
 decoder holds that write, and the packets behind it, until the pass ends, so
 the request FIFO can fill and ``cfg_ready`` fall. Reading ``LMS_CTRL``
-returns the last value written.
+returns the last value written since ``rst_smp_n``.
 
 Stores
 ------
@@ -471,7 +473,7 @@ Arithmetic
      - half rounds up (-0.5 gives 0), then clamp
    * - averager sum
      - 2\ :sup:`n` x 12 bits
-     - 32 bits stored, 17 used
+     - 32 bits stored, up to 27 used (n = 15)
      - exact
    * - average
      - sum >>> n
@@ -526,8 +528,10 @@ reply words not yet committed are dropped.
 The configuration side synchronizes the ``rst_smp_n`` pin itself in two
 ``clk_cfg`` flops and clears ``cfg_ready`` at the next edge. So ``cfg_ready``
 is 0 by the fourth ``clk_cfg`` edge after the pin falls. It rises again at the
-earliest three ``clk_cfg`` edges (4 ns) after the pin rises, which is after
-the sample domain runs again (3 ns at most).
+earliest three ``clk_cfg`` edges (4 ns) after the pin rises, which at the rated
+clocks is after the sample domain runs again (3 ns at most). At other ratios
+words may be taken before the sample domain runs, and they wait in the request
+FIFO.
 
 Configuration reset alone
 -------------------------
