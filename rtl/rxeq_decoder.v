@@ -96,6 +96,7 @@ module rxeq_decoder #(
     reg  [3:0]  tap_step;
     reg         store_reply_pending;
     reg  [1:0]  reads_outstanding;
+    reg         acted;
 
     reg         smp_reset_seen;
     reg         packet_error;
@@ -155,7 +156,7 @@ module rxeq_decoder #(
     assign last_in_target = target_top ? last_address[16:8] == 9'h000 :
                             target_coef ? last_address[16:11] == 6'b000010 :
                             target_shape ? last_address[16:9] == 8'b00010000 :
-                            target_channel ? last_address[16:11] == 6'b001000 :
+                            target_channel ? last_address[16:9] == {1'b0, address[15:9]} :
                             1'b0;
     assign last_register = {1'b0, address[8:1]} + {5'd0, length} - 9'd1;
 
@@ -197,16 +198,28 @@ module rxeq_decoder #(
     assign tap_command = tap_step != 4'd0 && tap_step <= LAST_TAP;
     assign tap_word_done = tap_command && (tap_index[0] || tap_step == LAST_TAP);
 
-    // LMS start
+    // A packet acts only while the link is open, and once it has acted it is
+    // carried out to its end, even through a link clear
+    wire may_act;
+
+    assign may_act = link_open || acted;
+
+    // Top register writes. A write that reaches LMS_CTRL while a pass runs
+    // waits whole, before its first word, so that the link clear is never
+    // held for a pass and its STATUS word acts after the pass has ended.
     wire lms_start_blocked;
-    wire lms_control_write;
+    wire reaches_lms_control;
     wire top_write_stall;
+    wire top_write_take;
+    wire lms_control_write;
     wire status_write;
 
     assign lms_start_blocked = lms_busy || lms_start || lms_start_delay;
-    assign top_write_stall = top_register == 8'h02 && lms_start_blocked;
-    assign lms_control_write = state == STATE_TOP_WRITE && link_open && top_register == 8'h02 && !lms_start_blocked;
-    assign status_write = state == STATE_TOP_WRITE && link_open && top_register == 8'h01;
+    assign reaches_lms_control = address[7:0] <= 8'h02 && last_address[7:0] >= 8'h02;
+    assign top_write_stall = !acted && reaches_lms_control && lms_start_blocked;
+    assign top_write_take = state == STATE_TOP_WRITE && may_act && !top_write_stall;
+    assign lms_control_write = top_write_take && top_register == 8'h02;
+    assign status_write = top_write_take && top_register == 8'h01;
 
     // Chain commands
     wire chain_accept;
@@ -225,8 +238,7 @@ module rxeq_decoder #(
 
     // Only one of our reads is in flight at a time, so replies stay in
     // order even when a packet crosses from one channel or side to the next.
-    assign chain_valid = chain_grant && (state == STATE_CHANNEL_WRITE ||
-                                         state == STATE_TAPS ||
+    assign chain_valid = chain_grant && ((may_act && (state == STATE_CHANNEL_WRITE || state == STATE_TAPS)) ||
                                          (state == STATE_READ && target_channel && !dropped &&
                                           sent_count != length && sent_count == word_count));
 
@@ -244,12 +256,12 @@ module rxeq_decoder #(
     assign chain_read_sent = chain_accept && state == STATE_READ;
 
     // Store accesses
-    assign coef_request = state == STATE_COEF_STORE ||
+    assign coef_request = (state == STATE_COEF_STORE && may_act) ||
                           (state == STATE_READ && target_coef && !dropped && sent_count != length);
     assign coef_write = state == STATE_COEF_STORE;
     assign coef_address = state == STATE_COEF_STORE ? address[10:3] : send_address[10:3];
 
-    assign shape_request = state == STATE_SHAPE_STORE ||
+    assign shape_request = (state == STATE_SHAPE_STORE && may_act) ||
                            (state == STATE_READ && target_shape && !dropped && sent_count != length);
     assign shape_write = state == STATE_SHAPE_STORE;
     assign shape_address = send_address[8:1];
@@ -295,16 +307,29 @@ module rxeq_decoder #(
 
     assign request_take = header_load ||
                           state == STATE_SKIP ||
-                          (state == STATE_TOP_WRITE && !top_write_stall) ||
+                          top_write_take ||
                           gather_load ||
                           (state == STATE_CHANNEL_WRITE && chain_accept) ||
                           (state == STATE_TAPS && chain_accept && tap_word_done);
     assign request_commit = state == STATE_COMMIT;
 
-    // A link clear waits for a channel write or tap set that has sent its
-    // first command, so that no channel is left with part of a packet
-    assign finishing = (state == STATE_TAPS && tap_step != 4'd0) ||
-                       (state == STATE_CHANNEL_WRITE && word_count != 4'd0);
+    // A link clear waits for a packet that has acted
+    wire act;
+
+    assign act = top_write_take ||
+                 ((state == STATE_CHANNEL_WRITE || state == STATE_TAPS) && chain_accept) ||
+                 (coef_write && coef_grant) ||
+                 (shape_write && shape_grant);
+
+    always @(posedge clk)
+        if (!rst_n)
+            acted <= 1'b0;
+        else if (state == STATE_COMMIT)
+            acted <= 1'b0;
+        else if (act)
+            acted <= 1'b1;
+
+    assign finishing = acted;
 
     // Replies
     wire [31:0] top_read_data;
@@ -312,7 +337,7 @@ module rxeq_decoder #(
     wire        reply_ready;
 
     assign top_read_data = top_register == 8'h00 ? 32'h5251_0000 + FIR_TAPS :
-                           top_register == 8'h01 ? {28'd0, lms_done_seen, lms_busy, packet_error, smp_reset_seen} :
+                           top_register == 8'h01 ? {28'd0, lms_done_seen || lms_done, lms_busy, packet_error, smp_reset_seen} :
                            top_register == 8'h02 ? {15'd0, lms_control} :
                            top_register == 8'h03 ? {16'd0, lms_cycles} :
                            32'd0;
@@ -380,7 +405,7 @@ module rxeq_decoder #(
                 end
 
                 STATE_TOP_WRITE: begin
-                    if (!top_write_stall) begin
+                    if (top_write_take) begin
                         word_count <= word_count + 4'd1;
                         if (last_word)
                             state <= STATE_COMMIT;
@@ -476,7 +501,7 @@ module rxeq_decoder #(
         end else begin
             if (status_write && request_word[0])
                 smp_reset_seen <= 1'b0;
-            if (state == STATE_CHECK && !packet_legal)
+            if (state == STATE_CHECK && link_open && !packet_legal)
                 packet_error <= 1'b1;
             else if (status_write && request_word[1])
                 packet_error <= 1'b0;

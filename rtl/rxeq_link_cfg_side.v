@@ -1,8 +1,8 @@
 // Configuration side of the link. It frames host words into whole packets,
 // commits each packet to the request FIFO when its last word arrives, and
-// drains committed replies onto cfg_rsp. After its own reset it asks the
-// sample side to clear, clears its own half once answered, and only then
-// opens cfg_ready again.
+// drains committed replies onto cfg_rsp. In its own reset it asks the sample
+// side to clear, clears its own half once answered, and completes the whole
+// handshake inside the reset, so that cfg_ready opens as soon as it ends.
 module rxeq_link_cfg_side (
     input  wire        clk,
     input  wire        rst_n,
@@ -30,10 +30,11 @@ module rxeq_link_cfg_side (
     input  wire        clear_acknowledge
 );
 
-    localparam LINK_REQUEST = 2'd0;
-    localparam LINK_SETTLE  = 2'd1;
-    localparam LINK_RELEASE = 2'd2;
-    localparam LINK_OPEN    = 2'd3;
+    localparam LINK_REQUEST = 3'd0;
+    localparam LINK_SETTLE  = 3'd1;
+    localparam LINK_RELEASE = 3'd2;
+    localparam LINK_HELD    = 3'd3;
+    localparam LINK_OPEN    = 3'd4;
 
     localparam OPCODE_READ = 4'h2;
 
@@ -67,50 +68,74 @@ module rxeq_link_cfg_side (
         .position(response_write_position)
     );
 
+    // FIFO pointers of this half
+    reg  [4:0] write_position;
+    reg  [4:0] write_committed;
+    reg  [4:0] read_position;
+
     // Clear handshake
-    reg  [1:0] link_state;
+    reg  [2:0] link_state;
+    reg  [2:0] link_state_next;
     reg  [1:0] settle_count;
     wire       link_clear;
     wire       link_open;
+    wire       pointers_clear;
 
     assign link_clear = link_state == LINK_SETTLE;
-    assign link_open = link_state == LINK_OPEN;
+    assign link_open = link_state == LINK_OPEN || (link_state == LINK_HELD && rst_n);
 
-    always @(posedge clk)
-        if (!rst_n) begin
-            link_state <= LINK_REQUEST;
+    // A handshake that ends inside the reset waits in LINK_HELD. Power-up can
+    // also leave the state there without a clear, so while the reset lasts
+    // any pointer of either half that is not zero starts the handshake again.
+    assign pointers_clear = write_position == 5'd0 && write_committed == 5'd0 && read_position == 5'd0 &&
+                            request_read_position == 5'd0 && response_write_position == 5'd0;
+
+    always @(*) begin
+        link_state_next = link_state;
+        case (link_state)
+            LINK_REQUEST: begin
+                if (acknowledge_seen)
+                    link_state_next = LINK_SETTLE;
+            end
+            LINK_SETTLE: begin
+                // Hold the cleared pointers for four clocks before the
+                // request drops, so the sample side's synchronizers have
+                // settled on zero before it reopens.
+                if (settle_count == 2'd3)
+                    link_state_next = LINK_RELEASE;
+            end
+            LINK_RELEASE: begin
+                if (!acknowledge_seen)
+                    link_state_next = rst_n ? LINK_OPEN : LINK_HELD;
+            end
+            LINK_HELD: begin
+                if (!rst_n && !pointers_clear)
+                    link_state_next = LINK_REQUEST;
+                else if (rst_n)
+                    link_state_next = LINK_OPEN;
+            end
+            LINK_OPEN: begin
+                if (!rst_n)
+                    link_state_next = LINK_REQUEST;
+            end
+            default: begin
+                link_state_next = LINK_REQUEST;
+            end
+        endcase
+    end
+
+    // The request is a flop of its own for the crossing, and follows the
+    // next state, so that it is consistent one edge after power-up
+    always @(posedge clk) begin
+        link_state <= link_state_next;
+        clear_request <= link_state_next == LINK_REQUEST || link_state_next == LINK_SETTLE;
+        if (link_state == LINK_SETTLE)
+            settle_count <= settle_count + 2'd1;
+        else
             settle_count <= 2'd0;
-            clear_request <= 1'b1;
-        end else begin
-            case (link_state)
-                LINK_REQUEST: begin
-                    settle_count <= 2'd0;
-                    if (acknowledge_seen)
-                        link_state <= LINK_SETTLE;
-                end
-                LINK_SETTLE: begin
-                    // Hold the cleared pointers for four clocks before the
-                    // request drops, so the sample side's synchronizers have
-                    // settled on zero before it reopens.
-                    settle_count <= settle_count + 2'd1;
-                    if (settle_count == 2'd3) begin
-                        link_state <= LINK_RELEASE;
-                        clear_request <= 1'b0;
-                    end
-                end
-                LINK_RELEASE: begin
-                    if (!acknowledge_seen)
-                        link_state <= LINK_OPEN;
-                end
-                default: begin
-                    link_state <= LINK_OPEN;
-                end
-            endcase
-        end
+    end
 
     // Request framing
-    reg  [4:0] write_position;
-    reg  [4:0] write_committed;
     reg        in_packet;
     reg  [3:0] words_left;
     wire       word_accepted;
@@ -168,7 +193,6 @@ module rxeq_link_cfg_side (
     );
 
     // Reply output
-    reg  [4:0] read_position;
     wire       response_load;
     wire       response_data_clk;
 
