@@ -39,8 +39,8 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# STA's "not found" warnings fail the stage, as do unconstrained endpoints
-# once the chains are stitched
+# STA's "not found" warnings and any error line fail the stage. Unconstrained
+# endpoints do not: the early sign-off run on the placed channel finds them.
 define check_log
 	@if grep -E 'STA-03(49|51|54|61|63|66)\]' $(1); then \
 	    echo "$(1): a constraint or query matches nothing"; exit 1; fi
