@@ -361,10 +361,12 @@ with both clocks running.
      - the link's committed pointers, so the packet being carried out runs
        again from its header, and the SRAM contents
    * - ``rst_cfg_n``
-     - 32 ``clk_smp`` cycles and 16 ``clk_cfg`` cycles, whichever is longer
+     - 64 ``clk_smp`` cycles and 32 ``clk_cfg`` cycles, whichever is longer
      - the configuration half of the link, and then the link by request and
-       acknowledge. Requests and replies in flight are dropped.
-       ``cfg_ready`` and ``cfg_rsp_valid`` are 0 from the third edge.
+       acknowledge. Requests and replies in flight are dropped, except a
+       packet that has started to act, which is carried out whole.
+       ``cfg_ready`` and ``cfg_rsp_valid`` are 0 from the third edge, and
+       ``cfg_ready`` rises again at the third edge after the pin rises.
      - the equalizer, which keeps running, and the SRAM contents
 
 The edge counts at the ports are given in *rxeq interface*, section "Resets",

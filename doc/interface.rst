@@ -463,13 +463,15 @@ Top registers
      - ``STATUS``
      - R, write 1 to clear bits 0, 1 and 3
      - bit 0 ``smp_reset_seen`` (set by ``rst_smp_n``), bit 1 ``packet_error``,
-       bit 2 ``lms_busy``, bit 3 ``lms_done``
+       bit 2 ``lms_busy``, bit 3 ``lms_done``. Done is 1 from the cycle in
+       which busy falls.
    * - 0x02
      - ``LMS_CTRL``
      - W, R
      - bits 1 to 0 channel, 7 to 2 set, 10 to 8 shape, bit 11 arm, bits 16 to
        12 step shift. Bits 31 to 17 are ignored and read 0. A write starts a
-       pass; while a pass runs, the write waits for it to end.
+       pass. While a pass runs, a ``WRITE`` that reaches ``LMS_CTRL`` waits
+       whole, before its first word, for the pass to end.
    * - 0x03
      - ``LMS_CYCLES``
      - R
@@ -516,7 +518,9 @@ Each reset pin passes a two-flop synchronizer and then clears its domain
 synchronously. With the pin falling between edges 0 and 1 of its clock, the
 domain is cleared at edge 3, and with the pin rising between edges 0 and 1, the
 domain runs again from edge 3. ``scan_mode`` = 1 bypasses the synchronizers.
-A reset must last at least 32 cycles of ``clk_smp`` and 16 of ``clk_cfg``.
+``rst_smp_n`` must last at least 32 cycles of ``clk_smp`` and 16 of
+``clk_cfg``, and ``rst_cfg_n`` at least 64 cycles of ``clk_smp`` and 32 of
+``clk_cfg``, in each case whichever is longer.
 Power-up asserts both. SRAM contents are kept over resets.
 
 ``rst_smp_n`` alone:
@@ -540,8 +544,13 @@ Power-up asserts both. SRAM contents are kept over resets.
   its pointers and requests, the sample side stops, clears its half and
   acknowledges, and then the configuration side clears its half. Requests and
   replies in flight are dropped. The equalizer keeps running.
-- ``cfg_ready`` rises only when the clear has completed, even where
-  ``rst_cfg_n`` ended earlier.
+- a packet that has acted (sent its first chain command, register write or
+  store write) before the sample side sees the request is carried out whole.
+  Every other packet is dropped, so a packet is carried out whole or not at
+  all.
+- after a reset of at least the minimum length, ``cfg_ready`` rises at edge 3
+  after the pin rises. After a shorter one it rises once the clear has
+  completed.
 
 Both together (and power-up): the sample side answers the clear request even
 while ``rst_smp_n`` is asserted, so both FIFOs are empty when the link opens.
@@ -576,6 +585,7 @@ Arbitration and ordering
      - the flip waits for the lock to clear
    * - decoder and LMS on one chain side
      - the LMS holds the side from its lock to its unlock and broadcast;
-       host accesses to that side wait
+       host accesses to that side wait. A packet behind the ``LMS_CTRL``
+       write may reach that side before the pass's lock.
    * - decoder and LMS on a store
      - the LMS wins at its own cycles; the decoder waits

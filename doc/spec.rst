@@ -290,8 +290,17 @@ per register, in order. Bits 31 to 16 of each channel payload word are
 ignored, and so are bits 15 to 12 and 31 to 28 of a ``TAPS`` word.
 
 A write to ``LMS_CTRL`` starts a pass. If a pass is already running, the
-decoder holds that write, and the packets behind it, until the pass ends, so
-the request FIFO can fill and ``cfg_ready`` fall. Reading ``LMS_CTRL``
+decoder holds a ``WRITE`` that reaches ``LMS_CTRL`` whole, before its first
+word, and the packets behind it, until the pass ends, so the request FIFO can
+fill and ``cfg_ready`` fall. A ``STATUS`` word in front of it in the same
+packet therefore acts after the running pass has ended, and a write-1-to-clear
+of ``lms_done`` there clears that pass's done.
+
+A packet acts only while the link is open. Its first action is its first
+chain command, register write or store write. Once a packet has acted, the
+decoder carries it out to its end even through a link clear (see
+`Configuration reset alone`_), so a packet is carried out whole or not at
+all. Reading ``LMS_CTRL``
 returns the last value written since ``rst_smp_n``.
 
 Stores
@@ -505,8 +514,10 @@ Resets
 ======
 
 The edge counts seen at the ports are given in *rxeq interface*, section
-Resets. Here we explain what each reset does inside and why the minimum
-lengths of 32 ``clk_smp`` cycles and 16 ``clk_cfg`` cycles are enough.
+Resets. Here we explain what each reset does inside and why its minimum
+length is enough: for ``rst_smp_n`` 32 ``clk_smp`` cycles and 16 ``clk_cfg``
+cycles, for ``rst_cfg_n`` 64 ``clk_smp`` cycles and 32 ``clk_cfg`` cycles,
+whichever is longer.
 
 Sample reset alone
 ------------------
@@ -537,25 +548,36 @@ Configuration reset alone
 -------------------------
 
 ``rst_cfg_n`` clears the configuration half and then the link by a four-phase
-handshake:
+handshake, which completes inside a reset of the minimum length:
 
 1. The configuration side, in reset, holds its pointers and raises
-   ``clear_request``, once it has seen ``clear_ack`` low.
+   ``clear_request``.
 2. The sample side sees the request and stops. The decoder finishes a packet
-   that has already issued its first command and drops the rest. Reads already
-   on a chain are absorbed when they return.
+   that has already acted (issued its first chain command, register write or
+   store write) and drops the rest. Reads already on a chain are absorbed when
+   they return.
 3. The sample side clears its half (the request FIFO's read pointers, the
-   response FIFO's write pointers) and raises ``clear_ack``.
+   response FIFO's write pointers), holds it cleared for four cycles so that
+   the configuration side's synchronizers settle, and raises ``clear_ack``.
 4. The configuration side sees the acknowledge, clears its half and its
-   framing counter, and drops ``clear_request``. The sample side sees the drop,
-   lowers ``clear_ack`` and resumes.
+   framing counter, holds them for four cycles, and drops ``clear_request``.
+   The sample side sees the drop, lowers ``clear_ack`` and resumes, and the
+   configuration side waits for ``clear_ack`` to fall.
 
 Neither half of a Gray FIFO changes while the other acts on it.
-``cfg_ready`` and ``cfg_rsp_valid`` are 0 from edge 3 and ``cfg_ready`` rises
-only after step 4 and the end of ``rst_cfg_n``. The next value of
-``clear_ack`` depends only on the synchronized request and the decoder's
-state, so the loop needs no reset from ``rst_smp_n`` and settles from any
-power-up state.
+``cfg_ready`` and ``cfg_rsp_valid`` are 0 from edge 3. A handshake that
+completes while the pin is still low waits for the reset's end, and
+``cfg_ready`` then rises at the third ``clk_cfg`` edge after the pin rises, as
+after ``rst_smp_n``. After a shorter reset it rises once the handshake has
+completed.
+
+The next value of ``clear_ack`` depends only on the synchronized request and
+the decoder's state, so the sample side's part needs no reset from
+``rst_smp_n``. The configuration side's handshake state has no reset either,
+since it must advance during the reset. Power-up can leave that state as if a
+handshake had completed, so while the reset lasts any pointer of either half
+that is not zero starts the handshake again. Both FIFOs are therefore clear
+when the link opens, from any power-up state.
 
 Both resets (power-up)
 ----------------------
@@ -600,9 +622,14 @@ reset in the middle of a transfer overlaps it. The longest item in the sample
 domain ends 12 ns after the pin falls and the configuration side needs 8 ns,
 so 32 cycles give more than twice what is needed.
 
-For ``rst_cfg_n`` steps 1 to 3 of the handshake and the clear of step 4 must
-complete within the reset, so that the link is clear when a minimum-length
-reset ends:
+For ``rst_cfg_n`` the whole handshake must complete within the reset, so
+that the link is clear and ``cfg_ready`` rises at the third edge when a
+minimum-length reset ends. The longest packet that the decoder finishes is a
+``TAPS`` packet that has sent its disarm. The other packets that can act need
+fewer cycles from their first action to their commit: a channel or top
+``WRITE`` 8, a shape-store ``WRITE`` of 8 words 10 plus one for each of its
+three later store writes that the LMS delays (one LMS access in four cycles).
+Each crossing is counted at its worst phase:
 
 .. list-table::
    :header-rows: 1
@@ -616,25 +643,40 @@ reset ends:
    * - request seen in ``clk_smp``
      - 3 ``clk_smp`` edges
      - 3 ns
-   * - decoder finishes a started ``TAPS`` packet (T + 2 commands)
-     - 14 ``clk_smp`` cycles
+   * - decoder finishes a ``TAPS`` packet that has acted (T + 1 commands
+       and the commit)
+     - T + 2 = 14 ``clk_smp`` cycles
      - 14 ns
-   * - sample half cleared, ``clear_ack`` raised
-     - 1 ``clk_smp`` cycle
-     - 1 ns
+   * - sample half cleared and held, ``clear_ack`` raised
+     - 5 ``clk_smp`` edges
+     - 5 ns
    * - acknowledge seen in ``clk_cfg``
      - 3 ``clk_cfg`` edges
      - 6 ns
-   * - configuration half cleared
-     - 1 ``clk_cfg`` cycle
-     - 2 ns
-   * - minimum length, 16 ``clk_cfg`` cycles
+   * - configuration half cleared and held, ``clear_request`` dropped
+     - 5 ``clk_cfg`` edges
+     - 10 ns
+   * - drop seen in ``clk_smp``, ``clear_ack`` lowered
+     - 4 ``clk_smp`` edges
+     - 4 ns
+   * - fall seen in ``clk_cfg``, handshake complete
+     - 4 ``clk_cfg`` edges
+     - 8 ns
+   * - release synchronizer, which runs after the pin rises
+     - less 2 ``clk_cfg`` edges
+     - -4 ns
+   * - needed
+     - 26 ``clk_smp`` and 13 ``clk_cfg`` cycles
+     - 52 ns
+   * - minimum length, 64 ``clk_smp`` cycles and 32 ``clk_cfg`` cycles,
+       whichever is longer
      -
-     - 32 ns
+     - 64 ns
 
-A second ``rst_cfg_n`` that starts while ``clear_ack`` is still high from the
-first has to wait for it to fall, up to 9 ns more. ``cfg_ready`` covers that
-case, since it rises only after the clear completes.
+The minimum length is at least twice each clock's share, so it also covers
+the sum of the two shares at any ratio of the clocks. A second ``rst_cfg_n``
+that starts before the link has opened again continues the handshake in
+progress, since nothing can have been accepted in between.
 
 Requests that meet
 ==================
