@@ -9,7 +9,8 @@ module rxeq_top_tb;
     localparam int PD_DELAY = 7;
     localparam int RING = 64;
     localparam int SMP_RESET_CYCLES = 32;
-    localparam int CFG_RESET_CYCLES = 16;
+    // rst_cfg_n lasts this many clk_cfg cycles and twice as many clk_smp cycles
+    localparam int CFG_RESET_CYCLES = 32;
     localparam int EVENT_MARGIN = 16;
     localparam int LMS_CYCLES_LIMIT = 576;
 
@@ -938,10 +939,20 @@ module rxeq_top_tb;
         rst_smp_n = 1;
     endtask
 
-    // The length counts rising clk_cfg edges with the pin low
+    // The length counts rising clk_cfg edges with the pin low, and the time
+    // low is also held to the same number of clk_cfg periods
+    realtime cfg_fall_time = 0;
+
+    always @(negedge rst_cfg_n)
+        cfg_fall_time = $realtime;
+
+    function automatic bit cfg_reset_done(int cycles);
+        return cfg_reset_edges >= cycles && $realtime - cfg_fall_time >= 2.0 * cycles * period_ns;
+    endfunction
+
     task automatic reset_cfg_body(int cycles = CFG_RESET_CYCLES);
         rst_cfg_n = 0;
-        while (cfg_reset_edges < cycles)
+        while (!cfg_reset_done(cycles))
             @(cfg_cycle);
         @(smp_cycle);
         rst_cfg_n = 1;
@@ -953,7 +964,7 @@ module rxeq_top_tb;
         rst_smp_n = 0;
         rst_cfg_n = 0;
         run(cycles);
-        while (cfg_reset_edges < CFG_RESET_CYCLES)
+        while (!cfg_reset_done(CFG_RESET_CYCLES))
             @(smp_cycle);
         rst_smp_n = 1;
         rst_cfg_n = 1;
@@ -993,7 +1004,7 @@ module rxeq_top_tb;
         rst_smp_n = 0;
         rst_cfg_n = 0;
         run(40);
-        while (cfg_reset_edges < CFG_RESET_CYCLES)
+        while (!cfg_reset_done(CFG_RESET_CYCLES))
             @(smp_cycle);
         rst_smp_n = 1;
         rst_cfg_n = 1;
