@@ -206,7 +206,8 @@ module rxeq_decoder #(
 
     // Top register writes. A write that reaches LMS_CTRL while a pass runs
     // waits whole, before its first word, so that the link clear is never
-    // held for a pass and its STATUS word acts after the pass has ended.
+    // held for a pass. It also waits out the cycle of the done pulse, so that
+    // a STATUS word in front of LMS_CTRL clears the ended pass's done.
     wire lms_start_blocked;
     wire reaches_lms_control;
     wire top_write_stall;
@@ -216,7 +217,7 @@ module rxeq_decoder #(
 
     assign lms_start_blocked = lms_busy || lms_start || lms_start_delay;
     assign reaches_lms_control = address[7:0] <= 8'h02 && last_address[7:0] >= 8'h02;
-    assign top_write_stall = !acted && reaches_lms_control && lms_start_blocked;
+    assign top_write_stall = !acted && reaches_lms_control && (lms_start_blocked || lms_done);
     assign top_write_take = state == STATE_TOP_WRITE && may_act && !top_write_stall;
     assign lms_control_write = top_write_take && top_register == 8'h02;
     assign status_write = top_write_take && top_register == 8'h01;
