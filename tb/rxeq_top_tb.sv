@@ -94,7 +94,7 @@ module rxeq_top_tb;
     end
 
     initial begin
-        #(100000.0 * period_ns);
+        #(150000.0 * period_ns);
         $display("BENCH FAIL watchdog at %0t", $time);
         $finish;
     end
@@ -2669,6 +2669,265 @@ module rxeq_top_tb;
                            opened, sample_reset ? "rst_smp_n" : "rst_cfg_n", length, sample_reset ? "clk_smp" : "clk_cfg"));
     endtask
 
+    // Packets swept against a minimum-length rst_cfg_n: a TAPS set to
+    // channel 2 without and with arm (kinds 0 and 1), a WRITE of DESKEW_K0 to
+    // REF_LOCK on channel 1 (kind 2) and a shape store WRITE of words 0x60 to
+    // 0x63 (kind 3). A packet carries up to 12 fields, and a field with mask
+    // 0 is not compared. The channel WRITE sends STATUS a 0, which clears
+    // nothing, and keeps bit 4 of REF_CTRL clear so that the averager stays off.
+    localparam int SWEEP_TAPS_CHANNEL = 2;
+    localparam int SWEEP_WRITE_CHANNEL = 1;
+    localparam int SWEEP_SHAPE_WORD = 'h60;
+
+    int    shortest_open = 3;
+    string worst_packet = "";
+    real   worst_delay = 0.0;
+
+    function automatic string sweep_name(int kind);
+        case (kind)
+            0: return "TAPS";
+            1: return "armed TAPS";
+            2: return "channel WRITE";
+            default: return "shape store WRITE";
+        endcase
+    endfunction
+
+    function automatic int sweep_fields(int kind);
+        return kind < 2 ? taps : 8;
+    endfunction
+
+    function automatic bit [31:0] sweep_mask(int kind, int i);
+        bit [31:0] masks[8] = '{'hff, 'hff, 'hfff, 'hfff, 'h3ff, 'hf, 0, 1};
+        if (i >= sweep_fields(kind))
+            return 0;
+        case (kind)
+            0, 1: return 'hfff;
+            2: return masks[i];
+            default: return 32'hffffffff;
+        endcase
+    endfunction
+
+    // The fields as the model holds them
+    function automatic void sweep_state(int kind, output bit [31:0] fields[MAX_TAPS]);
+        channel_model target;
+        target = channel[kind < 2 ? SWEEP_TAPS_CHANNEL : SWEEP_WRITE_CHANNEL];
+        for (int i = 0; i < MAX_TAPS; i++)
+            fields[i] = 0;
+        for (int i = 0; i < sweep_fields(kind); i++)
+            case (kind)
+                0, 1: fields[i] = target.shadow[i];
+                2: case (i)
+                    0, 1: fields[i] = target.deskew_k[i];
+                    2, 3: fields[i] = target.trim_offset[i - 2];
+                    4: fields[i] = target.ref_start;
+                    5: fields[i] = target.ref_ctrl;
+                    7: fields[i] = target.ref_lock;
+                    default: ;
+                endcase
+                default: fields[i] = shape_store[SWEEP_SHAPE_WORD + i / 2][32 * (i % 2) +: 32];
+            endcase
+        for (int i = 0; i < MAX_TAPS; i++)
+            fields[i] &= sweep_mask(kind, i);
+    endfunction
+
+    function automatic void sweep_store(int kind, bit [31:0] fields[MAX_TAPS]);
+        channel_model target;
+        target = channel[kind < 2 ? SWEEP_TAPS_CHANNEL : SWEEP_WRITE_CHANNEL];
+        for (int i = 0; i < sweep_fields(kind); i++)
+            case (kind)
+                0, 1: target.shadow[i] = int'(sext(fields[i], 12));
+                2: case (i)
+                    0, 1: target.deskew_k[i] = int'(sext(fields[i], 8));
+                    2, 3: target.trim_offset[i - 2] = int'(sext(fields[i], 12));
+                    4: target.ref_start = fields[i];
+                    5: target.ref_ctrl = fields[i];
+                    7: target.ref_lock = fields[i][0];
+                    default: ;
+                endcase
+                default: begin
+                    shape_store[SWEEP_SHAPE_WORD + i / 2][32 * (i % 2) +: 32] = fields[i];
+                    shape_known[SWEEP_SHAPE_WORD + i / 2] = 1;
+                end
+            endcase
+    endfunction
+
+    // Unused payload bits carry noise
+    function automatic void sweep_words(int kind, bit [31:0] fields[MAX_TAPS], output bit [31:0] words[$]);
+        words.delete();
+        case (kind)
+            0, 1: begin
+                int values[MAX_TAPS];
+                for (int j = 0; j < MAX_TAPS; j++)
+                    values[j] = fields[j];
+                words.push_back(header(OP_TAPS, (taps + 1) / 2, SWEEP_TAPS_CHANNEL | kind << 4));
+                for (int i = 0; i < (taps + 1) / 2; i++)
+                    words.push_back(requests.taps_word(values, i));
+            end
+            2: begin
+                words.push_back(header(OP_WRITE, 8, channel_address(SWEEP_WRITE_CHANNEL, ADDR_DESKEW_K0)));
+                for (int i = 0; i < 8; i++)
+                    words.push_back({16'($urandom), 16'(fields[i])});
+            end
+            default: begin
+                words.push_back(header(OP_WRITE, 8, SHAPE_BASE + 2 * SWEEP_SHAPE_WORD));
+                for (int i = 0; i < 8; i++)
+                    words.push_back(fields[i]);
+            end
+        endcase
+    endfunction
+
+    function automatic void sweep_read(int kind);
+        case (kind)
+            0, 1: for (int r = 0; r < MAX_TAPS; r += 4)
+                requests.read_channel(SWEEP_TAPS_CHANNEL, ADDR_SHADOW_TAP + r, 4, 1);
+            2: begin
+                requests.read_channel(SWEEP_WRITE_CHANNEL, ADDR_DESKEW_K0, 4, 1);
+                requests.read_channel(SWEEP_WRITE_CHANNEL, ADDR_DESKEW_K0 + 4, 4, 1);
+            end
+            default: requests.read(SHAPE_BASE + 2 * SWEEP_SHAPE_WORD, 8, 1);
+        endcase
+    endfunction
+
+    // Channel registers come back as two words each, the field in the low one
+    function automatic bit sweep_captured(int kind, output bit [31:0] fields[MAX_TAPS]);
+        int stride;
+        stride = kind == 3 ? 1 : 2;
+        for (int i = 0; i < MAX_TAPS; i++)
+            fields[i] = 0;
+        if (captured.size() != (kind < 2 ? 2 * MAX_TAPS : 8 * stride))
+            return 0;
+        for (int i = 0; i < sweep_fields(kind); i++)
+            fields[i] = captured[stride * i] & sweep_mask(kind, i);
+        return 1;
+    endfunction
+
+    // Sends a packet and drops rst_cfg_n delay_ns after the clk_cfg edge
+    // that takes its last word. The pin rises at the first falling clk_cfg
+    // edge after the given length, and opened counts the rising edges from
+    // there to cfg_ready.
+    task automatic reset_behind(bit [31:0] words[$], real delay_ns, int length, output int opened);
+        for (int i = 0; i < words.size(); i++)
+            requests.queue.push_back({1'b0, i == words.size() - 1, words[i]});
+        while (requests.queue.size())
+            @(cfg_cycle);
+
+        #(delay_ns - cfg_half_ps / 1000.0);
+        rst_cfg_n = 0;
+        while (!cfg_reset_done(length))
+            @(cfg_cycle);
+        rst_cfg_n = 1;
+
+        opened = 0;
+        while (cfg_ready !== 1'b1 && opened < 200) begin
+            @(cfg_cycle);
+            opened = cfg_release_edges;
+        end
+    endtask
+
+    function automatic void late_open(int late, string text);
+        errors++;
+        if (late <= 4)
+            $display("MISMATCH %s (%0t)", text, $time);
+    endfunction
+
+    // Every point first runs a minimum-length reset behind new values and
+    // reads them back. It then sends the values read back again behind a
+    // reset of the shortest length that has opened at edge 3 so far, and
+    // lengthens that reset until it does. The repeated packet leaves the
+    // state as it was whether it acts or not, so it needs no read back.
+    task automatic sweep_open(int kind, real step_ns);
+        int points;
+        int torn;
+        int late;
+        int carried;
+        // A tap set is shorter than 9 words but runs longer than a WRITE, so
+        // every kind gets the reset times of the longest packet
+        points = sweep_steps(9);
+        if (step_ns >= 1.0)
+            points /= 2;
+        torn = 0;
+        late = 0;
+        carried = 0;
+        for (int step = 0; step < points; step++) begin
+            bit [31:0] old_fields[MAX_TAPS];
+            bit [31:0] new_fields[MAX_TAPS];
+            bit [31:0] fields[MAX_TAPS];
+            bit [31:0] words[$];
+            real delay;
+            int opened;
+            int new_count;
+            int old_count;
+            int compared;
+            delay = sweep_delay(0) + step_ns * step;
+            sweep_state(kind, old_fields);
+            for (int i = 0; i < MAX_TAPS; i++) begin
+                new_fields[i] = 0;
+                if (i < sweep_fields(kind) && sweep_mask(kind, i))
+                    do
+                        new_fields[i] = $urandom & sweep_mask(kind, i);
+                    while (new_fields[i] == old_fields[i]);
+            end
+
+            // minimum length
+            sweep_words(kind, new_fields, words);
+            reset_behind(words, delay, CFG_RESET_CYCLES, opened);
+            if (opened != 3) begin
+                late++;
+                late_open(late, $sformatf("%s: cfg_ready rises at clk_cfg edge %0d after rst_cfg_n rose, edge 3 expected, reset %0.2f ns behind its last word",
+                                          sweep_name(kind), opened, delay));
+            end
+
+            sweep_read(kind);
+            wait_replies();
+            if (!sweep_captured(kind, fields)) begin
+                fail($sformatf("%s: %0d read back words after rst_cfg_n %0.2f ns behind its last word", sweep_name(kind),
+                               captured.size(), delay));
+                fields = old_fields;
+            end
+            captured.delete();
+            new_count = 0;
+            old_count = 0;
+            compared = 0;
+            for (int i = 0; i < sweep_fields(kind); i++)
+                if (sweep_mask(kind, i)) begin
+                    compared++;
+                    if (fields[i] == new_fields[i])
+                        new_count++;
+                    else if (fields[i] == old_fields[i])
+                        old_count++;
+                    else
+                        fail($sformatf("%s field %0d reads %0h, old %0h new %0h", sweep_name(kind), i, fields[i],
+                                       old_fields[i], new_fields[i]));
+                end
+            carried += new_count == compared;
+            if (new_count != compared && old_count != compared) begin
+                torn++;
+                torn_packet(torn, $sformatf("%s: %0d of %0d fields new after rst_cfg_n %0.2f ns behind its last word",
+                                            sweep_name(kind), new_count, compared, delay));
+            end
+            sweep_store(kind, fields);
+
+            // shortest length that still opens at edge 3
+            sweep_words(kind, fields, words);
+            if (worst_packet == "") begin
+                worst_packet = sweep_name(kind);
+                worst_delay = delay;
+            end
+            forever begin
+                reset_behind(words, delay, shortest_open, opened);
+                if (opened == 3 || shortest_open >= CFG_RESET_CYCLES)
+                    break;
+                shortest_open++;
+                worst_packet = sweep_name(kind);
+                worst_delay = delay;
+            end
+        end
+        $display("%s: %0d reset times %0.1f ns apart, %0d carried out, %0d torn, %0d late openings", sweep_name(kind),
+                 points, step_ns, carried, torn, late);
+        if (carried == 0 || carried == points)
+            fail($sformatf("%s: the reset times miss the packet's execution", sweep_name(kind)));
+    endtask
+
     task automatic test_cfg_open();
         int lengths[6] = '{0, 1, 4, 8, 16, 48};
         power_up();
@@ -2725,6 +2984,21 @@ module rxeq_top_tb;
             check_open_edge(0, CFG_RESET_CYCLES);
             settle_all();
         end
+
+        // rst_cfg_n swept over packets that the decoder finishes
+        begin
+            bit [63:0] values[$];
+            for (int i = 0; i < 4; i++)
+                values.push_back({$urandom, $urandom});
+            requests.write_shape(SWEEP_SHAPE_WORD, 4, values);
+            sync();
+        end
+        for (int kind = 0; kind < 4; kind++)
+            sweep_open(kind, kind == 0 ? 0.5 : 1.0);
+        requests.send_taps(SWEEP_TAPS_CHANNEL, 0, channel[SWEEP_TAPS_CHANNEL].shadow);
+        sync();
+        $display("rst_cfg_n margin: cfg_ready opens at edge 3 after resets down to %0d clk_cfg cycles (worst %s, %0.2f ns behind its last word), %0d cycles under the minimum of %0d",
+                 shortest_open, worst_packet, worst_delay, CFG_RESET_CYCLES - shortest_open, CFG_RESET_CYCLES);
     endtask
 
     // A READ whose last word lies in the next channel returns zeros and sets packet_error
