@@ -624,8 +624,8 @@ so 32 cycles give more than twice what is needed.
 
 For ``rst_cfg_n`` the whole handshake must complete within the reset, so
 that the link is clear and ``cfg_ready`` rises at the third edge when a
-minimum-length reset ends. The longest packet that the decoder finishes is a
-``TAPS`` packet that has sent its disarm. The other packets that can act need
+minimum-length reset ends. The longest packet that the decoder finishes is an
+armed ``TAPS`` packet that has sent its disarm. The other packets that can act need
 fewer cycles from their first action to their commit: a channel or top
 ``WRITE`` 8, a shape-store ``WRITE`` of 8 words 10 plus one for each of its
 three later store writes that the LMS delays (one LMS access in four cycles).
@@ -643,8 +643,8 @@ Each crossing is counted at its worst phase:
    * - request seen in ``clk_smp``
      - 3 ``clk_smp`` edges
      - 3 ns
-   * - decoder finishes a ``TAPS`` packet that has acted (T + 1 commands
-       and the commit)
+   * - decoder finishes an armed ``TAPS`` packet that has acted (T + 1
+       commands after the disarm, and the commit)
      - T + 2 = 14 ``clk_smp`` cycles
      - 14 ns
    * - sample half cleared and held, ``clear_ack`` raised
