@@ -106,7 +106,44 @@ proc route_changes {before step} {
     global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
     keep_trunks_on_layers
 
+    # The router can stop with DRT-1231 at a pin that kept its wires but lost
+    # its access points beside the changed cells (run top_u, the SE pin of a
+    # link storage flop next to new hold buffers). The wires of every net on
+    # that pin's cell are then taken up and routed again, up to three times.
     set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-    detailed_route -droute_end_iter $end_iteration -save_guide_updates \
-        -output_drc $reports/$step.drc.rpt -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -droute_end_iter $end_iteration -save_guide_updates \
+                -output_drc $reports/$step.drc.rpt -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
+            error $message
+        }
+        global_route -start_incremental
+        foreach {line pin_name} $pins {
+            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 66 "DRT-1231 names $pin_name, whose cell is not in the block"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            utl::info FLW 65 "DRT-1231 at $pin_name: the nets of [$inst getName] are routed again"
+        }
+        global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
+        keep_trunks_on_layers
+    }
 }

@@ -39,12 +39,11 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# STA's "not found" warnings and any error line fail the stage. Unconstrained
-# endpoints do not: the early sign-off run on the placed channel finds them.
+# STA's "not found" warnings and any error line fail the stage, but for a
+# DRT-1231 that the ECO's route handled. Unconstrained endpoints do not: the
+# early sign-off run on the placed channel finds them.
 define check_log
-	@if grep -E 'STA-03(49|51|54|61|63|66)\]' $(1); then \
-	    echo "$(1): a constraint or query matches nothing"; exit 1; fi
-	@if grep -E '^\[ERROR|^Error' $(1); then exit 1; fi
+	@bash flow/check_log.sh $(1)
 endef
 
 define level_rules
