@@ -167,5 +167,4 @@ set_case_analysis 0 [get_ports scan_en]
 place_new_cells $before
 check_placement -verbose
 
-route_changes $before eco
-write_db $results/eco_repair.odb
+route_changes $before eco $results/eco_repair.odb

@@ -42,8 +42,8 @@ proc place_new_cells {before} {
     }
 }
 
-proc route_changes {before step} {
-    global reports
+proc route_changes {before step output} {
+    global reports results
     set block [ord::get_db_block]
     set changed 0
     set repinned 0
@@ -101,49 +101,28 @@ proc route_changes {before step} {
     # Nothing to route when no cell changed its place or pin shapes
     if {$changed == 0} {
         utl::info FLW 55 "no cell changed its place or pins: every wire kept, no route"
+        write_db $output
         return
     }
     global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
     keep_trunks_on_layers
 
-    # The router can stop with DRT-1231 at a pin that kept its wires but lost
-    # its access points beside the changed cells (run top_u, the SE pin of a
-    # link storage flop next to new hold buffers). The wires of every net on
-    # that pin's cell are then taken up and routed again, up to three times.
-    set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+    # Detailed route in sessions of their own (flow/eco_detail.tcl), because
+    # the router keeps the design that it read at its first call. A session
+    # that stops at DRT-1231 leaves the next one its database with that pin's
+    # nets taken up (exit status 3); in run top_u a second call in one
+    # session routed the whole block again and lost every trunk wire.
+    write_db $results/${step}_unrouted.odb
     for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
         set failed [catch {
-            detailed_route -droute_end_iter $end_iteration -save_guide_updates \
-                -output_drc $reports/$step.drc.rpt -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
+            exec env ECO_STEP=$step ECO_OUTPUT=$output openroad -exit -no_splash flow/eco_detail.tcl >@ stdout 2>@ stderr
+        } message options]
         if {!$failed} {
             break
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
-            error $message
+        set code [lindex [dict get $options -errorcode] 2]
+        if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3 || $attempt >= 4} {
+            utl::error FLW 67 "detailed route of step $step failed in session $attempt: $message"
         }
-        global_route -start_incremental
-        foreach {line pin_name} $pins {
-            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                utl::error FLW 66 "DRT-1231 names $pin_name, whose cell is not in the block"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            utl::info FLW 65 "DRT-1231 at $pin_name: the nets of [$inst getName] are routed again"
-        }
-        global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
-        keep_trunks_on_layers
     }
 }

@@ -53,5 +53,4 @@ report_stage eco_setup
 place_new_cells $before
 check_placement -verbose
 
-route_changes $before eco_setup
-write_db $results/eco.odb
+route_changes $before eco_setup $results/eco.odb

@@ -94,7 +94,7 @@ $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route_trunks.
 	$$(signature)
 
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(call level_setup,$(1)) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
-    flow/eco_route.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
+    flow/eco_route.tcl flow/eco_detail.tcl flow/clock_trunks.tcl $(call sdc_files,$(1)) $(call view_files,$(1)) FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sig
