@@ -108,21 +108,48 @@ proc route_changes {before step output} {
     keep_trunks_on_layers
 
     # Detailed route in sessions of their own (flow/eco_detail.tcl), because
-    # the router keeps the design that it read at its first call. A session
-    # that stops at DRT-1231 leaves the next one its database with that pin's
-    # nets taken up (exit status 3); in run top_u a second call in one
-    # session routed the whole block again and lost every trunk wire.
-    write_db $results/${step}_unrouted.odb
+    # the router keeps the design that it read at its first call. After a
+    # DRT-1231 the wires of every net on the listed pins' cells are taken up
+    # here, on the design as it was before the route, and a new session
+    # routes it. In run top_u a second call in the failed session, and then
+    # a new session on the database that the failed one wrote, each routed
+    # the whole block again (7,963 and 8,192 violations in the first
+    # iteration), and the first lost every clock trunk wire.
     for {set attempt 1} {1} {incr attempt} {
+        write_db $results/${step}_unrouted.odb
+        file delete $results/${step}_no_access.txt
         set failed [catch {
             exec env ECO_STEP=$step ECO_OUTPUT=$output openroad -exit -no_splash flow/eco_detail.tcl >@ stdout 2>@ stderr
         } message options]
         if {!$failed} {
             break
         }
-        set code [lindex [dict get $options -errorcode] 2]
-        if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3 || $attempt >= 4} {
+        set status [dict get $options -errorcode]
+        if {[lindex $status 0] ne "CHILDSTATUS" || [lindex $status 2] != 3 || $attempt >= 4} {
             utl::error FLW 67 "detailed route of step $step failed in session $attempt: $message"
         }
+        set file [open $results/${step}_no_access.txt]
+        set pins [split [string trim [read $file]] \n]
+        close $file
+        global_route -start_incremental
+        foreach pin_name $pins {
+            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 66 "DRT-1231 names $pin_name, whose cell is not in the block"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            utl::info FLW 65 "DRT-1231 at $pin_name: the nets of [$inst getName] are routed again"
+        }
+        global_route -end_incremental -congestion_report_file $reports/$step.congestion.rpt
+        keep_trunks_on_layers
     }
 }
