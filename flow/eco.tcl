@@ -76,6 +76,27 @@ foreach bterm [$block getBTerms] {
 # (315 ps, trial run top_t2). The test controls are freed first, because
 # case analysis hides the slew of scan_en and of the shift paths.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Delay cells on short scan inputs
+# The hold repair below works on placement estimates, which can miss a
+# scan path that the extracted parasitics show short: in run top_u nine SI
+# pins of the link's request storage read -7.7 ps at FF after the ECO and
+# at least 12 ps on the estimates. Each SI pin under 3 ps on the extracted
+# parasitics first gets one delay cell (about 14 ps at FF) beside it.
+set delay_cell [get_lib_cells */HB1xp67_ASAP7_75t_R]
+set delayed 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 3] {
+    set pin [get_property $path endpoint]
+    if {![string match */SI [get_full_name $pin]]} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $delay_cell 0] -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_scan_delay$delayed -net_name eco_scan_delay_net$delayed
+    incr delayed
+}
+utl::info FLW 68 "$delayed scan inputs under 3 ps of hold on the extracted parasitics given a delay cell"
+
 set violators $reports/eco_repair.violators.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 set repair_nets [dict create]

@@ -34,8 +34,12 @@ define_pdn_grid -name channels -voltage_domains CORE -macro -cells rxeq_channel
 add_pdn_connect -grid channels -layers {M7 M8}
 
 # Stores: their M4 supply pins are crossed by the top's M5 straps
+# The top halo stops 0.99 um above a store, short of the next rail: the
+# VSS rail 1.008 um above the coefficient store lost every via to the M5
+# straps over the store within a 1.0 um halo, and the row on it dropped
+# 3.2% (run top_u).
 define_pdn_grid -name stores -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x64} \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {1.0 1.0 1.0 0.99}
 add_pdn_connect -grid stores -layers {M4 M5}
 
 pdngen
