@@ -86,8 +86,12 @@ module rxeq_link_cfg_side (
 
     // A handshake that ends inside the reset waits in LINK_HELD. Power-up can
     // also leave the state there without a clear, so while the reset lasts
-    // any pointer of either half that is not zero starts the handshake again.
+    // any pointer of either half that is not zero starts the handshake again:
+    // this half's own pointers, the two that it exports (their registers take
+    // no reset and walk toward the committed value), and the two that it
+    // imports, which carry the sample half's exported pointers.
     assign pointers_clear = write_position == 5'd0 && write_committed == 5'd0 && read_position == 5'd0 &&
+                            request_write_gray == 5'd0 && response_read_gray == 5'd0 &&
                             request_read_position == 5'd0 && response_write_position == 5'd0;
 
     always @(*) begin
