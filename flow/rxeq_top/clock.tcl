@@ -216,7 +216,11 @@ proc buffer_cfg_port {} {
 # ch_f). Routed nets that reach at most 70 um from their driver stayed under
 # 60 ps. A net that reaches further gets a repeater of its driver's size
 # for its loads beyond 40 um, halfway to their centroid when that is over
-# 60 um away, else at the centroid.
+# 60 um away, else at the centroid. Only the far loads on the side of the
+# farthest one go behind it: in run top_u the loads 40 um west and 82 um east
+# of clknet_1_1_0_clk_smp_regs's driver shared one repeater at their
+# centroid, beside the driver, and the eastern leaf buffer, left alone with
+# one western one after the split at global route, read 86.5 ps at SS.
 proc repeat_long_clock_nets {} {
     set block [ord::get_db_block]
     set repeated 0
@@ -226,7 +230,7 @@ proc repeat_long_clock_nets {} {
             continue
         }
         lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-        set far {}
+        set loads {}
         set farthest 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
@@ -234,13 +238,22 @@ proc repeat_long_clock_nets {} {
             }
             lassign [$iterm getAvgXY] found x y
             set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            set farthest [expr {max($farthest, $distance)}]
-            if {$distance > 40000} {
-                lappend far $iterm
+            lappend loads [list $iterm [expr {$x - $driver_x}] [expr {$y - $driver_y}] $distance]
+            if {$distance > $farthest} {
+                set farthest $distance
+                set far_dx [expr {$x - $driver_x}]
+                set far_dy [expr {$y - $driver_y}]
             }
         }
         if {$farthest <= 80000} {
             continue
+        }
+        set far {}
+        foreach load $loads {
+            lassign $load iterm dx dy distance
+            if {$distance > 40000 && double($dx) * $far_dx + double($dy) * $far_dy > 0} {
+                lappend far $iterm
+            }
         }
         lassign [centroid $far] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > 60000} {
