@@ -264,9 +264,10 @@ run writes its samples, each later shot adds to them. When the last shot's
 window closes the banks flip: the accumulating bank becomes readable, its n is
 latched for the averages, ``ref_ready`` sets, and a new run starts on the other
 bank. While ``REF_LOCK`` is 1 the flip waits; shots that arrive meanwhile are
-counted in ``held_shots`` and not summed, and the flip happens in the first
-cycle after the lock clears. A shot whose pair arrives while a window is open
-sets ``ref_overrun`` and restarts the run with itself as the first shot. With
+counted in ``held_shots`` while ``REF_CTRL`` bit 4 is set, and are not summed,
+and the flip happens in the first cycle after the lock clears. A shot whose
+pair arrives while a window is open sets ``ref_overrun`` and restarts the run
+with itself as the first shot. With
 ``REF_CTRL`` bit 4 clear nothing is summed and the run count stays at zero.
 
 The average of a sample is ``sum >>> n`` of the readable bank, a 12-bit signed

@@ -576,8 +576,11 @@ the decoder's state, so the sample side's part needs no reset from
 ``rst_smp_n``. The configuration side's handshake state has no reset either,
 since it must advance during the reset. Power-up can leave that state as if a
 handshake had completed, so while the reset lasts any pointer of either half
-that is not zero starts the handshake again. Both FIFOs are therefore clear
-when the link opens, from any power-up state.
+that is not zero starts the handshake again. That includes the Gray pointers
+that the configuration half exports, whose registers take no reset and step
+toward their committed value one position a cycle, and the sample half's
+exported pointers as the configuration half imports them. Both FIFOs are
+therefore clear when the link opens, from any power-up state.
 
 Both resets (power-up)
 ----------------------
@@ -613,7 +616,8 @@ synchronizer has passed the reset:
    * - ``cfg_ready`` low on the configuration side
      - 4 ``clk_cfg`` edges
      - 8 ns
-   * - minimum length, 32 ``clk_smp`` cycles
+   * - minimum length, 32 ``clk_smp`` cycles and 16 ``clk_cfg`` cycles,
+       whichever is longer
      -
      - 32 ns
 
