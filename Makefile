@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := rxeq_channel rxeq_top
 
-.PHONY: all cases bench xcheck proof mutants early ci signoff clean help
+.PHONY: all cases bench xcheck powerup proof mutants early ci signoff clean help
 all: rxeq_top-place
 
 help:
@@ -32,6 +32,10 @@ mutants:
 # Four-state check of control outputs after reset
 xcheck:
 	bash scripts/xcheck.sh
+
+# Configuration link from a power-up state with a stale exported pointer
+powerup:
+	sh scripts/powerup.sh
 
 # Proof that the averager never sees a shot flag without its valid flag,
 # from any start state once three edges have passed

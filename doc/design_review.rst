@@ -126,7 +126,8 @@ covers it. Bench runs are named as ``bench:run`` (top bench) and
      - high
      - The sample side answers the clear request during ``rst_smp_n``, and the
        link opens only after the clear.
-     - ``bench:reset_both``
+     - ``bench:reset_both``, and ``make powerup`` for an exported pointer
+       left off its committed value
    * - C6
      - A read replayed after a sample reset sent its first reply words twice.
      - high

@@ -33,6 +33,7 @@ signoff_step() {
 step bench_channel signoff_step bench_channel signoff run signoff/rxeq_channel.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/so_channel
 step bench_top signoff_step bench_top signoff run signoff/rxeq_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/so_top
 step xcheck make xcheck
+step powerup make powerup
 step flow_channel make ci-flow
 step early_channel signoff_step early_channel signoff run signoff/rxeq_channel.toml -j 8 --early build/rxeq_channel/global_place.odb --out build/ci/early_channel
 step synth_top make rxeq_top-synth

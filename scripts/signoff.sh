@@ -52,6 +52,7 @@ step layout make -k check-layout
 step flat_timing make -j 4 flat-timing
 step scan_shift make scan-shift
 step xcheck make xcheck
+step powerup make powerup
 
 echo "Tool runs and their wall times:"
 cat "$STAGE_TIMES"

@@ -91,7 +91,7 @@ The runs are recorded in [Runs](runs/runs.rst).
 | `rtl/` | the design, one module per file; `rtl/rxeq_defines.vh` sets `FIR_TAPS` |
 | `sim/` | behavioural models of the kit's SRAM macros (never synthesized) |
 | `model/` | the bit-exact Python reference model and the case generator |
-| `tb/` | the self-checking testbenches and the four-state check |
+| `tb/` | the self-checking testbenches and the four-state and power-up checks |
 | `tests/cases/` | case files written by `model/make_cases.py` |
 | `constraints/` | SDC by level and mode, and the generated grade |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow/flow.mk` |
@@ -130,8 +130,25 @@ make check-layout            # SLVT share, channel utilization, top-level channe
 make flat-timing             # both levels flat in sta, with port-register skew
 make scan-shift              # shift through every scan chain of the routed netlists
 make xcheck                  # four-state check of control outputs after reset
+make powerup                 # configuration link from a power-up state with stale FIFO words
 make proof                   # k-induction proof that the averager never sees a shot without valid (SBY)
 make cases                   # regenerate tests/cases from the model
 ```
+
+`make powerup` starts the top from a power-up state that the resets alone
+must clear. At time 0 the testbench holds the link's configuration half as
+after a completed clear, with every pointer of both halves at 0 except the
+exported request write pointer, which stands at position 1 against a
+committed pointer of 0. The words of both link FIFOs hold seeded random
+values and a few legal packets. Both resets last their minimum length. The
+decoder must stay idle until the host's first packet (no request word read
+or committed, no chain command, register or store write, no `packet_error`),
+`cfg_ready` must rise at the third `clk_cfg` edge after `rst_cfg_n`, and a
+`READ` of `STATUS` must return exactly 0x00000001 within the reply bound of
+*rxeq interface* (section Configuration link). It runs with `clk_cfg` at 500 MHz and at 125 MHz. With
+`rtl/rxeq_link_cfg_side.v` as of commit `e6e5e0f`, whose pointer check left
+out the exported pointers, the decoder carries out the stale words and the
+check fails. `POWERUP_CFG_SIDE=file make powerup` builds with another copy
+of that file.
 
 `build/` holds every result and is rebuilt by `make`.
