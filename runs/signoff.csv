@@ -16,16 +16,16 @@ rxeq_channel,wire_length_um,131220
 rxeq_top,bench_latency_cycles,8
 rxeq_top,bench_lms_pass_cycles,553
 rxeq_top,bench_output_samples_per_cycle,8
-rxeq_top,cell_area_um2,3560.89
+rxeq_top,cell_area_um2,3594.84
 rxeq_top,core_area_um2,46562
 rxeq_top,die_area_um2,47123.7
-rxeq_top,excepted_endpoints,5846
+rxeq_top,excepted_endpoints,5852
 rxeq_top,exceptions,12
-rxeq_top,hold_slack_ns,0.008732
+rxeq_top,hold_slack_ns,0.006652
 rxeq_top,max_delays_ns,11
 rxeq_top,period_ns,1
-rxeq_top,power_mw,121.731
-rxeq_top,setup_slack_ns,0.021375
-rxeq_top,synth_cells,19929
+rxeq_top,power_mw,121.768
+rxeq_top,setup_slack_ns,0.023072
+rxeq_top,synth_cells,19997
 rxeq_top,timed_endpoints,14532
-rxeq_top,wire_length_um,151776
+rxeq_top,wire_length_um,151435
