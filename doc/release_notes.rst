@@ -2,6 +2,72 @@
 rxeq release notes
 =======================
 
+Release 1.3
+===========
+
+Release 1.3 is the fourth hand-off of ``rxeq_top`` and ``rxeq_channel``. It
+repairs five faults of the configuration link and its decoder, found by
+tests after release 1.2, in three commits that change ``rtl/`` after the
+freeze at ``956f2f5``: ``03ca7f2``, ``deabb58`` and ``42da8a9``
+(*Eleventh pass*). Only top modules changed. The channel's layout is run
+``ch_u``, built from a fresh clone with an empty build folder, and the top
+was laid out on it as run ``top_v``, with the flow as of ``4ee2197``. That
+build was resumed in the same folder after the RTL and flow commits, as
+``make`` allows by content signatures, and is not a single clean rebuild.
+
+Changes seen at the pins:
+
+* ``rst_cfg_n`` must last at least 64 ``clk_smp`` and 32 ``clk_cfg``
+  cycles, whichever is longer (release 1.2: 32 and 16). ``cfg_ready`` rises
+  at the third ``clk_cfg`` edge after a reset of that length.
+* A packet is carried out whole or not at all across ``rst_cfg_n``.
+* A ``WRITE`` that reaches ``LMS_CTRL`` while a pass runs waits whole, with
+  the packets behind it, until the pass ends.
+* A ``READ`` that ends in another channel is dropped and sets
+  ``packet_error``.
+* ``STATUS`` bit 3 also reads the done pulse, so a poll sees busy or done in
+  every cycle of a pass's end.
+
+Status
+------
+
+The sign-off command gave ``SIGNOFF PASS`` at both levels in the release
+runs (``signoff run --release``, the locked limits compared; 29 checks for
+the channel, 30 for the top). The own checks pass but one: the clock trunk
+check fails at the top on ``clknet_leaf_2_clk_cfg``, one of 136 trunk nets,
+which leaves M6-M7 in a piece of 1.02 um on M5 where 1 um is allowed. The
+cause lies in the trunk route's pin windows, and the mend needs both
+levels laid out again (*Eleventh pass*, section "Clock trunk pieces off
+their layers"). It is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ch_u``
+     - ``top_v``
+   * - setup at SS
+     - +22.5 ps
+     - +23.1 ps
+   * - hold at FF
+     - +6.2 ps
+     - +6.7 ps (flat +6.5 ps)
+   * - cells routed
+     - 25,630
+     - 27,875
+   * - clock slew at SS
+     - 49.3 ps
+     - 56.6 ps
+   * - static IR drop (VDD)
+     - 0.61%
+     - 0.95%
+   * - hand-off models, worst at twelve points
+     - 1.4 ps
+     - 1.4 ps
+
+Open items: the trunk piece above, and the hand-off models' output
+transitions, which are printed and not judged (up to 2.9 ps off).
+
 Release 1.2
 ===========
 

@@ -742,6 +742,36 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 27,323
      - 3,560.9
+   * - ``ch_u``
+     - channel
+     - ``make signoff`` in a fresh clone, 8 threads, ``86639c2``, kept at every later commit (same netlist): SIGNOFF PASS, 28 passed (29 with the lock in the release run); figures equal to ``ch_s``'s
+     - +22.5
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 25,630
+     - 3,442.3
+   * - ``top_u``
+     - top
+     - ``deabb58`` on ``ch_u``: first ECO stopped at DRT-1231 (three ways of routing again, *Eleventh pass*), then -7.7 ps hold at FF and 3.17% VSS drop, mended by the grid halo and ECO delay cells; final: sign-off passed but ``record``, clock slew failed (86.5 ps), trunk check failed (1 of 130)
+     - +26.5
+     - 0.0
+     - +3.1 (FF)
+     - 0
+     - 0
+     -
+     - 3,561.6
+   * - ``top_v``
+     - top
+     - ``42da8a9`` on ``ch_u``, release 1.3: SIGNOFF PASS in the release run (30 passed); DRT-1231 in the ECO handled in its second session; clock slew 56.6 ps; trunk check fails (1 of 136, 1.02 um on M5); flat timing, layout, scan shift, four-state and power-up pass; ``make handoff`` passes (worst 1.4 ps)
+     - +23.1
+     - 0.0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 27,875
+     - 3,594.8
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -762,6 +792,7 @@ Records:
    eighth_pass
    ninth_pass
    tenth_pass
+   eleventh_pass
    clock_trunks
    model_check
    own_checks

@@ -10,67 +10,71 @@ an in-band 32-bit link and drives the peak detector with eight samples per
 cycle. The block is a 4:1 strip with the ADC on its south edge and the peak
 detector on its north edge.
 
-![rxeq_top after routing](runs/top_s_route.png)
+![rxeq_top after routing](runs/top_v_route.png)
 
-The picture shows the routed top of release 1.2 (run `top_s`): the four
+The picture shows the routed top of release 1.3 (run `top_v`): the four
 channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
-**Release 1.2, signed off.** Release 1.2 is commit `86639c2`, rebuilt
-once by `make signoff` from a fresh clone with an empty build folder (runs
-`ch_s` and `top_s`, [Tenth pass](runs/tenth_pass.rst)). The sign-off
-command gave `SIGNOFF PASS` at both levels, the channel with 28 checks
-passed and the top with 29, and `signoff run --release`, which also
-compares the locked limits, passed at both levels on that build (29 and 30
-checks). Every own check passes on that build: flat timing with
-port-register skew, clock slew, clock trunks on their layers, layout, scan
-shift and four-state. The clock trunks, which release 1.1 left off their
-layers (22 of 87 channel nets, 48 of 125 at the top), now stay on them at
-both levels (0 of 86, 0 of 132): the trunk cells are spread apart in the
-tree stage, the trunk wires are fixed for the full route, `clk_cfg` enters
-on M6, and the top's own clock buffers keep their place
-([Clock trunks on layers](runs/clock_trunks.rst)). The configuration
-link's read pointer, which had ended every top trial within 10 ps of zero,
-closes through the SLVT twins of its scan flops, which the flow now takes
-where setup is short. The timing models of `make handoff` carry the grade
-and are fitted over the receiver's range of transitions and loads: on this
-build every model of both levels, modes and corners passes at twelve
-points that the fit did not use, worst 1.4 ps against the 2 ps target
+**Release 1.3, signed off with one open item.** Release 1.3 is the current
+`main`. It repairs five faults of the configuration link and its decoder
+that tests found after release 1.2: a configuration reset tore a started
+`WRITE`, its clear handshake started only after the reset, a `READ` across
+channels was carried out, `STATUS` showed neither busy nor done for one
+cycle at a pass's end, and a power-up state could let the decoder carry out
+stale request words ([Eleventh pass](runs/eleventh_pass.rst)). The minimum
+length of `rst_cfg_n` is now 64 `clk_smp` and 32 `clk_cfg` cycles,
+whichever is longer. The channel's netlist is unchanged, so its layout is
+run `ch_u`; the top was laid out again as run `top_v`, in the build folder
+of `ch_u`, from its synthesis at this RTL. The sign-off command gave
+`SIGNOFF PASS` for the channel (28 checks) and passed every check at the
+top (28) but `record`, whose figures were then recorded, and
+`signoff run --release`, which also compares the locked limits, gave
+`SIGNOFF PASS` at both levels on that build (29 and 30 checks). Of the own checks, flat
+timing with port-register skew, clock slew (worst 56.6 ps at SS), layout,
+scan shift, four-state and power-up pass. The clock trunk check fails at
+the top on one of 136 trunk nets: `clknet_leaf_2_clk_cfg` leaves M6-M7 in
+a piece of 1.02 um on M5, against the 1 um that the specification allows
+for a pin access. The trunk route had opened M5 there for the output pin
+of the neighbouring clock gate, and the router used that window for this
+net. This item stays open. The timing models of `make handoff` carry the
+grade and are fitted over the receiver's range of transitions and loads
 ([Hand-off timing models and the grade](runs/model_check.rst)); output
-transitions are printed and not judged (up to 2.9 ps off), the one item
-in `signoff/pending`. The release, its hand-off views and its open items
-are described in [rxeq release notes](doc/release_notes.rst), and the
+transitions are printed and not judged, the one item in
+`signoff/pending`. The release, its hand-off views and its open items are
+described in [rxeq release notes](doc/release_notes.rst), and the
 integration notes in [rxeq integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from runs `ch_s` and `top_s`, the clean rebuild of
-commit `86639c2` that is release 1.2.
+Every figure comes from runs `ch_u` and `top_v`, release 1.3: the
+channel's layout of the unchanged channel netlist and the top laid out on
+it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +22.5 ps; top +21.4 ps; flat timing +21.4 ps | `ch_s`, `top_s` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +6.2 ps; top +8.7 ps; flat timing +6.5 ps in both modes (+22.0 ps at SS) | `ch_s`, `top_s` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_s` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -19.2 ps) and at FF (worst +14.6 ps) | `top_s`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +22.5 ps; top +23.1 ps; flat timing +23.1 ps | `ch_u`, `top_v` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +6.2 ps; top +6.7 ps; flat timing +6.5 ps in both modes (+22.0 ps at SS) | `ch_u`, `top_v` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_v` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -20.2 ps) and at FF (worst +14.8 ps) | `top_v`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,630 routed, 23,160 synthesized | `ch_s` |
-| cells at the top | about 18,000 | 27,323 routed (4,519 of them hold buffers), 19,929 synthesized | `top_s` |
-| channel utilization | 52% | 51.2% placed, 54.1% routed | `ch_s` |
-| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_s`, `top_s` |
-| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_s` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.7% | `ch_s`, `top_s` |
-| max transition, data | 90 ps | met at both levels, every corner (worst 88.8 ps channel, 88.8 ps top) | `ch_s`, `top_s` |
-| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.3 ps, top worst 52.1 ps at SS | `ch_s`, `top_s` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | every trunk net on its layers: channel 0 of 86 off, top 0 of 132 off (release 1.1: 22 of 87 and 48 of 125) | `ch_s`, `top_s` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_s`, `top_s` |
-| block power at TT | | 121.7 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_s` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_s`, `top_s` |
-| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | every fitted model of both levels, modes and corners passes at twelve points of the receiver range that the fit did not use: worst 1.4 ps (channel), 1.3 ps (top); as written, before the fit, up to 403.0 ps optimistic; output transitions up to 2.9 ps off, printed and not judged | `make handoff` on `ch_s`, `top_s` |
+| cells per partition | about 26,000 | 25,630 routed, 23,160 synthesized | `ch_u` |
+| cells at the top | about 18,000 | 27,875 routed, 19,997 synthesized | `top_v` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed (cells and macros over the core, `make check-layout`) | `ch_u` |
+| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_u`, `top_v` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_v` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_u`, `top_v` |
+| max transition, data | 90 ps | met at both levels, every corner (worst 88.8 ps channel, 87.1 ps top) | `ch_u`, `top_v` |
+| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.3 ps, top worst 56.6 ps at SS | `ch_u`, `top_v` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 0 of 86 off; **top 1 of 136 off** (`clknet_leaf_2_clk_cfg`, 1.02 um in one piece on M5, 1 um allowed), open | `ch_u`, `top_v` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_u`, `top_v` |
+| block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_v` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_u`, `top_v` |
+| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | every fitted model of both levels, modes and corners passes at twelve points of the receiver range that the fit did not use: worst 1.4 ps at both levels; as written, before the fit, up to 390.1 ps optimistic; output transitions up to 2.9 ps off, printed and not judged; every view read back | `make handoff` on `ch_u`, `top_v` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
@@ -78,9 +82,12 @@ typical-only RAM models on paths through a RAM, so those are estimates. The
 top is timed by the channel's Liberty views; `make flat-timing` times both
 levels flat.
 
-RTL freeze is declared at commit `956f2f5`, the last commit that changes
-`rtl/`. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze is declared at commit `956f2f5`. Three later commits change
+`rtl/`, each for a failing test: `03ca7f2` and `deabb58` (the configuration
+reset, the `LMS_CTRL` hold, the cross-channel `READ` and `STATUS`) and
+`42da8a9` (the power-up pointer check), described in
+[Eleventh pass](runs/eleventh_pass.rst). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 The runs are recorded in [Runs](runs/runs.rst).
 
