@@ -558,6 +558,72 @@ proc route_trunks_first {} {
     }
 }
 
+# Trunk nets with wire below the trunk layers away from their own pins
+# A trunk net may jog on the layer below its trunk layers in the window of
+# another net's pin, since every window is open to every trunk net. Such a
+# jog is within the clock-layer check's limit only while it stays under
+# 1 um, so the trunk route names these nets.
+proc trunk_nets_away_from_pins {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set lowest [tcl::mathfunc::min {*}[lmap name [trunk_layer_names] {[$tech findLayer $name] getRoutingLevel}]]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {$dbu / 2}]
+    set first_row [[lindex [$block getRows] 0] getBBox]
+    set origin [$first_row yMin]
+    set row_height [$first_row dy]
+    set decoder [odb::dbWireDecoder]
+    set away {}
+    foreach net [clock_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+
+        # Each pin grown by its window's margin and widened to row bands
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set y0 [expr {$origin + int(floor(([$box yMin] - $margin - $origin) / double($row_height))) * $row_height}]
+            set y1 [expr {$origin + int(ceil(([$box yMax] + $margin - $origin) / double($row_height))) * $row_height}]
+            lappend boxes [list [expr {[$box xMin] - $margin}] $y0 [expr {[$box xMax] + $margin}] $y1]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+                }
+            }
+        }
+
+        # Every point of its wire below the trunk layers
+        set outside 0
+        set level 0
+        $decoder begin $wire
+        while {!$outside && [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                    $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+                set level [[$decoder getLayer] getRoutingLevel]
+            } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT] && $level < $lowest} {
+                lassign [$decoder getPoint] x y
+                set outside 1
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set outside 0
+                        break
+                    }
+                }
+            }
+        }
+        if {$outside} {
+            lappend away $net
+        }
+    }
+    return $away
+}
+
 # Trunk wires fixed for the full route
 # In a session of its own the full route moved trunk wires that the trunk
 # route had put on their layers, because it rips up every net in a

@@ -4,4 +4,6 @@ source flow/clock_trunks.tcl
 read_db $results/grt.odb
 set_layers
 route_trunks_first
+set away [trunk_nets_away_from_pins]
+utl::info FLW 69 "[llength $away] trunk nets with wire below [join [trunk_layer_names] -] away from their own pins: [join [lmap net $away {$net getName}]]"
 write_db $results/route_trunks.odb
