@@ -401,17 +401,21 @@ proc trunk_pin_window {iterm trunk_names} {
 # then keeps their wires. The keep-out stays a rail's spacing clear of the
 # M2 rails and clear of straps and macros, since overlapping fixed shapes
 # made the router crawl.
-proc route_trunks_first {} {
+proc route_trunks_first {{trunks ""} {report route_trunks}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
-    set trunks [clock_trunk_nets]
+    set all_trunks [clock_trunk_nets]
+    if {$trunks eq ""} {
+        set trunks $all_trunks
+    }
     set lowest [tcl::mathfunc::min {*}[lmap name [trunk_layer_names] {[$tech findLayer $name] getRoutingLevel}]]
 
     # Other nets' guides set aside
-    set trunk_names [lmap net $trunks {$net getName}]
+    set trunk_names [lmap net $all_trunks {$net getName}]
+    set routed_names [lmap net $trunks {$net getName}]
     set saved {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getName] in $trunk_names || ![llength [$net getGuides]]} {
+        if {[$net isSpecial] || [$net getName] in $routed_names || ![llength [$net getGuides]]} {
             continue
         }
         dict set saved [$net getName] [lmap guide [$net getGuides] {
@@ -546,7 +550,7 @@ proc route_trunks_first {} {
 
     # A few stubborn violations can stay beside the keep-out. The full route
     # clears them, so this route stops earlier.
-    detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::reports/route_trunks.drc.rpt
+    detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::reports/$report.drc.rpt
 
     odb::dbNet_destroy $keepout
     dict for {name guides} $saved {
@@ -624,6 +628,69 @@ proc trunk_nets_away_from_pins {} {
     return $away
 }
 
+# Longest piece of a net's wire below the trunk layers, in um
+proc longest_piece_below {net} {
+    set tech [[ord::get_db] getTech]
+    set lowest [tcl::mathfunc::min {*}[lmap name [trunk_layer_names] {[$tech findLayer $name] getRoutingLevel}]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set level 0
+    set last ""
+    set longest 0
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set level [[$decoder getLayer] getRoutingLevel]
+            set last ""
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set level [[$decoder getLayer] getRoutingLevel]
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [$decoder getPoint]
+            if {$last ne "" && $level < $lowest} {
+                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                set longest [expr {max($longest, $length)}]
+            }
+            set last $point
+        }
+    }
+    return [expr {$longest / double($dbu)}]
+}
+
+# Trunk nets with a long piece routed again, alone with their own windows
+# A jog in another net's window can be as long as that window, up to about
+# 1.6 um. Each net with a piece of 0.8 um or more below its trunk layers is
+# therefore routed again in a session of its own, with every other trunk
+# wire held and only its own pins' windows open.
+proc route_long_pieces_again {} {
+    set long {}
+    foreach net [clock_trunk_nets] {
+        if {[$net getWire] ne "NULL" && [longest_piece_below $net] >= 0.8} {
+            lappend long $net
+        }
+    }
+    utl::info FLW 70 "[llength $long] trunk nets with a piece of 0.8 um or more below [join [trunk_layer_names] -]: [join [lmap net $long {format {%s (%.2f um)} [$net getName] [longest_piece_below $net]}]]"
+    if {![llength $long]} {
+        return 0
+    }
+    set markers ""
+    foreach report [glob -nocomplain $::reports/route_trunks*.drc.rpt] {
+        set channel [open $report]
+        append markers [read $channel]
+        close $channel
+    }
+    foreach net [clock_trunk_nets] {
+        set wire [$net getWire]
+        if {$net in $long} {
+            odb::dbWire_destroy $wire
+        } elseif {$wire ne "NULL" && [string first [$net getName] $markers] < 0} {
+            set_wire_type $wire FIXED
+        }
+    }
+    route_trunks_first $long route_trunks_again
+    utl::info FLW 71 "Routed again: [join [lmap net $long {format {%s (%.2f um)} [$net getName] [longest_piece_below $net]}]]"
+    return 1
+}
+
 # Trunk wires fixed for the full route
 # In a session of its own the full route moved trunk wires that the trunk
 # route had put on their layers, because it rips up every net in a
@@ -632,11 +699,10 @@ proc trunk_nets_away_from_pins {} {
 # FIXED, shape for shape. A net that the trunk route left in a violation
 # stays with the router.
 proc fix_trunk_wires {} {
-    set report $::reports/route_trunks.drc.rpt
     set markers ""
-    if {[file exists $report]} {
+    foreach report [glob -nocomplain $::reports/route_trunks*.drc.rpt] {
         set channel [open $report]
-        set markers [read $channel]
+        append markers [read $channel]
         close $channel
     }
     set fixed 0

@@ -90,7 +90,8 @@ $(BUILD)/$(1)/grt.sig: $(BUILD)/$(1)/cts.odb $(call level_setup,$(1)) flow/grt.t
     $(call view_files,$(1)) FORCE
 	$$(signature)
 
-$(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route_trunks.tcl flow/route.tcl flow/clock_trunks.tcl FORCE
+$(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/grt.odb flow/setup.tcl flow/route_trunks.tcl flow/route_trunks_again.tcl flow/route.tcl \
+    flow/clock_trunks.tcl FORCE
 	$$(signature)
 
 $(BUILD)/$(1)/eco.sig: $(BUILD)/$(1)/route.odb $(call level_setup,$(1)) flow/eco_extract.tcl flow/eco.tcl flow/eco_setup.tcl \
@@ -131,6 +132,9 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route_trunks.tcl > $(BUILD)/$(1)/logs/route_trunks.log 2>&1 \
 	    || (tail -20 $(BUILD)/$(1)/logs/route_trunks.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/route_trunks.log)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route_trunks_again.tcl > $(BUILD)/$(1)/logs/route_trunks_again.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/route_trunks_again.log; exit 1)
+	$$(call check_log,$(BUILD)/$(1)/logs/route_trunks_again.log)
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route.tcl > $(BUILD)/$(1)/logs/route.log 2>&1 \
 	    || (tail -20 $(BUILD)/$(1)/logs/route.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/route.log)
