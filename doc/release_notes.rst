@@ -2,6 +2,80 @@
 rxeq release notes
 =======================
 
+Release 1.4
+===========
+
+Release 1.4 is the fifth hand-off of ``rxeq_top`` and ``rxeq_channel``,
+and it is signed off. Its RTL is that of release 1.3. Its flow differs in
+the trunk route alone: every clock trunk net with a piece of 0.8 um or more
+below its trunk layers is routed again in a session of its own, alone,
+with the other trunk wires held and only its own pins' windows open
+(*Twelfth pass*). Every figure below comes from one clean rebuild of commit
+``20d088c``, ``make signoff JOBS=12`` from a fresh clone with an empty
+build folder (runs ``ch_w`` and ``top_x``), and the views from ``make
+handoff`` on that build. Nothing was pulled into the clone while it ran and
+no signature was edited. Later commits change documents, run records and
+pictures only.
+
+Nothing changes at the pins. The channel's layout is the same as release
+1.3's to the byte. At the top two clock trunk nets are wired differently
+(``clknet_leaf_2_clk_cfg`` and ``clknet_0_u_decoder.gather_word[7].gated_clk``),
+with the changes that the detailed route and the ECO then made.
+
+Status
+------
+
+The sign-off command gave ``SIGNOFF PASS`` at both levels in the clean
+rebuild, with the locked limits compared (29 checks for the channel, 30
+for the top), and every own check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ch_w``
+     - ``top_x``
+   * - setup at SS
+     - +22.5 ps
+     - +22.0 ps (flat +22.0 ps)
+   * - hold at FF
+     - +6.2 ps
+     - +6.6 ps (flat +6.5 ps)
+   * - cells routed
+     - 25,630
+     - 27,875
+   * - clock slew at SS
+     - 49.3 ps
+     - 56.6 ps
+   * - clock trunk nets off their layers
+     - 0 of 86
+     - 0 of 136
+   * - longest trunk piece below the trunk layers
+     - 0.53 um
+     - 0.72 um
+   * - static IR drop (VDD)
+     - 0.61%
+     - 0.95%
+
+Known limitations
+-----------------
+
+* A trunk net can still jog below its trunk layers in another net's pin
+  window, in pieces under 0.8 um. The trunk route lists such nets
+  (FLW-0069): 27 of 136 at the top and 6 of 86 in the channel.
+* The timing models' output transitions are printed and not judged, the
+  one item in ``signoff/pending``.
+* The limitations of release 1.2 on the SRAM views, LVS, antennas, DRC
+  windows, the double grade on channel arcs and the hold buffers still
+  apply.
+
+Rebuilding
+----------
+
+``make signoff JOBS=12``, then ``make handoff``. The clean rebuild took
+from 02:33 to 04:14 UTC: channel build 1,617 s, top build 2,937 s,
+sign-off command 292 s and 682 s, own checks 415 s.
+
 Release 1.3
 ===========
 

@@ -772,6 +772,106 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 0
      - 27,875
      - 3,594.8
+   * - ``top_v_t1``
+     - top
+     - trunk route only, from ``top_v``'s trunk route, 8 threads: the nets that FLW-0069 names (27) routed again with only their own windows open and the other trunk wires FIXED, three passes (27, 13, 8, then 5 left); clock-layer check fails 4 nets, worst 31.82 um on M4; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_v_t2``
+     - top
+     - trunk route only, from ``top_v``'s global route, 8 threads, with M5 windows 0.15 um beside the pin and within its own rows: 1,658, 901, 832 and 705 violations in the first four iterations (516 M5 shorts into the keep-out); stopped, dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_u_t2``
+     - channel
+     - as ``top_v_t2`` on ``ch_u``'s global route (M4 windows), 6 threads: 934, 743 and 744 violations; stopped, dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_v_t3``
+     - top
+     - as ``top_v_t2`` with M5 windows a quarter micron from the pin along the layer and half a micron across: 774, 105, 68, 54, 54 violations, then the stubborn-tiles iteration reached 33 GB and the kernel's out-of-memory killer ended it; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_u_t3``
+     - channel
+     - as ``top_v_t3`` on ``ch_u``'s global route: 147 to 31 violations after five iterations; stopped, dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_v``
+     - channel
+     - ``make signoff JOBS=12`` in a fresh clone, ``11a6a00`` (release 1.3 with the FLW-0069 report): DEF equal to ``ch_u``'s to the byte; SIGNOFF PASS, 29 passed
+     - +22.5
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 25,630
+     - 3,442.3
+   * - ``top_w``
+     - top
+     - same build on ``ch_v``: SIGNOFF PASS, 30 passed, sign-off figures equal to ``top_v``'s (record 18 of 18); own checks pass but the trunk check (``clknet_leaf_2_clk_cfg``, 1.02 um on M5, as ``top_v``); FLW-0069 names 27 of 136 trunk nets; superseded by ``top_x``
+     - +23.1
+     - 0.0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 27,875
+     - 3,594.8
+   * - ``top_w_t4``
+     - top
+     - trunk route only, from ``top_w``'s trunk route, 3 threads: the two nets with a piece of 0.8 um or more routed again alone with their own windows and the other trunk wires FIXED: 0 violations after the third iteration, pieces 1.02 to 0.52 um and 0.90 to 0.37 um, clock-layer check passes; taken into the flow (``20d088c``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_w``
+     - channel
+     - ``make signoff JOBS=12`` in a fresh clone, ``20d088c``, release 1.4: DEF equal to ``ch_u``'s; no trunk net routed again; SIGNOFF PASS, 29 passed (lock compared); trunk check 0 of 86, longest piece 0.53 um
+     - +22.5
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 25,630
+     - 3,442.3
+   * - ``top_x``
+     - top
+     - same build on ``ch_w``, release 1.4: the trunk route's second session routed 2 nets again (1.02 to 0.52 um, 0.90 to 0.37 um); DRT-1231 in the ECO handled in its second session; SIGNOFF PASS, 30 passed (lock compared); every own check passes: trunk check 0 of 136 (longest piece 0.72 um), clock slew 56.6 ps, flat timing, layout, scan shift, four-state, power-up
+     - +22.0
+     - 0.0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 27,875
+     - 3,594.9
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
@@ -793,6 +893,7 @@ Records:
    ninth_pass
    tenth_pass
    eleventh_pass
+   twelfth_pass
    clock_trunks
    model_check
    own_checks

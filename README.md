@@ -10,70 +10,58 @@ an in-band 32-bit link and drives the peak detector with eight samples per
 cycle. The block is a 4:1 strip with the ADC on its south edge and the peak
 detector on its north edge.
 
-![rxeq_top after routing](runs/top_v_route.png)
+![rxeq_top after routing](runs/top_x_route.png)
 
-The picture shows the routed top of release 1.3 (run `top_v`): the four
+The picture shows the routed top of release 1.4 (run `top_x`): the four
 channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
-**Release 1.3, signed off with one open item.** Release 1.3 is the current
-`main`. It repairs five faults of the configuration link and its decoder
-that tests found after release 1.2: a configuration reset tore a started
-`WRITE`, its clear handshake started only after the reset, a `READ` across
-channels was carried out, `STATUS` showed neither busy nor done for one
-cycle at a pass's end, and a power-up state could let the decoder carry out
-stale request words ([Eleventh pass](runs/eleventh_pass.rst)). The minimum
-length of `rst_cfg_n` is now 64 `clk_smp` and 32 `clk_cfg` cycles,
-whichever is longer. The channel's netlist is unchanged, so its layout is
-run `ch_u`; the top was laid out again as run `top_v`, in the build folder
-of `ch_u`, from its synthesis at this RTL. The sign-off command gave
-`SIGNOFF PASS` for the channel (28 checks) and passed every check at the
-top (28) but `record`, whose figures were then recorded, and
-`signoff run --release`, which also compares the locked limits, gave
-`SIGNOFF PASS` at both levels on that build (29 and 30 checks). Of the own checks, flat
-timing with port-register skew, clock slew (worst 56.6 ps at SS), layout,
-scan shift, four-state and power-up pass. The clock trunk check fails at
-the top on one of 136 trunk nets: `clknet_leaf_2_clk_cfg` leaves M6-M7 in
-a piece of 1.02 um on M5, against the 1 um that the specification allows
-for a pin access. The trunk route had opened M5 there for the output pin
-of the neighbouring clock gate, and the router used that window for this
-net. This item stays open. The timing models of `make handoff` carry the
+**Release 1.4 is signed off.** It is one clean rebuild of commit
+`20d088c`, `make signoff JOBS=12` from a fresh clone with an empty build
+folder (runs `ch_w` and `top_x`, [Twelfth pass](runs/twelfth_pass.rst)).
+The sign-off command gave `SIGNOFF PASS` at both levels (29 checks for the
+channel, 30 for the top, the locked limits compared), and every own check
+passes, the clock trunk check included. The trunk route now routes again,
+alone and with only its own pins' windows open, every trunk net that has a
+piece of 0.8 um or more below its trunk layers. Shorter jogs of trunk
+nets in other nets' pin windows remain, and the trunk route lists them
+(27 of 136 nets at the top, 6 of 86 in the channel, each under 1 um). The
+RTL is that of release 1.3. The timing models of `make handoff` carry the
 grade and are fitted over the receiver's range of transitions and loads
-([Hand-off timing models and the grade](runs/model_check.rst)); output
-transitions are printed and not judged, the one item in
-`signoff/pending`. The release, its hand-off views and its open items are
+([Hand-off timing models and the grade](runs/model_check.rst)). Their
+output transitions are printed and not judged, the one item in
+`signoff/pending`. The release, its hand-off views and its limitations are
 described in [rxeq release notes](doc/release_notes.rst), and the
 integration notes in [rxeq integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from runs `ch_u` and `top_v`, release 1.3: the
-channel's layout of the unchanged channel netlist and the top laid out on
-it.
+Every figure comes from runs `ch_w` and `top_x`, the clean rebuild of
+release 1.4.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +22.5 ps; top +23.1 ps; flat timing +23.1 ps | `ch_u`, `top_v` |
-| clk_smp hold at FF | uncertainty 8 ps | channel +6.2 ps; top +6.7 ps; flat timing +6.5 ps in both modes (+22.0 ps at SS) | `ch_u`, `top_v` |
-| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_v` |
-| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -20.2 ps) and at FF (worst +14.8 ps) | `top_v`, `make flat-timing` |
+| clk_smp setup at SS | 1.0 GHz, uncertainty 30 ps | channel +22.5 ps; top +22.0 ps; flat timing +22.0 ps | `ch_w`, `top_x` |
+| clk_smp hold at FF | uncertainty 8 ps | channel +6.2 ps; top +6.6 ps; flat timing +6.5 ps in both modes (+22.0 ps at SS) | `ch_w`, `top_x` |
+| clk_cfg | 500 MHz, setup uncertainty 60 ps | met (top sign-off, all corners) | `top_x` |
+| port-register skew (flat) | 30 ps of the mean clock arrival | 0 of 232 over at SS (worst -20.2 ps) and at FF (worst +14.8 ps) | `top_x`, `make flat-timing` |
 | ADC port to output port | at most 9 cycles, fixed | 8 cycles on every pair | top bench, `workload` |
 | output samples per cycle | 8 | 8 | top bench, `workload` |
 | channel samples per cycle | 2 | 2 | channel bench, `stream` |
 | LMS pass | about 512 cycles, at most 576 | 553 cycles | top bench, `workload` |
-| cells per partition | about 26,000 | 25,630 routed, 23,160 synthesized | `ch_u` |
-| cells at the top | about 18,000 | 27,875 routed, 19,997 synthesized | `top_v` |
-| channel utilization | 52% | 51.2% placed, 54.1% routed (cells and macros over the core, `make check-layout`) | `ch_u` |
-| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_u`, `top_v` |
-| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_v` |
-| SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_u`, `top_v` |
-| max transition, data | 90 ps | met at both levels, every corner (worst 88.8 ps channel, 87.1 ps top) | `ch_u`, `top_v` |
-| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.3 ps, top worst 56.6 ps at SS | `ch_u`, `top_v` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 0 of 86 off; **top 1 of 136 off** (`clknet_leaf_2_clk_cfg`, 1.02 um in one piece on M5, 1 um allowed), open | `ch_u`, `top_v` |
-| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_u`, `top_v` |
-| block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_v` |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_u`, `top_v` |
+| cells per partition | about 26,000 | 25,630 routed, 23,160 synthesized | `ch_w` |
+| cells at the top | about 18,000 | 27,875 routed, 19,997 synthesized | `top_x` |
+| channel utilization | 52% | 51.2% placed, 54.1% routed (cells and macros over the core, `make check-layout`) | `ch_w` |
+| outline | channel at most 7,600 um2, top at most 47,124 um2 (frozen) | 7,599.8 and 47,123.7 um2 | `ch_w`, `top_x` |
+| plain top-level channels | at most 12 um wide | 5.59 to 6.05 um | `top_x` |
+| SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_w`, `top_x` |
+| max transition, data | 90 ps | met at both levels, every corner (worst 88.8 ps channel, 87.1 ps top) | `ch_w`, `top_x` |
+| max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.3 ps, top worst 56.6 ps at SS | `ch_w`, `top_x` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 0 of 86 off, top 0 of 136 off (longest piece below the trunk layers 0.53 um in the channel, 0.72 um at the top, 1 um allowed) | `ch_w`, `top_x` |
+| static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_w`, `top_x` |
+| block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_x` |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_w`, `top_x` |
 | hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | every fitted model of both levels, modes and corners passes at twelve points of the receiver range that the fit did not use: worst 1.4 ps at both levels; as written, before the fit, up to 390.1 ps optimistic; output transitions up to 2.9 ps off, printed and not judged; every view read back | `make handoff` on `ch_u`, `top_v` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
@@ -152,10 +140,8 @@ decoder must stay idle until the host's first packet (no request word read
 or committed, no chain command, register or store write, no `packet_error`),
 `cfg_ready` must rise at the third `clk_cfg` edge after `rst_cfg_n`, and a
 `READ` of `STATUS` must return exactly 0x00000001 within the reply bound of
-*rxeq interface* (section Configuration link). It runs with `clk_cfg` at 500 MHz and at 125 MHz. With
-`rtl/rxeq_link_cfg_side.v` as of commit `e6e5e0f`, whose pointer check left
-out the exported pointers, the decoder carries out the stale words and the
-check fails. `POWERUP_CFG_SIDE=file make powerup` builds with another copy
-of that file.
+*rxeq interface* (section Configuration link). It runs with `clk_cfg` at 500 MHz and at 125 MHz.
+`POWERUP_CFG_SIDE=file make powerup` builds with another copy of
+`rtl/rxeq_link_cfg_side.v`.
 
 `build/` holds every result and is rebuilt by `make`.
