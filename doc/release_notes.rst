@@ -26,8 +26,9 @@ Status
 ------
 
 The sign-off command gave ``SIGNOFF PASS`` at both levels in the clean
-rebuild, with the locked limits compared (29 checks for the channel, 30
-for the top), and every own check passes.
+rebuild and in the release runs (``signoff run --release``), with the
+locked limits compared (29 checks for the channel, 30 for the top), and
+every own check passes.
 
 .. list-table::
    :header-rows: 1

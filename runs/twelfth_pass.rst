@@ -136,6 +136,12 @@ scan flops SLVT (13.9 to 19.6 ps).
     SIGNOFF PASS rxeq_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The release runs (``signoff run --release`` at 5 threads a level, in the
+same clone, with their own output folders) gave the same verdicts::
+
+    SIGNOFF PASS rxeq_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Results
 -------
 
