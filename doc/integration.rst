@@ -11,13 +11,16 @@ later. It is configured over a 32-bit valid/ready link on its east edge. The
 behaviour at the pins is given in *rxeq interface* and the design in *rxeq
 specification*.
 
-The figures on this page are those of release 1.1, the clean rebuild of
-commit ``4a8e355``: run ``ch_n`` for the channel (the same layout, netlist
-and views as the earlier ``ch_l``) and run ``top_n`` for the top. Flat
+The figures on this page are those of release 1.4, the clean rebuild of
+commit ``20d088c``: run ``ch_w`` for the channel and run ``top_x`` for the
+top. The channel's layout is identical to that of release 1.3 (run
+``ch_u``, the DEF has the same checksum). The top differs from release
+1.3 (run ``top_v``) only in the wiring of two clock trunk nets, which the
+trunk route routes a second time, and in what the ECO then changed. Flat
 figures time the routed netlists and parasitics of both runs in one session
-and are marked ``top_n`` (flat). The sign-off command passed at both
-levels, but the block is not signed off, because our own check of the clock
-trunk layers fails at both levels (see `Open items`_).
+and are marked ``top_x`` (flat). The block is signed off. The sign-off
+command passed at both levels, and every check of our own passed (see
+`Checks`_).
 
 Outline and orientation
 =======================
@@ -36,24 +39,24 @@ clock trunks and the output stage.
      - run
    * - outline
      - 434.16 x 108.54 um, origin at the south-west corner
-     - ``top_n``
+     - ``top_x``
    * - channel partitions
      - ``rxeq_channel``, 77.33 x 98.28 um each, lower-left corners at
        x = 6.048, 89.424, 267.432 and 350.808 um, y = 5.136 um
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - channel orientation
      - ``channel0`` and ``channel1`` in R0, ``channel2`` and ``channel3`` in
        MY, so that every channel's chain edge faces the center
-     - ``top_n``
+     - ``top_x``
    * - center
      - 100.68 um wide, full height
-     - ``top_n``
+     - ``top_x``
    * - narrow channels
      - 5.62, 6.05, 6.05 and 5.59 um from west to east (limit 12 um)
-     - ``top_n``
+     - ``top_x``
    * - layers
      - signals on M1 to M7, power straps on M8 and M9 over the whole area
-     - ``top_n``
+     - ``top_x``
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +93,7 @@ without a change of the design.
 Pins
 ====
 
-All positions are pin centres in the routed DEF of run ``top_n``, in um from
+All positions are pin centres in the routed DEF of run ``top_x``, in um from
 the south-west corner.
 
 .. list-table::
@@ -134,8 +137,9 @@ the south-west corner.
        ``cfg_data[0:31]``, ``cfg_rsp_valid``, ``cfg_rsp_ready``,
        ``cfg_rsp_data[0:31]``, in that order from the north
      - 70
-     - M4
-     - y = 107.964 down to 98.028
+     - M4, ``clk_cfg`` on M6
+     - ``clk_cfg`` at y = 107.920, the others from y = 107.820 down to
+       98.028
      - 0.144
    * - top face
      - ``VDD``, ``VSS``
@@ -163,11 +167,9 @@ the south-west corner.
      - 392.844 to 413.004
      - 377.964 to 401.964
 
-Signal pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4. In
-release 1.1 ``clk_cfg`` is an M4 pin at the north end of the east edge.
-Builds after it put ``clk_cfg`` on M6 (0.192 x 0.032 um) at the same
-place, so that its net stays on the clock trunk layers up to the port, and
-a receiver joins it there on M6. Each
+Signal pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4.
+``clk_cfg`` is 0.192 x 0.032 um on M6, so that its net stays on the clock
+trunk layers up to the port, and a receiver joins it there on M6. Each
 channel's ports stand directly under or over the channel's own pins. In
 ``channel0`` and ``channel1`` a group therefore runs from west to east as
 valid, shot and data bit 0 upward, and in the mirrored ``channel2`` and
@@ -269,36 +271,36 @@ pin.
      - run
    * - ``clk_smp``
      - SS
-     - 374.4
-     - 395.4
-     - 412.9
-     - 10,670 (8,112 in the channels)
-     - ``top_n`` (flat)
+     - 375.5
+     - 395.7
+     - 440.6
+     - 10,671 (8,112 in the channels)
+     - ``top_x`` (flat)
    * - ``clk_smp``
      - FF
-     - 233.2
+     - 234.3
      - 247.1
-     - 264.3
-     - 10,670
-     - ``top_n`` (flat)
+     - 280.4
+     - 10,671
+     - ``top_x`` (flat)
    * - ``clk_cfg``
      - SS
-     - 258.1
-     - 278.1
-     - 316.3
-     - 619
-     - ``top_n`` (flat)
+     - 263.6
+     - 302.8
+     - 346.1
+     - 618
+     - ``top_x`` (flat)
    * - ``clk_cfg``
      - FF
-     - 165.3
-     - 172.7
-     - 208.3
-     - 619
-     - ``top_n`` (flat)
+     - 167.4
+     - 189.4
+     - 220.8
+     - 618
+     - ``top_x`` (flat)
 
 The mean is the reference of every port budget. Inside a channel the mean
-register arrival from the channel's own clock pin is 232.0 ps at SS and
-145.2 ps at FF (run ``ch_n``, the channel's insertion views), and the top's
+register arrival from the channel's own clock pin is 231.4 ps at SS and
+144.6 ps at FF (run ``ch_w``, the channel's insertion views), and the top's
 trunk is balanced against it.
 
 The registers behind the ADC pins and ahead of the peak-detector pins must
@@ -316,24 +318,24 @@ lie within 30 ps of the ``clk_smp`` mean.
      - run
    * - capture, behind ``adc_*``
      - 128
-     - 404.0 to 408.6
-     - +8.6 to +13.2
-     - 252.2 to 260.6
-     - +5.0 to +13.4
-     - ``top_n`` (flat)
+     - 405.0 to 408.9
+     - +9.2 to +13.2
+     - 252.9 to 261.9
+     - +5.8 to +14.8
+     - ``top_x`` (flat)
    * - output stage, ahead of ``pd_*``
      - 104
-     - 374.4 to 400.2
-     - -21.0 to +4.8
-     - 235.8 to 251.4
-     - -11.4 to +4.2
-     - ``top_n`` (flat)
+     - 375.5 to 411.9
+     - -20.2 to +16.1
+     - 236.8 to 259.2
+     - -10.3 to +12.1
+     - ``top_x`` (flat)
 
-The worst register is ``output_stage[0].u_stage.pd_valid_reg`` at SS and
-``channel2/u_capture.pair_valid_reg`` at FF.
+The worst register is ``output_stage[0].u_stage.pd_shot_reg`` at SS and
+``channel1/u_capture.pair_valid_reg`` at FF.
 The flat check does not measure ``clk_cfg``. In the top's sign-off run the
-link's 568 ``clk_cfg`` port registers lie within 38.2 ps of the ``clk_cfg``
-mean at SS, against a limit of 100 ps (run ``top_n``).
+link's 568 ``clk_cfg`` port registers lie within 43.3 ps of the ``clk_cfg``
+mean at SS, against a limit of 100 ps (run ``top_x``).
 
 Resets and start-up
 ===================
@@ -396,7 +398,7 @@ Chains 0 to 7 start at their ``scan_in`` port, pass an eighth of the top's
 ``clk_smp`` flops (chain 0 the westmost column, chain 7 the eastmost) and
 then one chain of a channel, whose ``scan_out`` drives the port. Chain 8
 holds the top's ``clk_cfg`` flops. Each channel chain holds 1,014 flops (run
-``ch_n``). The scan flops have only an inverting output, so a chain with an
+``ch_w``). The scan flops have only an inverting output, so a chain with an
 odd number of stages returns its stream inverted.
 
 .. list-table::
@@ -430,8 +432,8 @@ odd number of stages returns its stream inverted.
    * - 4
      - ``clk_smp``
      - top, then ``channel2`` chain 0
-     - 1,333
-     - yes
+     - 1,334
+     - no
    * - 5
      - ``clk_smp``
      - top, then ``channel2`` chain 1
@@ -450,11 +452,11 @@ odd number of stages returns its stream inverted.
    * - 8
      - ``clk_cfg``
      - top's ``clk_cfg`` flops
-     - 619
-     - yes
+     - 618
+     - no
 
-Lengths and inversions were traced on the routed netlists of runs ``top_n``
-and ``ch_n``, and the chains hold all 11,289 scan flops. Chain k uses
+Lengths and inversions were traced on the routed netlists of runs ``top_x``
+and ``ch_w``, and the chains hold all 11,289 scan flops. Chain k uses
 ``scan_in[k]`` and ``scan_out[k]``, and the scan ports are timed in the shift
 mode with the budgets above at a 10 ns period.
 
@@ -465,7 +467,7 @@ The block's supply pins are ``VDD`` and ``VSS`` on M9, 20 straps each, 1.6 um
 wide and running the full height of the block (y = 0.531 to 108.009 um) at a
 pitch of 21.6 um. The ``VDD`` straps are centred at x = 7.632 + 21.6 n um
 (n = 0 to 19) and each ``VSS`` strap lies 3.2 um west of its ``VDD`` strap
-(run ``top_n``). The receiver's grid connects to these straps. M8 and M9
+(run ``top_x``). The receiver's grid connects to these straps. M8 and M9
 carry power only.
 
 .. list-table::
@@ -513,26 +515,26 @@ Static IR drop
      - its M7 pins
      - 1%
      - 0.61% (4.29 mV)
-     - 0.55% (3.85 mV)
-     - ``ch_n``
+     - 0.55% (3.84 mV)
+     - ``ch_w``
    * - top
      - the M9 pins
      - 2%
      - 0.95% (6.64 mV)
      - 0.74% (5.15 mV)
-     - ``top_n``
+     - ``top_x``
    * - block, both levels added
      - the M9 pins
      - 3%
      - 1.56%
      - 1.29%
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
 
 Each analysis is static with ideal supplies at the level's own pins, and the
 top sees each channel through its abstract, so the drops of the two levels
 add. The sum is an upper bound, since the worst points differ (at the top
-``channel0`` for VDD and ``channel2`` for VSS, inside the channel a register
-file for VDD).
+``channel0`` for VDD and ``channel2`` for VSS, inside the channel one
+register file for VDD and the other for VSS).
 
 The limits of 1% and 2% give the whole 3% per rail to the block and leave
 nothing for the receiver's grid down to the M9 straps. Against the
@@ -551,21 +553,21 @@ Block power
      - power at TT (mW)
      - run
    * - block, workload test, ``func`` mode
-     - 121.7
-     - ``top_n``
-   * - four channels, 25.96 mW each from the channel's own stream test
-     - 103.8
-     - ``ch_n``
+     - 121.8
+     - ``top_x``
+   * - four channels, 25.97 mW each from the channel's own stream test
+     - 103.9
+     - ``ch_w``
    * - of which the eight register files, 7.5 mW each
      - 60.1
-     - ``ch_n``
+     - ``ch_w``
    * - coefficient and shape stores
      - 14.6
-     - ``top_n``
-   * - the top's own cells (clock 1.73, sequential 0.69, combinational
-       0.77)
-     - 3.19
-     - ``top_n``
+     - ``top_x``
+   * - the top's own cells (clock 1.79, sequential 0.69, combinational
+       0.78)
+     - 3.27
+     - ``top_x``
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Each SRAM counts with the power set for it in the sign-off
@@ -612,9 +614,9 @@ figures rest on those views and are estimates:
 * the timing of every path into or out of an SRAM, which carries a 10%
   derate in place of 5% (1.177 late at SS, 0.87 early at FF),
 * the early clock at the SRAMs that covers their 50 ps of hold, which
-  arrives 47.7 ps ahead of the mean register arrival at the coefficient
-  store and 52.9 ps ahead at the shape store at FF (run ``top_n``), and
-  37.0 and 77.1 ps ahead at a channel's register files (run ``ch_n``),
+  arrives 55.0 ps ahead of the mean register arrival at the coefficient
+  store and 56.2 ps ahead at the shape store at FF (run ``top_x``), and
+  39.1 and 78.3 ps ahead at a channel's register files (run ``ch_w``),
 * the SRAM power, and with it the block power and the IR drops under
   `Power`_.
 
@@ -647,9 +649,9 @@ is ``func`` or ``shift`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C) or
        fillers, and at the top the four channels from the channel's own GDS
    * - LEF abstract
      - ``LEVEL.lef``
-     - outline, signal pins on M4 and M5 (after release 1.1 ``clk_cfg`` on M6), ``VDD`` and ``VSS`` on M7 in the
-       channel and on M9 at the top, and obstructions on M1 to M7 in the
-       channel and M1 to M9 at the top
+     - outline, signal pins on M4 and M5 and ``clk_cfg`` on M6, ``VDD``
+       and ``VSS`` on M7 in the channel and on M9 at the top, and
+       obstructions on M1 to M7 in the channel and M1 to M9 at the top
    * - Liberty
      - ``LEVEL_MODE_CORNER.lib``
      - timing model of the mode at the corner, with every port's setup and
@@ -705,7 +707,7 @@ set at the block's pins:
    * - load on each output
      - 2 to 40 fF
      - 2 fF is one gate input on a short wire. At SS every output except
-       the scan outputs reaches the 90 ps data limit between 12 and 29 fF
+       the scan outputs reaches the 90 ps data limit between 12 and 21 fF
        (12 fF at the channel's ``eq_data[16]``, 14 fF at the top's
        ``cfg_ready``), so the receiver's own transition check stops a
        load well before 40 fF
@@ -758,93 +760,77 @@ transition meets every data transition and every load:
 Any arc that is more than 2 ps optimistic at any point fails the model, and
 so does a point that could not be timed on either side. Output transitions
 are compared and printed as well, but not judged. The check's worst figures
-on release 1.1 (runs ``ch_n`` and ``top_n``) are below. "As written" is the
-output of ``write_timing_model``, "shifted" the models that release 1.1
-handed over (each arc shifted onto the netlist at ideal transitions and
-10 fF) and "fitted" the models that ``make handoff`` now writes, here on release 1.1's databases. Every fitted
-model was checked at all twelve points. The as-written and shifted figures
-of the top's ``func`` FF and ``shift`` models are from three points only
-(0/0 ps and 10 fF, 30/45 ps and 2 fF, 60/90 ps and 40 fF), because the
-top's netlist takes up to a minute a point (*Hand-off timing models and the
-grade*, section "Across the receiver range"). A point is written as clock
-and data transition, then load:
+on release 1.4 (runs ``ch_w`` and ``top_x``) are below. "As written" is the
+output of ``write_timing_model`` and "fitted" the models that ``make
+handoff`` writes and hands over. Every model was checked at all twelve
+points. A point is written as clock and data transition, then load:
 
-.. list-table:: Model check across the receiver range, release 1.1 (runs ``ch_n`` and ``top_n``), worst over the points checked (ps)
+.. list-table:: Model check across the receiver range, release 1.4 (runs ``ch_w`` and ``top_x``), worst over the twelve points (ps)
    :header-rows: 1
 
    * - model
      - arcs per point
      - as written
-     - shifted
      - fitted
      - fitted transitions
    * - channel ``func`` SS
      - 954
-     - 89.5 (``cmd_out_addr[4]``, min delay, 0/0 ps, 40 fF)
-     - 37.4 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
-     - 1.6 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
-     - 3.0
+     - 89.6 (``cmd_out_addr[4]``, min delay, 0/0 ps, 40 fF)
+     - 1.4 (``eq_data[12]``, max delay, 30/45 ps, 40 fF)
+     - 2.9
    * - channel ``func`` FF
      - 954
-     - 58.9 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
-     - 32.4 (``scan_in[0]``, setup, 0/90 ps, 25 fF)
-     - 1.8 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
-     - 3.0
+     - 58.8 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
+     - 1.4 (``read_out_data[31]``, min delay, 0/0 ps, 40 fF)
+     - 2.4
    * - channel ``shift`` SS
      - 958
      - 140.6 (``scan_en``, setup, 0/90 ps, 25 fF)
-     - 37.4 (``cmd_in_hop[0]``, setup, 0/90 ps, 25 fF)
-     - 1.6 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
-     - 3.0
+     - 1.4 (``eq_data[12]``, max delay, 30/45 ps, 40 fF)
+     - 2.9
    * - channel ``shift`` FF
      - 958
      - 86.3 (``scan_en``, setup, 0/90 ps, 25 fF)
-     - 32.4 (``scan_in[0]``, setup, 0/90 ps, 25 fF)
-     - 1.8 (``read_out_data[38]``, min delay, 0/0 ps, 40 fF)
-     - 3.0
+     - 1.4 (``read_out_data[31]``, min delay, 0/0 ps, 40 fF)
+     - 2.4
    * - top ``func`` SS
      - 1,118
-     - 115.1 (``scan_out[0]``, min delay, 0/0 ps, 40 fF)
-     - 31.4 (``scan_in[8]``, setup, 0/90 ps, 25 fF)
-     - 1.4 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
-     - 2.4
+     - 113.1 (``scan_out[6]``, min delay, 0/0 ps, 40 fF)
+     - 1.4 (``pd_data[65]``, min delay, 0/0 ps, 40 fF)
+     - 2.3
    * - top ``func`` FF
      - 1,118
-     - 63.7 (``scan_out[1]``, max delay, 60/90 ps, 40 fF)
-     - 15.5 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
-     - 1.5 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
-     - 2.4
+     - 63.5 (``scan_out[1]``, max delay, 60/90 ps, 40 fF)
+     - 1.3 (``pd_data[65]``, min delay, 0/0 ps, 40 fF)
+     - 2.3
    * - top ``shift`` SS
      - 1,126
-     - 425.7 (``scan_en``, setup, 60/90 ps, 40 fF)
-     - 21.8 (``pd_data[0]``, max delay, 60/90 ps, 40 fF)
-     - 1.4 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
-     - 2.4
+     - 389.9 (``scan_en``, setup, 0/90 ps, 25 fF)
+     - 1.4 (``pd_data[65]``, min delay, 0/0 ps, 40 fF)
+     - 2.3
    * - top ``shift`` FF
      - 1,126
-     - 242.9 (``scan_en``, setup, 60/90 ps, 40 fF)
-     - 17.2 (``scan_en``, setup, 60/90 ps, 40 fF)
-     - 1.5 (``pd_data[93]``, min delay, 0/0 ps, 40 fF)
-     - 2.4
+     - 224.4 (``scan_en``, setup, 0/90 ps, 25 fF)
+     - 1.3 (``pd_data[65]``, min delay, 0/0 ps, 40 fF)
+     - 2.3
 
 The receiver adds its own clock uncertainty and its own on-chip variation
 for the wires and cells outside the block, and must not apply the grade to
-these models again (that counts it twice, on the safe side). The output
-transitions of the fitted models can be up to 3.0 ps faster than the
-netlist's at 25 and 40 fF, on edges of 150 to 250 ps that are far beyond
-the 90 ps limit. Outside the receiver range the models are not checked. Paths through a RAM rest on its
-typical view and are estimates at both corners.
+these models again (that counts it twice, on the safe side). The fitted
+models give a minimum output transition up to 2.9 ps slower than the
+netlist's at 40 fF. Every edge that is more than 2 ps off is 91 to 251 ps
+long, beyond the 90 ps limit. Outside the receiver range the models are not
+checked. Paths through a RAM rest on its typical view and are estimates at
+both corners.
 
 The top's SDC carries the grade for every cell, so a receiver that times
 the top's netlist with the channel's models and that SDC counts the grade
-twice on the channel arcs. The read-back does exactly that and shows -20.9
-ps of setup at SS and -2.2 ps of hold at FF in ``func`` with the fitted
-models (it showed -15.3 ps and -3.8 ps with release 1.1's shifted models).
-With the derates of the four channel instances set to 1.0 in the same
-session (``set_timing_derate -early -cell_delay 1.0 [get_cells channel*]``,
-and the same with ``-late``) the shifted models gave +18.6 ps and +5.8 ps,
-the figures of sign-off and flat timing (run ``top_n``). That session was
-not repeated with the fitted models.
+twice on the channel arcs. The read-back does exactly that and shows -24.1
+ps of setup at SS and -2.4 ps of hold at FF in ``func``. With the derates of
+the four channel instances set to 1.0 in the same session
+(``set_timing_derate -early -cell_delay 1.0 [get_cells channel*]``, and the
+same with ``-late``) it gives +22.0 ps and +6.6 ps, the sign-off figures of
+run ``top_x``.
 
 The models are written without the ``BUFx4_ASAP7_75t_R`` that the SDC
 assumes at every input, so that the receiver's own driver is counted once.
@@ -898,11 +884,11 @@ cells black boxes.
 Checks
 ======
 
-Both levels were built from a clean clone of ``4a8e355`` in one ``make
-signoff`` run (runs ``ch_n`` and ``top_n``), which ran through without a
-stop. The sign-off command passed at both levels there, and again in the
-release runs (``signoff run --release``), which also compare the locked
-limits.
+Both levels were built from a clean clone of ``20d088c`` in one ``make
+signoff`` run (runs ``ch_w`` and ``top_x``). The sign-off command passed at
+both levels there, and again in the release runs (``signoff run
+--release``), with the locked limits compared. Every check of our own in
+the table below passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -913,121 +899,126 @@ limits.
      - run
    * - sign-off command
      - channel
-     - SIGNOFF PASS, 28 items passed
-     - ``ch_n``
+     - SIGNOFF PASS, 29 items passed
+     - ``ch_w``
    * - sign-off command
      - top
-     - SIGNOFF PASS, 29 items passed
-     - ``top_n``
+     - SIGNOFF PASS, 30 items passed
+     - ``top_x``
    * - testbench on the RTL, the synthesized and the routed netlists
      - both
      - pass, with latency 8 cycles, 8 output samples per cycle, LMS pass
        553 cycles (top) and 2 samples per cycle (channel)
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - line and branch coverage
      - both
-     - channel 100% and 100%, top 100% and 99.4%
-     - ``ch_n``, ``top_n``
+     - channel 100% and 100%, top 99.5% and 99.2%
+     - ``ch_w``, ``top_x``
    * - mutants caught
      - both
      - channel 30 of 30, top 30 of 30, control mutants 20 of 20 (channel)
        and 19 of 20 (top)
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - equivalence of the routed netlist with synthesis and RTL
      - both
      - pass with ``scan_en`` and ``scan_mode`` at 0, scan outputs not
        compared
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - clock-domain crossings
      - both
      - pass on structure, with Gray coding and data stability left to the
        testbench
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - setup at SS, ``func``
      - both
-     - channel +21.2 ps, top +18.6 ps with the channels as timing views
-     - ``ch_n``, ``top_n``
+     - channel +22.5 ps, top +22.0 ps with the channels as timing views
+     - ``ch_w``, ``top_x``
    * - hold at FF
      - both
-     - channel +7.0 ps, top +5.8 ps
-     - ``ch_n``, ``top_n``
+     - channel +6.2 ps, top +6.6 ps
+     - ``ch_w``, ``top_x``
    * - setup at SS, ``shift``
      - both
-     - channel +74.2 ps, top +177.6 ps
-     - ``ch_n``, ``top_n``
+     - channel +68.6 ps, top +187.0 ps
+     - ``ch_w``, ``top_x``
    * - data slew (90 ps) and capacitance
      - both
-     - pass, worst slew 89.4 ps (channel) and 85.5 ps (top) at SS
-     - ``ch_n``, ``top_n``
+     - pass, worst slew 88.8 ps (channel) and 87.1 ps (top) at SS
+     - ``ch_w``, ``top_x``
    * - port-register skew in sign-off
      - both
-     - pass, channel 17.0 ps at SS (limit 50 ps), top under `Clocks`_
-     - ``ch_n``, ``top_n``
+     - pass, channel 17.6 ps at SS (limit 50 ps), top under `Clocks`_
+     - ``ch_w``, ``top_x``
    * - static IR drop
      - both
      - pass, figures under `Power`_
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - DRC
      - both
      - pass on the windows drawn (36 of 80 in the channel, 97 of 484 at the
        top). Markers of rules that stock blocks also break are not judged.
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - LVS
      - both
      - pass as a trace of metal and vias to the cells' pins, because ASAP7
        has no LVS deck. No devices were extracted.
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - antenna
      - both
      - not checked, the kit has no antenna rules
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - setup at SS, ``func``
      - block (flat)
-     - +18.6 ps, TNS 0. The ADC input paths are not among the ten worst
-       ``clk_smp`` paths listed, so each has above +31 ps, and no report
-       gives their exact slack.
-     - ``top_n`` (flat)
+     - +22.0 ps, TNS 0, the ADC input paths included
+     - ``top_x`` (flat)
    * - hold at FF, ``func`` and ``shift``
      - block (flat)
-     - +5.8 ps
-     - ``top_n`` (flat)
+     - +6.5 ps
+     - ``top_x`` (flat)
    * - setup at SS, ``shift``
      - block (flat)
-     - +177.6 ps
-     - ``top_n`` (flat)
+     - +187.0 ps
+     - ``top_x`` (flat)
    * - insertion delay and port-register skew
      - block (flat)
      - pass, figures under `Clocks`_
-     - ``top_n`` (flat)
+     - ``top_x`` (flat)
    * - clock slew at every clock-tree pin (60 ps), SS, TT and FF, both
        modes
      - both
-     - pass, worst 49.2 ps (channel) and 52.4 ps (top) at SS
-     - ``ch_n``, ``top_n``
+     - pass, worst 49.3 ps (channel) and 56.6 ps (top) at SS
+     - ``ch_w``, ``top_x``
    * - clock trunks on their layers
      - both
-     - fails, see `Open items`_
-     - ``ch_n``, ``top_n``
+     - pass, no trunk net with a piece longer than 1 um off its layers (0 of
+       86 in the channel off M5 and M6, 0 of 136 at the top off M6 and M7)
+     - ``ch_w``, ``top_x``
    * - SLVT share (35%)
      - both
-     - channel 0.2% (56 of 25,618 cells), top 1.7% (470 of 26,998 cells)
-     - ``ch_n``, ``top_n``
+     - channel 0.2% (57 of 25,630 cells), top 1.4% (399 of 27,875 cells)
+     - ``ch_w``, ``top_x``
    * - channel utilization (52% within 3 points)
      - channel
      - 54.1%
-     - ``ch_n``
+     - ``ch_w``
    * - plain top-level channel width (12 um)
      - top
      - pass, widths under `Outline and orientation`_
-     - ``top_n``
+     - ``top_x``
    * - scan shift simulation through every chain
      - both
      - pass, chains under `Scan`_
-     - ``ch_n``, ``top_n``
+     - ``ch_w``, ``top_x``
    * - four-state check of control outputs after reset (RTL)
      - top
      - pass, no control output unknown in 334 samples
-     - ``top_n``
+     - ``top_x``
+   * - start-up of the configuration link from a held state (RTL)
+     - top
+     - pass at ``clk_cfg`` 500 and 125 MHz, the decoder stays idle until
+       the host's first packet, ``cfg_ready`` rises at the third ``clk_cfg``
+       edge after ``rst_cfg_n`` and STATUS reads 0x00000001
+     - ``top_x``
    * - scan capture
      - both
      - not checked. The constraints hold only the ``func`` and ``shift``
@@ -1037,9 +1028,7 @@ limits.
 Open items
 ==========
 
-The clock trunk layers are the one open item, and they stand in
-``signoff/pending``. Each figure is that of the named run and is replaced by
-the figure of the next run of record.
+Two items remain. Each figure is that of the named run.
 
 .. list-table::
    :header-rows: 1
@@ -1048,29 +1037,30 @@ the figure of the next run of record.
      - figure
      - run
      - cause
-   * - clock trunk layers, channel
-     - 22 of 87 trunk nets have pieces off M5 and M6 longer than 1 um, the
-       worst 2.26 um of M4 on ``clknet_0_u_refavg.u_add_stage.gated_clk``
-     - ``ch_n``
-     - Eight nets already miss after the trunk route, mostly through the
-       pin windows of neighbouring trunk cells of other nets, where the
-       trunk route's keep-out is open. The other 14 were on M5-M6 after the
-       trunk route, and the full route moved them while it repaired the
-       signal nets beside them.
-   * - clock trunk layers, top
-     - 48 of 125 trunk nets have pieces off M6 and M7, the worst 6.01 um of
-       M2 on ``clk_cfg`` between its port and the core
-     - ``top_n``
-     - 35 through other trunk nets' pin windows, mostly the configuration
-       link's slot gates in the north band, 2 between the net's own pins,
-       and 11 outside every window (``clk_cfg`` outside the core, where the
-       keep-out does not reach, and pieces that the full route moved)
+   * - output transitions of the hand-off timing models
+     - printed by the model check and not judged. The fitted models give a
+       minimum output transition up to 2.9 ps (channel) and 2.3 ps (top)
+       slower than the netlist's at 40 fF, see `Timing models`_
+     - ``ch_w``, ``top_x``
+     - The check judges delays and constraints only. The item stands in
+       ``signoff/pending``.
+   * - short trunk jogs
+     - Before its second session the trunk route listed 6 of 86 trunk nets
+       in the channel and 27 of 136 at the top with a piece below their
+       trunk layers away from their own pins (FLW-0069). In the final
+       databases every such piece is under 0.8 um (longest 0.53 um in the
+       channel, 0.72 um at the top).
+     - ``ch_w``, ``top_x``
+     - Each jog lies in another net's pin window, where the trunk route's
+       keep-out is open. The layer check takes a piece under 1 um as a pin
+       access and passes it. The jogs change nothing at the pins.
 
-Run ``top_n`` was made with 40 ps more setup uncertainty for the checks
+Run ``top_x`` was made with 40 ps more setup uncertainty for the checks
 inside a channel and with HB1xp67 as the only HB cell allowed at the top
-(4,210 of its 4,303 hold buffers, the other 93 are BUFx2). With these margins flat setup on the ADC inputs passes, so
-the ADC input budget of 450 ps holds at the slow corner. The clock-layer
-items change nothing at the pins.
+(4,967 of its 5,115 hold buffers, the other 148 are 147 BUFx2 and one
+BUFx3). With these margins every path of the block, the ADC inputs
+included, passes flat setup at the slow corner (worst +22.0 ps), so the ADC
+input budget of 450 ps holds there.
 
 What the receiver provides
 ==========================

@@ -64,8 +64,9 @@ Known limitations
 * A trunk net can still jog below its trunk layers in another net's pin
   window, in pieces under 0.8 um. The trunk route lists such nets
   (FLW-0069): 27 of 136 at the top and 6 of 86 in the channel.
-* The timing models' output transitions are printed and not judged, the
-  one item in ``signoff/pending``.
+* The timing models pass at their twelve check points (worst 1.4 ps at both
+  levels), but their output transitions are printed and not judged (up to
+  2.9 ps off), the one item in ``signoff/pending``.
 * The limitations of release 1.2 on the SRAM views, LVS, antennas, DRC
   windows, the double grade on channel arcs and the hold buffers still
   apply.

@@ -182,3 +182,9 @@ Results
 In the channel the longest trunk piece below M5-M6 is 0.53 um
 (``clknet_0_u_capture.u_pair.gated_clk``). The longest pieces were read with
 ``longest_piece_below`` on each ``final.odb``.
+
+``make handoff`` on ``ch_w`` and ``top_x`` (2 threads a model, the two
+levels side by side, 03:57 to 05:00 UTC) passed: every fitted model of both
+levels, modes and corners within 1.4 ps at its twelve points (as written,
+before the fit, up to 389.9 ps optimistic), output transitions up to 2.9 ps
+off and printed, and every view read back.

@@ -62,7 +62,7 @@ release 1.4.
 | static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_w`, `top_x` |
 | block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_x` |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_w`, `top_x` |
-| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | every fitted model of both levels, modes and corners passes at twelve points of the receiver range that the fit did not use: worst 1.4 ps at both levels; as written, before the fit, up to 390.1 ps optimistic; output transitions up to 2.9 ps off, printed and not judged; every view read back | `make handoff` on `ch_u`, `top_v` |
+| hand-off timing models | no arc more than 2 ps optimistic against the graded netlist | every fitted model of both levels, modes and corners passes at twelve points of the receiver range that the fit did not use: worst 1.4 ps at both levels; as written, before the fit, up to 389.9 ps optimistic; output transitions up to 2.9 ps off, printed and not judged; every view read back | `make handoff` on `ch_w`, `top_x` |
 
 Timing figures carry the grade (late cell derate 1.1235 at SS, 0.92 early on
 data cells at FF, 1.177 and 0.87 on the RAMs) and rest on the kit's
