@@ -52,7 +52,7 @@
       "+test=reset_smp",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=reset_sweep",
+      "+test=reset_sweep,reset_read",
       "+test=reset_taps",
       "+test=reset_packet,cfg_open",
       "+test=status_poll,read_cross"

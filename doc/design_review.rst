@@ -33,14 +33,19 @@ covers it. Bench runs are named as ``bench:run`` (top bench) and
      - high
      - A side in reset holds its pointers, and the link clears by request and
        acknowledge.
-     - ``bench:reset_sweep`` (each reset at every cycle offset of a transfer)
+     - ``bench:reset_sweep,reset_read`` (test ``reset_sweep``: each reset at
+       every cycle offset of a transfer)
    * - R3
      - A sample reset in mid-packet left the decoder parsing payload as a
        header, and a pending read was never answered.
      - high
      - Framing lives on the ``clk_cfg`` side, packets are committed whole and
-       the decoder commits its read pointer after carrying a packet out.
-     - ``bench:reset_smp`` (reset in every packet type)
+       the decoder commits its read pointer, with a read's reply words, after
+       carrying a packet out.
+     - ``bench:reset_smp`` (reset in every packet type) and
+       ``bench:reset_sweep,reset_read`` (test ``reset_read``: ``rst_smp_n``
+       at every ``clk_smp`` cycle of an 8-word ``READ`` of each store and of
+       a channel's registers, each reply sent whole and once)
    * - R4
      - After ``rst_smp_n`` the cleared banks sent all-zero samples to the peak
        detector as valid data.

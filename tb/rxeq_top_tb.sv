@@ -2297,6 +2297,106 @@ module rxeq_top_tb;
             end
     endtask
 
+    int replies_at_smp_fall = 0;
+
+    always @(negedge rst_smp_n)
+        replies_at_smp_fall = replies_received;
+
+    // Sample reset at every clk_smp cycle of an 8-word READ, up to the first
+    // reply word at the host. The reply must come back whole and only once.
+    task automatic test_reset_read();
+        string names[3] = '{"coefficient store READ", "shape store READ", "channel READ"};
+        bit [31:0] registers[4];
+        power_up();
+
+        // known stores and channel 0 registers, no shots
+        for (int e = 0; e < 2; e++)
+            requests.write_entry(100 + e, requests.random_entry(524287));
+        for (int word = 'h90; word < 'h98; word += 4) begin
+            bit [63:0] values[$];
+            for (int i = 0; i < 4; i++)
+                values.push_back({$urandom, $urandom});
+            requests.write_shape(word, 4, values);
+        end
+        for (int i = 0; i < 4; i++) begin
+            registers[i] = $urandom_range(1, i < 2 ? 'hff : 'hfff);
+            requests.write_channel(0, ADDR_DESKEW_K0 + i, 16'(registers[i]));
+        end
+        sync();
+
+        for (int target = 0; target < 3; target++) begin
+            int offset;
+            int old_replies;
+            int cleared_replies;
+            bit answered;
+            offset = 0;
+            old_replies = 0;
+            cleared_replies = 0;
+            answered = 0;
+            while (!answered && offset < 300) begin
+                int replies_before;
+                int errors_before;
+                replies_before = replies_received;
+                errors_before = errors;
+                case (target)
+                    0: requests.read_entry(100 + offset % 2);
+                    1: requests.read(SHAPE_BASE + 2 * ('h90 + 4 * (offset % 2)), 8);
+                    default: requests.read(channel_address(0, ADDR_DESKEW_K0), 8, 1);
+                endcase
+
+                // the offset counts clk_smp cycles from the header taken
+                while (requests.queue.size())
+                    @(cfg_cycle);
+                run(offset);
+                reset_smp();
+                answered = replies_at_smp_fall != replies_before;
+                wait_link_open();
+                wait_replies();
+
+                // A sample reset clears these registers, so the reply holds
+                // all old values or all cleared ones. The model has them
+                // cleared by now.
+                if (target == 2) begin
+                    int old_words;
+                    int cleared_words;
+                    old_words = 0;
+                    cleared_words = 0;
+                    for (int i = 0; i < 8; i++) begin
+                        bit [31:0] value;
+                        value = captured.size() == 8 ? captured[i] : 32'hffffffff;
+                        old_words += value == (i % 2 ? 0 : registers[i / 2]);
+                        cleared_words += value == 0;
+                    end
+                    if (old_words == 8)
+                        old_replies++;
+                    else if (cleared_words == 8)
+                        cleared_replies++;
+                    else
+                        fail($sformatf("channel 0 READ of %0d words: %0d old, %0d cleared, rst_smp_n %0d clk_smp cycles behind its header",
+                                       captured.size(), old_words, cleared_words, offset));
+                    captured.delete();
+                    for (int i = 0; i < 4; i++)
+                        requests.write_channel(0, ADDR_DESKEW_K0 + i, 16'(registers[i]));
+                end
+
+                // a stale or repeated reply word shows up against this read
+                requests.read(TOP_ID, 1);
+                wait_replies();
+                if (errors != errors_before)
+                    $display("%s: mismatch with rst_smp_n %0d clk_smp cycles behind its header", names[target], offset);
+                offset++;
+            end
+
+            if (!answered)
+                fail($sformatf("%s: no reply word before rst_smp_n in %0d reset times", names[target], offset));
+            if (target == 2)
+                $display("%s: %0d reset times, %0d old replies, %0d cleared", names[target], offset, old_replies,
+                         cleared_replies);
+            else
+                $display("%s: %0d reset times", names[target], offset);
+        end
+    endtask
+
     // A tap set that the decoder has started when the configuration reset
     // arrives must be sent whole. The shadow bank then holds the old set or
     // the new one, never a mix.
@@ -3112,6 +3212,7 @@ module rxeq_top_tb;
                         "reset_cfg": test_reset_cfg();
                         "reset_both": test_reset_both();
                         "reset_sweep": test_reset_sweep();
+                        "reset_read": test_reset_read();
                         "reset_taps": test_reset_taps();
                         "reset_packet": test_reset_packet();
                         "cfg_open": test_cfg_open();
