@@ -944,7 +944,11 @@ gates whose loads all carry the clock on and whose pins span at least the
 shortest trunk span (half the perimeter of the box around its pins). Leaf
 nets, which reach registers, RAMs and channel clock pins, may use any layer,
 and so may local nets, whose pins lie closer together than that span. A
-trunk net leaves its layers only to reach a pin, in pieces of at most 1 um.
+trunk net leaves its layers only to reach one of its own pins, in pieces of
+at most 1 um. Every piece below the trunk layers must lie within 0.5 um of
+such a pin, where the distance across rows is taken out to the edges of the
+placement rows that it reaches. A jog between two tracks of a trunk layer
+beside another net's pin breaks the rule, however short it is.
 
 The shortest trunk span is the length at which the resistance that a climb
 to the trunk layers saves equals the resistance of the climb itself. A net

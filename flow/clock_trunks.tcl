@@ -401,7 +401,7 @@ proc trunk_pin_window {iterm trunk_names} {
 # then keeps their wires. The keep-out stays a rail's spacing clear of the
 # M2 rails and clear of straps and macros, since overlapping fixed shapes
 # made the router crawl.
-proc route_trunks_first {{trunks ""} {report route_trunks}} {
+proc route_trunks_first {{trunks ""} {report route_trunks} {reach 0}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set all_trunks [clock_trunk_nets]
@@ -433,6 +433,22 @@ proc route_trunks_first {{trunks ""} {report route_trunks}} {
         }
     }
     set windows [llength $open]
+
+    # Keep-out only within reach of the routed nets' guides and pins, when
+    # a reach is given, since a pass over the whole die takes as long for a
+    # few nets as for all of them
+    set region {}
+    if {$reach > 0} {
+        set grow [expr {round($reach * [$block getDbUnitsPerMicron])}]
+        foreach net $trunks {
+            set boxes [lmap guide [$net getGuides] {$guide getBox}]
+            lappend boxes {*}[lmap iterm [$net getITerms] {$iterm getBBox}]
+            foreach box $boxes {
+                lappend region [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+            }
+        }
+    }
     set clearance [expr {[$block getDbUnitsPerMicron] / 10}]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -530,6 +546,24 @@ proc route_trunks_first {{trunks ""} {report route_trunks}} {
                         lappend layer_open [list $ox0 $ox1]
                     }
                 }
+                if {[llength $region]} {
+                    set covered {}
+                    foreach box $region {
+                        lassign $box rx0 ry0 rx1 ry1
+                        if {$ry0 < $y1 && $ry1 > $y0} {
+                            lappend covered [list $rx0 $rx1]
+                        }
+                    }
+                    set x [$core xMin]
+                    foreach span [lsort -integer -index 0 $covered] {
+                        lassign $span cx0 cx1
+                        if {$cx0 > $x} {
+                            lappend layer_open [list $x $cx0]
+                        }
+                        set x [expr {max($x, $cx1)}]
+                    }
+                    lappend layer_open [list $x [$core xMax]]
+                }
                 set x [$core xMin]
                 foreach span [lsort -integer -index 0 $layer_open] {
                     lassign $span ox0 ox1
@@ -562,133 +596,246 @@ proc route_trunks_first {{trunks ""} {report route_trunks}} {
     }
 }
 
-# Trunk nets with wire below the trunk layers away from their own pins
-# A trunk net may jog on the layer below its trunk layers in the window of
-# another net's pin, since every window is open to every trunk net. Such a
-# jog is within the clock-layer check's limit only while it stays under
-# 1 um, so the trunk route names these nets.
-proc trunk_nets_away_from_pins {} {
+# Where a trunk net may run below its trunk layers: around each of its own
+# pins, half a micron out and widened to the row bands that this reaches,
+# which is the window that the trunk route opens for that pin, and around
+# its ports. A port lies between the die edge and the core, where no rows
+# are, so its reach runs on to the core's edge. Boxes in database units.
+proc trunk_pin_reach {net} {
     set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set lowest [tcl::mathfunc::min {*}[lmap name [trunk_layer_names] {[$tech findLayer $name] getRoutingLevel}]]
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {$dbu / 2}]
+    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
     set first_row [[lindex [$block getRows] 0] getBBox]
     set origin [$first_row yMin]
     set row_height [$first_row dy]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set y0 [expr {$origin + int(floor(([$box yMin] - $margin - $origin) / double($row_height))) * $row_height}]
+        set y1 [expr {$origin + int(ceil(([$box yMax] + $margin - $origin) / double($row_height))) * $row_height}]
+        lappend boxes [list [expr {[$box xMin] - $margin}] $y0 [expr {[$box xMax] + $margin}] $y1]
+    }
+    set core [$block getCoreArea]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                set x0 [expr {$x0 >= [$core xMax] ? [$core xMax] : $x0}]
+                set y0 [expr {$y0 >= [$core yMax] ? [$core yMax] : $y0}]
+                set x1 [expr {$x1 <= [$core xMin] ? [$core xMin] : $x1}]
+                set y1 [expr {$y1 <= [$core yMin] ? [$core yMin] : $y1}]
+                lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# A net's wire below its trunk layers, piece by piece
+# Each piece is {layer x0 y0 x1 y1} in database units: a straight segment,
+# or the landing of a via at one point. The result is a dict of the pieces
+# and the length on the trunk layers in um.
+proc trunk_lower_pieces {net} {
+    set tech [[ord::get_db] getTech]
+    set lowest [tcl::mathfunc::min {*}[lmap name [trunk_layer_names] {[$tech findLayer $name] getRoutingLevel}]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pieces {}
+    set on_trunk 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return [dict create pieces {} on_trunk 0.0]
+    }
     set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    set points {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set last ""
+        } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+            set layer [$decoder getLayer]
+            set junction [$decoder getJunctionValue]
+            set last [expr {[dict exists $points $junction] ? [dict get $points $junction] : ""}]
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [$via getBottomLayer]
+            if {[$bottom getRoutingLevel] < $lowest && $last ne ""} {
+                lappend pieces [list [$bottom getName] {*}$last {*}$last]
+            }
+            set layer [$decoder getLayer]
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            dict set points [$decoder getJunctionId] $point
+            set start [expr {$last eq "" ? $point : $last}]
+            if {[$layer getRoutingLevel] < $lowest} {
+                lappend pieces [list [$layer getName] {*}$start {*}$point]
+            } else {
+                set on_trunk [expr {$on_trunk + abs([lindex $point 0] - [lindex $start 0]) + abs([lindex $point 1] - [lindex $start 1])}]
+            }
+            set last $point
+        }
+    }
+    return [dict create pieces $pieces on_trunk [expr {$on_trunk / double($dbu)}]]
+}
+
+# Length of a piece in um
+proc piece_length {piece} {
+    lassign $piece layer x0 y0 x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Whether boxes cover the whole of a straight piece
+proc piece_covered {piece boxes} {
+    lassign $piece layer x0 y0 x1 y1
+    set vertical [expr {$x0 == $x1 && $y0 != $y1}]
+    set low [expr {$vertical ? min($y0, $y1) : min($x0, $x1)}]
+    set high [expr {$vertical ? max($y0, $y1) : max($x0, $x1)}]
+    set spans {}
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$vertical && $x0 >= $bx0 && $x0 <= $bx1} {
+            lappend spans [list $by0 $by1]
+        } elseif {!$vertical && $y0 >= $by0 && $y0 <= $by1} {
+            lappend spans [list $bx0 $bx1]
+        }
+    }
+    set reached $low
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {$from > $reached} {
+            break
+        }
+        set reached [expr {max($reached, $to)}]
+        if {$reached >= $high} {
+            return 1
+        }
+    }
+    return [expr {$reached >= $high}]
+}
+
+# Pieces of a net below its trunk layers that lie away from its own pins
+proc trunk_pieces_off_pins {net} {
+    set reach [trunk_pin_reach $net]
+    set off {}
+    foreach piece [dict get [trunk_lower_pieces $net] pieces] {
+        if {![piece_covered $piece $reach]} {
+            lappend off $piece
+        }
+    }
+    return $off
+}
+
+# Trunk nets with wire below the trunk layers away from their own pins
+# Every pin window is open to every trunk net in the trunk route, so a net
+# can jog on the layer below its trunk layers in another net's window.
+proc trunk_nets_away_from_pins {} {
     set away {}
     foreach net [clock_trunk_nets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-
-        # Each pin grown by its window's margin and widened to row bands
-        set boxes {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            set y0 [expr {$origin + int(floor(([$box yMin] - $margin - $origin) / double($row_height))) * $row_height}]
-            set y1 [expr {$origin + int(ceil(([$box yMax] + $margin - $origin) / double($row_height))) * $row_height}]
-            lappend boxes [list [expr {[$box xMin] - $margin}] $y0 [expr {[$box xMax] + $margin}] $y1]
-        }
-        foreach bterm [$net getBTerms] {
-            foreach bpin [$bterm getBPins] {
-                foreach box [$bpin getBoxes] {
-                    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-                }
-            }
-        }
-
-        # Every point of its wire below the trunk layers
-        set outside 0
-        set level 0
-        $decoder begin $wire
-        while {!$outside && [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-                    $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-                set level [[$decoder getLayer] getRoutingLevel]
-            } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT] && $level < $lowest} {
-                lassign [$decoder getPoint] x y
-                set outside 1
-                foreach box $boxes {
-                    lassign $box x0 y0 x1 y1
-                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                        set outside 0
-                        break
-                    }
-                }
-            }
-        }
-        if {$outside} {
+        if {[llength [trunk_pieces_off_pins $net]]} {
             lappend away $net
         }
     }
     return $away
 }
 
-# Longest piece of a net's wire below the trunk layers, in um
-proc longest_piece_below {net} {
-    set tech [[ord::get_db] getTech]
-    set lowest [tcl::mathfunc::min {*}[lmap name [trunk_layer_names] {[$tech findLayer $name] getRoutingLevel}]]
+# Trunk nets off their own pins routed again, one group a session
+# A net routed with only its own windows open cannot jog in another net's
+# window, but nets routed again together can use each other's. A group
+# therefore takes only nets that lie well apart: no guide of one comes
+# within 2 um of a window of another. The group is routed with every other
+# trunk wire held as FIXED and only its own windows open, and the keep-out
+# covers only 5 um around the group's guides, since over the whole die each
+# pass took as long for five nets as for all 86 of the channel. Nets with a
+# piece longer than 1 um below the trunk layers count as off their pins too.
+proc route_away_nets_again {session} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set level 0
-    set last ""
-    set longest 0
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
-            set level [[$decoder getLayer] getRoutingLevel]
-            set last ""
-        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-            set level [[$decoder getLayer] getRoutingLevel]
-        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
-            if {$last ne "" && $level < $lowest} {
-                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-                set longest [expr {max($longest, $length)}]
-            }
-            set last $point
+    set all_trunks [clock_trunk_nets]
+    set trunk_names [lmap net $all_trunks {$net getName}]
+    set away {}
+    foreach net $all_trunks {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set pieces [dict get [trunk_lower_pieces $net] pieces]
+        set longest [tcl::mathfunc::max 0.0 {*}[lmap piece $pieces {piece_length $piece}]]
+        if {$longest > 1.0 || [llength [trunk_pieces_off_pins $net]]} {
+            lappend away $net
         }
     }
-    return [expr {$longest / double($dbu)}]
-}
-
-# Trunk nets with a long piece routed again, alone with their own windows
-# A jog in another net's window can be as long as that window, up to about
-# 1.6 um. Each net with a piece of 0.8 um or more below its trunk layers is
-# therefore routed again in a session of its own, with every other trunk
-# wire held and only its own pins' windows open.
-proc route_long_pieces_again {} {
-    set long {}
-    foreach net [clock_trunk_nets] {
-        if {[$net getWire] ne "NULL" && [longest_piece_below $net] >= 0.8} {
-            lappend long $net
-        }
+    # A net that its own session left off its pins is not taken again
+    set tried_file $::results/route_trunks_again.tried
+    set tried {}
+    if {[file exists $tried_file]} {
+        set channel [open $tried_file]
+        set tried [read $channel]
+        close $channel
     }
-    utl::info FLW 70 "[llength $long] trunk nets with a piece of 0.8 um or more below [join [trunk_layer_names] -]: [join [lmap net $long {format {%s (%.2f um)} [$net getName] [longest_piece_below $net]}]]"
-    if {![llength $long]} {
+    set left [lmap net $away {expr {[$net getName] in $tried ? [$net getName] : [continue]}}]
+    set away [lmap net $away {expr {[$net getName] in $tried ? [continue] : $net}}]
+    utl::info FLW 72 "[llength $away] trunk nets off their own pins below [join [trunk_layer_names] -] to route again: [join [lmap net $away {$net getName}]]; [llength $left] left after their own session: [join $left]"
+    if {![llength $away]} {
         return 0
     }
+
+    # Greedy grouping in the order of the list
+    set gap [expr {2 * $dbu}]
+    set group {}
+    foreach net $away {
+        set guides [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]
+        }]
+        set windows [lmap iterm [$net getITerms] {trunk_pin_window $iterm $trunk_names}]
+        set apart 1
+        foreach member $group {
+            lassign $member other other_guides other_windows
+            if {[boxes_meet $guides $other_windows] || [boxes_meet $other_guides $windows]} {
+                set apart 0
+                break
+            }
+        }
+        if {$apart} {
+            lappend group [list $net $guides $windows]
+        }
+    }
+    set nets [lmap member $group {lindex $member 0}]
+
     set markers ""
     foreach report [glob -nocomplain $::reports/route_trunks*.drc.rpt] {
         set channel [open $report]
         append markers [read $channel]
         close $channel
     }
-    foreach net [clock_trunk_nets] {
+    foreach net $all_trunks {
         set wire [$net getWire]
-        if {$net in $long} {
+        if {$net in $nets} {
             odb::dbWire_destroy $wire
         } elseif {$wire ne "NULL" && [string first [$net getName] $markers] < 0} {
             set_wire_type $wire FIXED
         }
     }
-    route_trunks_first $long route_trunks_again
-    utl::info FLW 71 "Routed again: [join [lmap net $long {format {%s (%.2f um)} [$net getName] [longest_piece_below $net]}]]"
+    route_trunks_first $nets route_trunks_again_$session 5.0
+    set channel [open $tried_file a]
+    puts $channel [lmap net $nets {$net getName}]
+    close $channel
+    set still [lmap net $nets {expr {[llength [trunk_pieces_off_pins $net]] ? [$net getName] : [continue]}}]
+    utl::info FLW 73 "Routed again: [llength $nets] nets ([join [lmap net $nets {$net getName}]]), [llength $still] of them still off their own pins: [join $still]"
     return 1
+}
+
+# Whether any box of one list overlaps any box of another
+proc boxes_meet {first second} {
+    foreach a $first {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b bx0 by0 bx1 by1
+            if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # Trunk wires fixed for the full route

@@ -14,6 +14,9 @@ KLAYOUT  := scripts/timed.sh klayout
 OPENROAD := scripts/timed.sh openroad -exit -no_splash
 YOSYS    := scripts/timed.sh yosys
 
+# Most sessions of the second trunk route, which takes one group of nets a session
+TRUNK_SESSIONS ?= 12
+
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
 SETUP_FILES := flow/setup.tcl constraints/grade.sdc
 # Stages that time a level also read its own margins, where it has them
@@ -132,9 +135,14 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sig
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route_trunks.tcl > $(BUILD)/$(1)/logs/route_trunks.log 2>&1 \
 	    || (tail -20 $(BUILD)/$(1)/logs/route_trunks.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/route_trunks.log)
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route_trunks_again.tcl > $(BUILD)/$(1)/logs/route_trunks_again.log 2>&1 \
-	    || (tail -20 $(BUILD)/$(1)/logs/route_trunks_again.log; exit 1)
-	$$(call check_log,$(BUILD)/$(1)/logs/route_trunks_again.log)
+	rm -f $(BUILD)/$(1)/logs/route_trunks_again_*.log
+	for session in $$$$(seq $(TRUNK_SESSIONS)); do \
+	    log=$(BUILD)/$(1)/logs/route_trunks_again_$$$$session.log; \
+	    SESSION=$$$$session LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route_trunks_again.tcl > $$$$log 2>&1 \
+	        || { tail -20 $$$$log; exit 1; }; \
+	    bash flow/check_log.sh $$$$log || exit 1; \
+	    grep -q 'FLW-0072\] 0 trunk nets' $$$$log && break || true; \
+	done
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) $(OPENROAD) flow/route.tcl > $(BUILD)/$(1)/logs/route.log 2>&1 \
 	    || (tail -20 $(BUILD)/$(1)/logs/route.log; exit 1)
 	$$(call check_log,$(BUILD)/$(1)/logs/route.log)

@@ -5,6 +5,8 @@ source flow/setup.tcl
 source flow/clock_trunks.tcl
 read_db $results/route_trunks.odb
 set_layers
+set away [trunk_nets_away_from_pins]
+utl::info FLW 69 "[llength $away] trunk nets with wire below [join [trunk_layer_names] -] away from their own pins: [join [lmap net $away {$net getName}]]"
 fix_trunk_wires
 
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]

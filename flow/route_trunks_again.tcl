@@ -1,10 +1,11 @@
-# Trunk nets with a long piece below their layers, routed again alone
-# This runs in a session of its own, because the detailed router keeps the
-# design that it read at its first call.
+# Trunk nets off their own pins routed again, one group of nets a session
+# This runs in sessions of its own, because the detailed router keeps the
+# design that it read at its first call. Make repeats it until a session
+# finds no such net.
 source flow/setup.tcl
 source flow/clock_trunks.tcl
 read_db $results/route_trunks.odb
 set_layers
-if {[route_long_pieces_again]} {
+if {[route_away_nets_again $::env(SESSION)]} {
     write_db $results/route_trunks.odb
 }

@@ -5,11 +5,14 @@ set level $::env(LEVEL)
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS)/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 source flow/clock_trunks.tcl
 set trunk_layers [trunk_layer_names]
-# A trunk net drops through the lower layers only to reach its buffers' M1
-# pins, so a wire on another layer may be no longer than a pin access.
+
+# A trunk net may leave its layers only to reach one of its own pins, so
+# every piece below them must lie within half a micron of such a pin
+# (widened to whole rows) and be no longer than 1 um.
 set access_length 1.0
 
 # Clock trunk nets as the specification defines them: from the clock ports
@@ -18,54 +21,40 @@ set access_length 1.0
 # trunk starts at its pin and is checked in the channel's database.
 set trunks [clock_trunk_nets]
 set locals [llength $::trunk_local_nets]
-set leaves [expr {[llength [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]] - [llength $trunks] - $locals}]
+set leaves [expr {[llength [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]] - [llength $trunks] - $locals}]
 
-# Wire on each layer of every trunk net
 set failures 0
-set decoder [odb::dbWireDecoder]
 foreach net $trunks {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
         puts "FAIL  [$net getName] has no routing"
         incr failures
         continue
     }
-    set on_trunk 0.0
-    set off_trunk 0.0
-    set longest_off 0.0
-    set longest_layer ""
-    $decoder begin $wire
-    set layer ""
-    set last ""
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            set layer [[$decoder getLayer] getName]
-            set last ""
-        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set layer [[$decoder getLayer] getName]
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
-            if {$last ne ""} {
-                set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / 1000.0}]
-                if {$layer in $trunk_layers} {
-                    set on_trunk [expr {$on_trunk + $length}]
-                } else {
-                    set off_trunk [expr {$off_trunk + $length}]
-                    if {$length > $longest_off} {
-                        set longest_off $length
-                        set longest_layer $layer
-                    }
-                }
-            }
-            set last $point
+    set wire [trunk_lower_pieces $net]
+    set pieces [dict get $wire pieces]
+    set below 0.0
+    set longest {0.0 ""}
+    foreach piece $pieces {
+        set length [piece_length $piece]
+        set below [expr {$below + $length}]
+        if {$length > [lindex $longest 0]} {
+            set longest [list $length [lindex $piece 0]]
         }
     }
-    set line [format "%-40s %8.1f um on %s, %6.1f um elsewhere" [$net getName] $on_trunk [join $trunk_layers -] $off_trunk]
-    if {$longest_off > $access_length} {
-        puts "FAIL  $line, [format %.2f $longest_off] um in one piece on $longest_layer"
+    set off [trunk_pieces_off_pins $net]
+    set line [format "%-40s %8.1f um on %s, %6.1f um below in %d pieces" \
+        [$net getName] [dict get $wire on_trunk] [join $trunk_layers -] $below [llength $pieces]]
+    if {[llength $off]} {
+        lassign [lindex $off 0] layer x0 y0 x1 y1
+        puts [format "FAIL  %s, %d away from its own pins, first on %s from (%.3f, %.3f) to (%.3f, %.3f)" \
+            $line [llength $off] $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        incr failures
+    } elseif {[lindex $longest 0] > $access_length} {
+        puts [format "FAIL  %s, %.2f um in one piece on %s" $line {*}$longest]
         incr failures
     } else {
-        puts "ok    $line"
+        puts [format "ok    %s, longest %.2f um" $line [lindex $longest 0]]
     }
 }
 
@@ -74,4 +63,4 @@ if {$failures || ![llength $trunks]} {
     puts "FAIL  $failures trunk nets off [join $trunk_layers -]"
     exit 1
 }
-puts "PASS  every clock trunk on [join $trunk_layers -]"
+puts "PASS  every clock trunk on [join $trunk_layers -], below them only at its own pins"
