@@ -18,9 +18,11 @@ top. The channel's layout is identical to that of release 1.3 (run
 1.3 (run ``top_v``) only in the wiring of two clock trunk nets, which the
 trunk route routes a second time, and in what the ECO then changed. Flat
 figures time the routed netlists and parasitics of both runs in one session
-and are marked ``top_x`` (flat). The block is signed off. The sign-off
-command passed at both levels, and every check of our own passed (see
-`Checks`_).
+and are marked ``top_x`` (flat). The sign-off command passed at both
+levels. The clock trunk check, which now tests the specification's Clock
+plan rule as written, fails both levels, so the block is not signed off
+(see `Checks`_ and `Open items`_). Runs ``ch_w_r`` and ``top_x_r`` rebuild
+release 1.4's layouts with the same flow for that check.
 
 Outline and orientation
 =======================
@@ -888,7 +890,7 @@ Both levels were built from a clean clone of ``20d088c`` in one ``make
 signoff`` run (runs ``ch_w`` and ``top_x``). The sign-off command passed at
 both levels there, and again in the release runs (``signoff run
 --release``), with the locked limits compared. Every check of our own in
-the table below passed as well.
+the table below passed as well, but the clock trunk check as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -990,9 +992,10 @@ the table below passed as well.
      - ``ch_w``, ``top_x``
    * - clock trunks on their layers
      - both
-     - pass, no trunk net with a piece longer than 1 um off its layers (0 of
-       86 in the channel off M5 and M6, 0 of 136 at the top off M6 and M7)
-     - ``ch_w``, ``top_x``
+     - fail, 5 of 86 trunk nets in the channel and 26 of 136 at the top with
+       a piece below their trunk layers away from their own pins; no piece
+       longer than 1 um
+     - ``ch_w_r``, ``top_x_r``
    * - SLVT share (35%)
      - both
      - channel 0.2% (57 of 25,630 cells), top 1.4% (399 of 27,875 cells)
@@ -1045,15 +1048,15 @@ Two items remain. Each figure is that of the named run.
      - The check judges delays and constraints only. The item stands in
        ``signoff/pending``.
    * - short trunk jogs
-     - Before its second session the trunk route listed 6 of 86 trunk nets
-       in the channel and 27 of 136 at the top with a piece below their
-       trunk layers away from their own pins (FLW-0069). In the final
-       databases every such piece is under 0.8 um (longest 0.53 um in the
-       channel, 0.72 um at the top).
-     - ``ch_w``, ``top_x``
+     - 5 of 86 trunk nets in the channel and 26 of 136 at the top jog below
+       their trunk layers away from their own pins, in pieces under 1 um
+       (longest 0.53 um in the channel, 0.72 um at the top). The clock
+       trunk check fails them.
+     - ``ch_w_r``, ``top_x_r``
      - Each jog lies in another net's pin window, where the trunk route's
-       keep-out is open. The layer check takes a piece under 1 um as a pin
-       access and passes it. The jogs change nothing at the pins.
+       keep-out is open. The jogs change nothing at the pins. The item
+       stands in ``signoff/pending``, and a new layout of both levels is
+       needed to close it.
 
 Run ``top_x`` was made with 40 ps more setup uncertainty for the checks
 inside a channel and with HB1xp67 as the only HB cell allowed at the top

@@ -5,8 +5,9 @@ rxeq release notes
 Release 1.4
 ===========
 
-Release 1.4 is the fifth hand-off of ``rxeq_top`` and ``rxeq_channel``,
-and it is signed off. Its RTL is that of release 1.3. Its flow differs in
+Release 1.4 is the fifth hand-off of ``rxeq_top`` and ``rxeq_channel``.
+It was signed off with the checks of its commit, but the clock trunk check
+as it now stands fails it (see Known limitations). Its RTL is that of release 1.3. Its flow differs in
 the trunk route alone: every clock trunk net with a piece of 0.8 um or more
 below its trunk layers is routed again in a session of its own, alone,
 with the other trunk wires held and only its own pins' windows open
@@ -28,7 +29,8 @@ Status
 The sign-off command gave ``SIGNOFF PASS`` at both levels in the clean
 rebuild and in the release runs (``signoff run --release``), with the
 locked limits compared (29 checks for the channel, 30 for the top), and
-every own check passes.
+every own check of commit ``20d088c`` passed. The clock trunk check as it
+now stands fails at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +50,12 @@ every own check passes.
    * - clock slew at SS
      - 49.3 ps
      - 56.6 ps
-   * - clock trunk nets off their layers
+   * - clock trunk nets off their layers (check of ``20d088c``)
      - 0 of 86
      - 0 of 136
+   * - clock trunk nets away from their own pins (check as it now stands)
+     - 5 of 86
+     - 26 of 136
    * - longest trunk piece below the trunk layers
      - 0.53 um
      - 0.72 um
@@ -61,12 +66,15 @@ every own check passes.
 Known limitations
 -----------------
 
-* A trunk net can still jog below its trunk layers in another net's pin
-  window, in pieces under 0.8 um. The trunk route lists such nets
-  (FLW-0069): 27 of 136 at the top and 6 of 86 in the channel.
+* Trunk nets jog below their trunk layers in other nets' pin windows, in
+  pieces under 0.8 um: 5 of 86 in the channel and 26 of 136 at the top
+  (rebuilds ``ch_w_r`` and ``top_x_r``). The clock trunk check, which now
+  tests the Clock plan's rule as written, fails them, so the release is not
+  signed off under it. The item stands in ``signoff/pending``
+  (*Thirteenth pass*).
 * The timing models pass at their twelve check points (worst 1.4 ps at both
   levels), but their output transitions are printed and not judged (up to
-  2.9 ps off), the one item in ``signoff/pending``.
+  2.9 ps off), an item in ``signoff/pending``.
 * The limitations of release 1.2 on the SRAM views, LVS, antennas, DRC
   windows, the double grade on channel arcs and the hold buffers still
   apply.

@@ -435,8 +435,8 @@ proc route_trunks_first {{trunks ""} {report route_trunks} {reach 0}} {
     set windows [llength $open]
 
     # Keep-out only within reach of the routed nets' guides and pins, when
-    # a reach is given, since a pass over the whole die takes as long for a
-    # few nets as for all of them
+    # a reach is given. A group routed again needs it only there, since the
+    # other trunk wires are held.
     set region {}
     if {$reach > 0} {
         set grow [expr {round($reach * [$block getDbUnitsPerMicron])}]
@@ -745,9 +745,8 @@ proc trunk_nets_away_from_pins {} {
 # therefore takes only nets that lie well apart: no guide of one comes
 # within 2 um of a window of another. The group is routed with every other
 # trunk wire held as FIXED and only its own windows open, and the keep-out
-# covers only 5 um around the group's guides, since over the whole die each
-# pass took as long for five nets as for all 86 of the channel. Nets with a
-# piece longer than 1 um below the trunk layers count as off their pins too.
+# covers only 5 um around the group's guides. Nets with a piece longer than
+# 1 um below the trunk layers count as off their pins too.
 proc route_away_nets_again {session} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set all_trunks [clock_trunk_nets]

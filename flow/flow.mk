@@ -14,8 +14,10 @@ KLAYOUT  := scripts/timed.sh klayout
 OPENROAD := scripts/timed.sh openroad -exit -no_splash
 YOSYS    := scripts/timed.sh yosys
 
-# Most sessions of the second trunk route, which takes one group of nets a session
-TRUNK_SESSIONS ?= 12
+# Most sessions of the second trunk route, which takes one group of nets a
+# session. Each session costs about as much as the first trunk route (9 min
+# for the channel, 14 for the top at 12 threads), whatever the group's size.
+TRUNK_SESSIONS ?= 4
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
 SETUP_FILES := flow/setup.tcl constraints/grade.sdc

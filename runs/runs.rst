@@ -873,6 +873,77 @@ overflow and DRC columns stay empty until the stages that measure them run.
      - 27,875
      - 3,594.9
 
+   * - ``ch_w_r``
+     - channel
+     - ``00c9009`` (flow of ``20d088c``) rebuilt at 12 threads in a fresh clone, to check release 1.4: FLW-0069 names the same 6 nets and the insertion views equal ``ch_w``'s (231.43 ps at SS, 144.62 ps at FF); the clock trunk check as changed fails 5 of 86 nets (jogs of 0.096 to 0.144 um on M4 in other nets' windows)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_x_r``
+     - top
+     - same build on ``ch_w_r``: FLW-0069 names the same 27 nets as ``top_x`` and the second session routes the same two nets again (1.02 to 0.52 um, 0.90 to 0.37 um); the clock trunk check as changed fails 27 of 136 nets on the first trunk route and 26 on the trunk wiring that the full route holds; stopped in the full route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_w_t1``
+     - channel
+     - ``ch_w_r``'s trunk route, first grouped session with the keep-out over the whole core, 8 threads beside other runs: 5 of 6 nets in the group, 1,305 s; 4 clean, ``clk_smp`` kept its jog between its port and the core; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_w_t2``
+     - channel
+     - the same with the keep-out within 5 um of the group's guides and the port's reach to the core's edge: 4 of 5 nets, 912 s, all clean; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_x_r_t1``
+     - top
+     - grouping alone on ``top_x_r``'s first trunk route: 27 nets in 17 groups at 2 um (5, 3, 2, 2, 2, 2, then 11 single nets), 13 groups at 0.5 um
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_x_r_t2``
+     - top
+     - first group routed with the 14,868 cells that lie farther than 10 um from its guides and on no trunk net removed, 3 threads: pin access 16.9 CPU minutes against 23.5 for the whole top, first pass no faster; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_x``
+     - channel
+     - ``make signoff JOBS=12`` in a fresh clone, ``f1abe6b``, channel only (the top stopped before its trunk route): grouped trunk sessions route 4 and then 1 net again, FLW-0069 names none before the full route; clock trunk check passes (0 of 86, longest piece 0.53 um); SIGNOFF PASS, 29 passed (lock compared)
+     - +22.6
+     - 0.0
+     - +5.9 (FF)
+     - 0
+     - 0
+     -
+     - 3,442.3
+
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
 utilization, 0.0% SLVT.
@@ -894,6 +965,7 @@ Records:
    tenth_pass
    eleventh_pass
    twelfth_pass
+   thirteenth_pass
    clock_trunks
    model_check
    own_checks

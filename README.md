@@ -17,20 +17,26 @@ channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
-**Release 1.4 is signed off.** It is one clean rebuild of commit
+**Release 1.4 is the current hand-off, and it is not signed off under the
+clock trunk check as it now stands.** It is one clean rebuild of commit
 `20d088c`, `make signoff JOBS=12` from a fresh clone with an empty build
 folder (runs `ch_w` and `top_x`, [Twelfth pass](runs/twelfth_pass.rst)).
 The sign-off command gave `SIGNOFF PASS` at both levels (29 checks for the
-channel, 30 for the top, the locked limits compared), and every own check
-passes, the clock trunk check included. The trunk route now routes again,
-alone and with only its own pins' windows open, every trunk net that has a
-piece of 0.8 um or more below its trunk layers. Shorter jogs of trunk
-nets in other nets' pin windows remain, and the trunk route lists them
-(27 of 136 nets at the top, 6 of 86 in the channel, each under 1 um). The
+channel, 30 for the top, the locked limits compared). The clock trunk check
+now tests the specification's rule as written, so that a trunk net may run
+below its trunk layers only at its own pins, and release 1.4 fails it: 5 of
+86 channel trunk nets and 26 of 136 top trunk nets jog on the layer below
+their trunk layers in other nets' pin windows (rebuilds `ch_w_r` and
+`top_x_r`).
+The trunk route now routes such nets again, a group of nets that lie apart
+at a time. The channel built with it (run `ch_x`) passes the check, but the
+top's nets need 17 such sessions of about 14 minutes and the flow stops
+after four, so no new release has been built
+([Thirteenth pass](runs/thirteenth_pass.rst)). The
 RTL is that of release 1.3. The timing models of `make handoff` carry the
 grade and are fitted over the receiver's range of transitions and loads
 ([Hand-off timing models and the grade](runs/model_check.rst)). Their
-output transitions are printed and not judged, the one item in
+output transitions are printed and not judged. Both items stand in
 `signoff/pending`. The release, its hand-off views and its limitations are
 described in [rxeq release notes](doc/release_notes.rst), and the
 integration notes in [rxeq integration notes](doc/integration.rst).
@@ -38,7 +44,7 @@ integration notes in [rxeq integration notes](doc/integration.rst).
 ## Targets and results
 
 Every figure comes from runs `ch_w` and `top_x`, the clean rebuild of
-release 1.4.
+release 1.4, but those of the clock trunk check.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,7 +64,7 @@ release 1.4.
 | SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_w`, `top_x` |
 | max transition, data | 90 ps | met at both levels, every corner (worst 88.8 ps channel, 87.1 ps top) | `ch_w`, `top_x` |
 | max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.3 ps, top worst 56.6 ps at SS | `ch_w`, `top_x` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk | channel 0 of 86 off, top 0 of 136 off (longest piece below the trunk layers 0.53 um in the channel, 0.72 um at the top, 1 um allowed) | `ch_w`, `top_x` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk, below its layers only at its own pins, in pieces of at most 1 um | release 1.4 fails: channel 5 of 86 and top 26 of 136 trunk nets with a jog away from their own pins (longest piece 0.53 um in the channel, 0.72 um at the top); channel with the new trunk route 0 of 86 (longest piece 0.53 um) | `ch_w_r`, `top_x_r`, `ch_x` |
 | static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_w`, `top_x` |
 | block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_x` |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_w`, `top_x` |
@@ -93,6 +99,7 @@ The runs are recorded in [Runs](runs/runs.rst).
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
+| `flow/retired/` | the second trunk session of release 1.4, which runs at commit `20d088c` and is no longer part of the flow |
 
 ## Tools
 
