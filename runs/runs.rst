@@ -913,6 +913,16 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
      -
      -
+   * - ``ch_x_t3``
+     - channel
+     - first trunk route of ``ch_x``'s global route with every router pass held to the guides (``drt::step_dr`` with follow-guide set), 8 threads: the same violations by pass (74, 4, 1, 0) and the same 5 nets off their own pins; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``top_x_r_t1``
      - top
      - grouping alone on ``top_x_r``'s first trunk route: 27 nets in 17 groups at 2 um (5, 3, 2, 2, 2, 2, then 11 single nets), 13 groups at 0.5 um

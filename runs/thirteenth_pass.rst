@@ -79,6 +79,13 @@ windows open. Make repeats it until a session finds no such net.
      - the grouping alone, on ``top_x_r``'s first trunk route
      - 27 nets in 17 groups (5, 3, 2, 2, 2, 2, then 11 single nets); with
        0.5 um in place of 2 um, 13 groups
+   * - ``ch_x_t3``
+     - the first trunk route on ``ch_x``'s global route with every pass of
+       the detailed router held to the guides (``-single_step_dr`` and
+       ``drt::step_dr`` with its follow-guide flag set), 8 threads
+     - the same 74, 4, 1 and 0 violations as the stock passes and the same
+       five nets off their own pins, so the jogs lie inside the nets' own
+       guides; dropped
    * - ``top_x_r_t2``
      - first top group, with every cell farther than 10 um from its
        guides and on no trunk net removed before routing, 3 threads
@@ -146,6 +153,10 @@ Not done
 * The top has no layout with the grouped sessions, and no clean rebuild of
   both levels was made, so no release follows from this pass and
   ``make handoff`` was not run.
-* The top needs a cheaper way to route its listed nets again, for
-  instance by routing each group with the router limited to the group's
-  region, which the installed router offers no option for.
+* The top needs a cheaper way to route its listed nets again. The
+  installed router has no option to route only a region of the die, and
+  holding it to the guides changes nothing. At the top the first piece of
+  each failing net away from its pins is an M5 jog of 0.05 to 0.64 um
+  between two M6 wires (9 of the 26 are one M6 pitch, 0.128 um), so an edit
+  of the wire that moves each such jog up to M7 is the next candidate. It
+  was not tried.
