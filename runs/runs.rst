@@ -945,7 +945,7 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
    * - ``ch_x``
      - channel
-     - ``make signoff JOBS=12`` in a fresh clone, ``f1abe6b``, channel only (the top stopped before its trunk route): grouped trunk sessions route 4 and then 1 net again, FLW-0069 names none before the full route; clock trunk check passes (0 of 86, longest piece 0.53 um); SIGNOFF PASS, 29 passed (lock compared)
+     - ``make signoff JOBS=12`` in a fresh clone, ``f1abe6b``, channel only (the top stopped before its trunk route): grouped trunk sessions route 4 and then 1 net again, FLW-0069 names none before the full route; clock trunk check passes (0 of 86, longest piece 0.53 um); clock slew 49.3 ps at SS; SIGNOFF PASS, 29 passed (lock compared)
      - +22.6
      - 0.0
      - +5.9 (FF)

@@ -144,8 +144,10 @@ folder, 4 threads) gave::
      - 3,442.3
      - 3,442.3
 
-The channel's own checks other than the trunk check (clock slew, layout,
-scan shift, flat timing) were not run on ``ch_x``.
+The clock slew check (``make rxeq_channel-check-clock-slew``) passes on
+``ch_x`` in both modes at SS, TT and FF, worst 49.3 ps at SS (``ch_w``:
+49.3 ps). The other own checks (layout, scan shift, flat timing) read both
+levels and were not run.
 
 Not done
 ========
