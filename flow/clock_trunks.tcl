@@ -596,17 +596,19 @@ proc route_trunks_first {{trunks ""} {report route_trunks} {reach 0}} {
     }
 }
 
-# Where a trunk net may run below its trunk layers: around each of its own
-# pins, half a micron out and widened to the row bands that this reaches,
-# which is the window that the trunk route opens for that pin, and around
-# its ports. A port lies between the die edge and the core, where no rows
-# are, so its reach runs on to the core's edge. Boxes in database units.
+# Where a trunk net may run below its trunk layers: within half a micron of
+# one of its own pins, where the distance across rows runs out to the edges
+# of the rows that it reaches. For a cell pin that is the window that the
+# trunk route opens. A port lies between the die edge and the core, where
+# there are no rows, so its reach is widened only where it enters the rows.
+# Boxes in database units.
 proc trunk_pin_reach {net} {
     set block [ord::get_db_block]
     set margin [expr {[$block getDbUnitsPerMicron] / 2}]
     set first_row [[lindex [$block getRows] 0] getBBox]
     set origin [$first_row yMin]
     set row_height [$first_row dy]
+    set core [$block getCoreArea]
     set boxes {}
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
@@ -614,20 +616,52 @@ proc trunk_pin_reach {net} {
         set y1 [expr {$origin + int(ceil(([$box yMax] + $margin - $origin) / double($row_height))) * $row_height}]
         lappend boxes [list [expr {[$box xMin] - $margin}] $y0 [expr {[$box xMax] + $margin}] $y1]
     }
-    set core [$block getCoreArea]
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-                set x0 [expr {$x0 >= [$core xMax] ? [$core xMax] : $x0}]
-                set y0 [expr {$y0 >= [$core yMax] ? [$core yMax] : $y0}]
-                set x1 [expr {$x1 <= [$core xMin] ? [$core xMin] : $x1}]
-                set y1 [expr {$y1 <= [$core yMin] ? [$core yMin] : $y1}]
-                lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+                set x0 [expr {[$box xMin] - $margin}]
+                set x1 [expr {[$box xMax] + $margin}]
+                set y0 [expr {[$box yMin] - $margin}]
+                set y1 [expr {[$box yMax] + $margin}]
+                if {$x0 < [$core xMax] && $x1 > [$core xMin]} {
+                    if {$y0 > [$core yMin] && $y0 < [$core yMax]} {
+                        set y0 [expr {$origin + int(floor(($y0 - $origin) / double($row_height))) * $row_height}]
+                    }
+                    if {$y1 > [$core yMin] && $y1 < [$core yMax]} {
+                        set y1 [expr {$origin + int(ceil(($y1 - $origin) / double($row_height))) * $row_height}]
+                    }
+                }
+                lappend boxes [list $x0 $y0 $x1 $y1]
             }
         }
     }
     return $boxes
+}
+
+# Whether two boxes on one routing layer break its spacing: the layer's
+# spacing across its tracks, and 40 nm (end of line, end to end and corner
+# spacing) along them and corner to corner
+proc too_close {box other} {
+    lassign $box layer bx0 by0 bx1 by1
+    lassign $other - ox0 oy0 ox1 oy1
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set across [$layer getSpacing]
+    set along [expr {round(0.040 * $dbu)}]
+    # Shapes wider than the minimum keep 72 nm on every side
+    set narrow [expr {[$layer getWidth] + 1}]
+    if {min($bx1 - $bx0, $by1 - $by0) > $narrow || min($ox1 - $ox0, $oy1 - $oy0) > $narrow} {
+        set across [expr {round(0.072 * $dbu)}]
+        set along $across
+    }
+    set dx [expr {max($ox0 - $bx1, $bx0 - $ox1, 0)}]
+    set dy [expr {max($oy0 - $by1, $by0 - $oy1, 0)}]
+    if {$dx > 0 && $dy > 0} {
+        return [expr {hypot($dx, $dy) < $along}]
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [expr {$dx == 0 ? $dy < $across : $dx < $along}]
+    }
+    return [expr {$dy == 0 ? $dx < $across : $dy < $along}]
 }
 
 # A net's wire below its trunk layers, piece by piece
@@ -739,18 +773,15 @@ proc trunk_nets_away_from_pins {} {
     return $away
 }
 
-# Trunk nets off their own pins routed again, one group a session
-# A net routed with only its own windows open cannot jog in another net's
-# window, but nets routed again together can use each other's. A group
-# therefore takes only nets that lie well apart: no guide of one comes
-# within 2 um of a window of another. The group is routed with every other
-# trunk wire held as FIXED and only its own windows open, and the keep-out
-# covers only 5 um around the group's guides. Nets with a piece longer than
-# 1 um below the trunk layers count as off their pins too.
+# Trunk nets off their own pins routed again, together in one session
+# The listed nets are routed with every other trunk wire held as FIXED and
+# only their own windows open, with the keep-out only within 5 um of their
+# guides. They can still jog in each other's windows, and the detours left
+# then go up to the trunk layers as after the first trunk route, so each
+# session lists fewer nets. Nets with a piece longer than 1 um below the
+# trunk layers count as off their pins too.
 proc route_away_nets_again {session} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set all_trunks [clock_trunk_nets]
-    set trunk_names [lmap net $all_trunks {$net getName}]
     set away {}
     foreach net $all_trunks {
         if {[$net getWire] eq "NULL"} {
@@ -762,43 +793,10 @@ proc route_away_nets_again {session} {
             lappend away $net
         }
     }
-    # A net that its own session left off its pins is not taken again
-    set tried_file $::results/route_trunks_again.tried
-    set tried {}
-    if {[file exists $tried_file]} {
-        set channel [open $tried_file]
-        set tried [read $channel]
-        close $channel
-    }
-    set left [lmap net $away {expr {[$net getName] in $tried ? [$net getName] : [continue]}}]
-    set away [lmap net $away {expr {[$net getName] in $tried ? [continue] : $net}}]
-    utl::info FLW 72 "[llength $away] trunk nets off their own pins below [join [trunk_layer_names] -] to route again: [join [lmap net $away {$net getName}]]; [llength $left] left after their own session: [join $left]"
+    utl::info FLW 72 "[llength $away] trunk nets off their own pins below [join [trunk_layer_names] -] to route again: [join [lmap net $away {$net getName}]]"
     if {![llength $away]} {
         return 0
     }
-
-    # Greedy grouping in the order of the list
-    set gap [expr {2 * $dbu}]
-    set group {}
-    foreach net $away {
-        set guides [lmap guide [$net getGuides] {
-            set box [$guide getBox]
-            list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]
-        }]
-        set windows [lmap iterm [$net getITerms] {trunk_pin_window $iterm $trunk_names}]
-        set apart 1
-        foreach member $group {
-            lassign $member other other_guides other_windows
-            if {[boxes_meet $guides $other_windows] || [boxes_meet $other_guides $windows]} {
-                set apart 0
-                break
-            }
-        }
-        if {$apart} {
-            lappend group [list $net $guides $windows]
-        }
-    }
-    set nets [lmap member $group {lindex $member 0}]
 
     set markers ""
     foreach report [glob -nocomplain $::reports/route_trunks*.drc.rpt] {
@@ -808,18 +806,15 @@ proc route_away_nets_again {session} {
     }
     foreach net $all_trunks {
         set wire [$net getWire]
-        if {$net in $nets} {
+        if {$net in $away} {
             odb::dbWire_destroy $wire
         } elseif {$wire ne "NULL" && [string first [$net getName] $markers] < 0} {
             set_wire_type $wire FIXED
         }
     }
-    route_trunks_first $nets route_trunks_again_$session 5.0
-    set channel [open $tried_file a]
-    puts $channel [lmap net $nets {$net getName}]
-    close $channel
-    set still [lmap net $nets {expr {[llength [trunk_pieces_off_pins $net]] ? [$net getName] : [continue]}}]
-    utl::info FLW 73 "Routed again: [llength $nets] nets ([join [lmap net $nets {$net getName}]]), [llength $still] of them still off their own pins: [join $still]"
+    route_trunks_first $away route_trunks_again_$session 5.0
+    set still [lmap net $away {expr {[llength [trunk_pieces_off_pins $net]] ? [$net getName] : [continue]}}]
+    utl::info FLW 73 "Routed again: [llength $away] nets, [llength $still] of them still off their own pins: [join $still]"
     return 1
 }
 
@@ -1373,4 +1368,658 @@ proc spread_trunk_cells {{reach_um 40}} {
         $moved $cells [llength $groups] $moved_groups [expr {$distance / double($dbu)}] \
         $longest_before $longest_before_net $longest_after $longest_after_net [llength $stuck] [join $stuck]]
     utl::info FLW 60 "[llength $fixed_conflicts] groups that must stay meet another's windows: [join $fixed_conflicts]"
+}
+
+# A wire as a list of shapes, each {seg LAYER RULE X0 Y0 EXT0 X1 Y1 EXT1},
+# {via VIA RULE X Y} or {rect LAYER RULE X Y DX0 DY0 DX1 DY1}, where an
+# extension of "" is the layer's default and a rule of NULL none. Returns
+# {COMPLETE SHAPES}, where COMPLETE is 0 for a wire that also holds pin
+# connections, shorts or virtual wires, which the shapes leave out.
+proc wire_shapes {wire} {
+    set complete 1
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    set junctions {}
+    set layer ""
+    set rule NULL
+    set last ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch -- $op \
+            $::odb::dbWireDecoder_PATH {
+                set layer [$decoder getLayer]
+                set rule NULL
+                set last ""
+            } $::odb::dbWireDecoder_JUNCTION {
+                lassign [dict get $junctions [$decoder getJunctionValue]] layer last
+                set rule NULL
+            } $::odb::dbWireDecoder_RULE {
+                set rule [$decoder getRule]
+            } $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+                if {$op == $::odb::dbWireDecoder_POINT} {
+                    lassign [$decoder getPoint] x y
+                    set point [list $x $y ""]
+                } else {
+                    set point [lrange [$decoder getPoint_ext] 0 2]
+                }
+                if {$last ne "" && [lrange $last 0 1] ne [lrange $point 0 1]} {
+                    lappend shapes [list seg $layer $rule {*}$last {*}$point]
+                }
+                set last $point
+                dict set junctions [$decoder getJunctionId] [list $layer $last]
+            } $::odb::dbWireDecoder_TECH_VIA {
+                set via [$decoder getTechVia]
+                lappend shapes [list via $via $rule {*}[lrange $last 0 1]]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                set last [list {*}[lrange $last 0 1] ""]
+                dict set junctions [$decoder getJunctionId] [list $layer $last]
+            } $::odb::dbWireDecoder_RECT {
+                set index [$decoder getJunctionId]
+                lappend shapes [list rect $layer $rule {*}[lrange $last 0 1] \
+                    {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+            } default {
+                set complete 0
+            }
+    }
+    return [list $complete $shapes]
+}
+
+# A wire encoded again from its shapes, one path a shape
+proc encode_wire_shapes {wire shapes type} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach shape $shapes {
+        set rest [lassign $shape kind what rule]
+        if {$kind eq "via"} {
+            set start [$what getBottomLayer]
+        } else {
+            set start $what
+        }
+        if {$rule eq "NULL"} {
+            $encoder newPath $start $type
+        } else {
+            $encoder newPath $start $type $rule
+        }
+        switch -- $kind {
+            seg {
+                lassign $rest x0 y0 ext0 x1 y1 ext1
+                $encoder addPoint $x0 $y0 {*}$ext0
+                $encoder addPoint $x1 $y1 {*}$ext1
+            }
+            via {
+                $encoder addPoint {*}$rest
+                $encoder addTechVia $what
+            }
+            rect {
+                lassign $rest x y dx0 dy0 dx1 dy1
+                $encoder addPoint $x $y
+                $encoder addRect $dx0 $dy0 $dx1 $dy1
+            }
+        }
+    }
+    $encoder end
+}
+
+# Boxes of a shape by layer, as a list of {layer x0 y0 x1 y1}
+proc shape_boxes {shape} {
+    set rest [lassign $shape kind what rule]
+    switch -- $kind {
+        seg {
+            lassign $rest x0 y0 ext0 x1 y1 ext1
+            set width [expr {$rule eq "NULL" ? [$what getWidth] : [$rule getWidth]}]
+            set half [expr {$width / 2}]
+            set ext0 [expr {$ext0 eq "" ? $half : $ext0}]
+            set ext1 [expr {$ext1 eq "" ? $half : $ext1}]
+            if {$x0 == $x1} {
+                set low [expr {min($y0 - ($y0 <= $y1 ? $ext0 : -$ext0), $y1 + ($y0 <= $y1 ? $ext1 : -$ext1))}]
+                set high [expr {max($y0 - ($y0 <= $y1 ? $ext0 : -$ext0), $y1 + ($y0 <= $y1 ? $ext1 : -$ext1))}]
+                return [list [list $what [expr {$x0 - $half}] $low [expr {$x0 + $half}] $high]]
+            }
+            set low [expr {min($x0 - ($x0 <= $x1 ? $ext0 : -$ext0), $x1 + ($x0 <= $x1 ? $ext1 : -$ext1))}]
+            set high [expr {max($x0 - ($x0 <= $x1 ? $ext0 : -$ext0), $x1 + ($x0 <= $x1 ? $ext1 : -$ext1))}]
+            return [list [list $what $low [expr {$y0 - $half}] $high [expr {$y0 + $half}]]]
+        }
+        via {
+            lassign $rest x y
+            set boxes {}
+            foreach box [$what getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            return $boxes
+        }
+        rect {
+            lassign $rest x y dx0 dy0 dx1 dy1
+            return [list [list $what [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]]
+        }
+    }
+}
+
+# Trunk detours moved onto the trunk layers
+# Where a trunk wire meets another net's via or wire beside a pin window,
+# the router leaves its trunk layers through the window and comes back up a
+# little farther on, away from the net's own pins. Such a detour is a piece
+# of wire below the trunk layers that joins them at two vias and reaches no
+# pin, or a single jog on the layer below between two vias, where the via
+# stays at an end from which the net goes on down to a pin. It is taken
+# out, and its two ends are joined again on the trunk layers by a small
+# maze route on their tracks, within a micron of the detour, keeping clear
+# of every other shape on those layers. Successive vias between the trunk
+# layers stand two tracks apart, for the cut spacing. A detour with no such
+# route stays.
+proc move_detours_to_trunks {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lsort -command {apply {{a b} {expr {[$a getRoutingLevel] - [$b getRoutingLevel]}}}} \
+        [lmap name [trunk_layer_names] {$tech findLayer $name}]] lower upper
+    set lowest [$lower getRoutingLevel]
+    foreach via [$tech getVias] {
+        if {[$via getBottomLayer] eq $lower && [$via getTopLayer] eq $upper && [$via isDefault]} {
+            set trunk_via $via
+        }
+    }
+
+    # Shapes on the trunk layers, by owner
+    set others {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                        if {$layer in [list $lower $upper]} {
+                            dict lappend others $net [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        }
+                    }
+                } elseif {[$box getTechLayer] in [list $lower $upper]} {
+                    dict lappend others $net [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            foreach layer [list $lower $upper] {
+                dict lappend others $inst [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend others $bterm [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set trunks [clock_trunk_nets]
+    set wires {}
+    foreach net $trunks {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        lassign [wire_shapes [$net getWire]] complete shapes
+        dict set wires $net [list $complete $shapes]
+        foreach shape $shapes {
+            foreach box [shape_boxes $shape] {
+                if {[lindex $box 0] in [list $lower $upper]} {
+                    dict lappend others $net $box
+                }
+            }
+        }
+    }
+
+    set moved 0
+    set nets 0
+    set kept {}
+    foreach net $trunks {
+        if {![dict exists $wires $net] || ![llength [trunk_pieces_off_pins $net]]} {
+            continue
+        }
+        lassign [dict get $wires $net] complete shapes
+        if {!$complete} {
+            lappend kept [$net getName]
+            continue
+        }
+        set reach [trunk_pin_reach $net]
+        set pins [lmap iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+
+        # Shapes below the trunk layers, with the vias up to them, in
+        # connected groups
+        set below {}
+        foreach shape $shapes {
+            lassign $shape kind what
+            set level [expr {$kind eq "via" ? [[$what getBottomLayer] getRoutingLevel] : [$what getRoutingLevel]}]
+            if {$level < $lowest} {
+                lappend below $shape
+            }
+        }
+        set groups [connected_shapes $below $lower]
+
+        # Detours, each {SHAPES START GOAL}: a group off the net's pins
+        # with exactly two vias up, or else a single jog on the layer below
+        # between two vias up, whose via stays at an end where the net goes
+        # on below, as on its way to a pin
+        set detours {}
+        foreach group $groups {
+            set ends {}
+            set off 0
+            set at_pin 0
+            foreach shape $group {
+                lassign $shape kind what
+                if {$kind eq "via" && [$what getTopLayer] eq $lower} {
+                    lappend ends [lrange $shape 3 4]
+                }
+                foreach box [shape_boxes $shape] {
+                    lassign $box layer bx0 by0 bx1 by1
+                    if {[$layer getRoutingLevel] >= $lowest} {
+                        continue
+                    }
+                    foreach pin $pins {
+                        lassign $pin px0 py0 px1 py1
+                        if {$bx0 <= $px1 && $px0 <= $bx1 && $by0 <= $py1 && $py0 <= $by1} {
+                            set at_pin 1
+                        }
+                    }
+                }
+                if {![piece_covered [shape_piece $shape] $reach]} {
+                    set off 1
+                }
+            }
+            if {!$off} {
+                continue
+            }
+            if {!$at_pin && [llength $ends] == 2} {
+                lappend detours [list $group {*}$ends]
+                continue
+            }
+            foreach shape $group {
+                lassign $shape kind layer - x0 y0 - x1 y1
+                if {$kind ne "seg" || [$layer getRoutingLevel] != $lowest - 1 || [piece_covered [shape_piece $shape] $reach]} {
+                    continue
+                }
+                set removed [list $shape]
+                foreach point [list [list $x0 $y0] [list $x1 $y1]] {
+                    set vias {}
+                    set goes_on 0
+                    foreach other $group {
+                        if {$other eq $shape} {
+                            continue
+                        }
+                        lassign $other other_kind what
+                        if {$other_kind eq "via" && [lrange $other 3 4] eq $point} {
+                            if {[$what getTopLayer] eq $lower} {
+                                lappend vias $other
+                            } else {
+                                set goes_on 1
+                            }
+                        } elseif {$other_kind eq "seg"} {
+                            lassign $other - - - sx0 sy0 - sx1 sy1
+                            if {[list $sx0 $sy0] eq $point || [list $sx1 $sy1] eq $point} {
+                                set goes_on 1
+                            }
+                        }
+                    }
+                    if {[llength $vias] != 1} {
+                        set removed ""
+                        break
+                    }
+                    if {!$goes_on} {
+                        lappend removed [lindex $vias 0]
+                    }
+                }
+                if {$removed ne ""} {
+                    lappend detours [list $removed [list $x0 $y0] [list $x1 $y1]]
+                }
+            }
+        }
+
+        set changed 0
+        foreach detour $detours {
+            lassign $detour group start goal
+
+            # Clear of every other shape, and of this net's own shapes
+            # where it does not join them
+            set margin $dbu
+            set window [list [expr {min([lindex $start 0], [lindex $goal 0]) - $margin}] \
+                [expr {min([lindex $start 1], [lindex $goal 1]) - $margin}] \
+                [expr {max([lindex $start 0], [lindex $goal 0]) + $margin}] \
+                [expr {max([lindex $start 1], [lindex $goal 1]) + $margin}]]
+            lassign $window wx0 wy0 wx1 wy1
+            set removed {}
+            foreach shape $group {
+                lappend removed {*}[shape_boxes $shape]
+            }
+            set blocking {}
+            set own_cuts {}
+            dict for {owner boxes} $others {
+                foreach box $boxes {
+                    if {$owner eq $net && $box in $removed} {
+                        continue
+                    }
+                    lassign $box layer bx0 by0 bx1 by1
+                    if {$bx1 < $wx0 - $dbu / 10 || $bx0 > $wx1 + $dbu / 10 || $by1 < $wy0 - $dbu / 10 || $by0 > $wy1 + $dbu / 10} {
+                        continue
+                    }
+                    lappend blocking [list {*}$box [expr {$owner eq $net}]]
+                }
+            }
+            foreach shape $shapes {
+                lassign $shape kind what - x y
+                if {$kind eq "via" && $shape ni $group && [$what getBottomLayer] eq $lower} {
+                    lappend own_cuts [list $x $y]
+                }
+            }
+            set path [trunk_maze $lower $upper $trunk_via $start $goal $window $blocking $own_cuts]
+            if {$path eq ""} {
+                continue
+            }
+
+            set rule NULL
+            foreach shape $group {
+                if {[lindex $shape 2] ne "NULL"} {
+                    set rule [[lindex $shape 2] getNonDefaultRule]
+                }
+            }
+            set new {}
+            foreach step $path {
+                lassign $step kind layer x0 y0 x1 y1
+                if {$kind eq "via"} {
+                    lappend new [list via $trunk_via NULL $x0 $y0]
+                } else {
+                    set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+                    lappend new [list seg $layer $layer_rule $x0 $y0 "" $x1 $y1 ""]
+                }
+            }
+            set shapes [lmap shape $shapes {expr {$shape in $group ? [continue] : $shape}}]
+            lappend shapes {*}$new
+            set boxes {}
+            foreach shape $shapes {
+                foreach box [shape_boxes $shape] {
+                    if {[lindex $box 0] in [list $lower $upper]} {
+                        lappend boxes $box
+                    }
+                }
+            }
+            dict set others $net $boxes
+            incr moved
+            set changed 1
+        }
+        if {$changed} {
+            odb::dbWire_destroy [$net getWire]
+            encode_wire_shapes [odb::dbWire_create $net] $shapes ROUTED
+            incr nets
+        }
+        if {[llength [trunk_pieces_off_pins $net]]} {
+            lappend kept [$net getName]
+        }
+    }
+    utl::info FLW 74 "$moved detours below [$lower getName] of $nets trunk nets moved onto [$lower getName]-[$upper getName]; [llength $kept] nets still off their own pins: [join $kept]"
+}
+
+# A shape as a piece for piece_covered: a segment, or the point of a via
+# or of a patch
+proc shape_piece {shape} {
+    lassign $shape kind what
+    if {$kind eq "seg"} {
+        lassign $shape - layer - x0 y0 - x1 y1
+        return [list [$layer getName] $x0 $y0 $x1 $y1]
+    }
+    if {$kind eq "rect"} {
+        lassign [lindex [shape_boxes $shape] 0] layer x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        return [list [$layer getName] $x $y $x $y]
+    }
+    lassign $shape - - - x y
+    return [list [[$what getBottomLayer] getName] $x $y $x $y]
+}
+
+# Shapes in groups that touch, on the layers below a given layer and on the
+# lower layer of each via
+proc connected_shapes {shapes above} {
+    set count [llength $shapes]
+    set boxes [lmap shape $shapes {
+        lmap box [shape_boxes $shape] {expr {[lindex $box 0] eq $above ? [continue] : $box}}
+    }]
+    set parent {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend parent $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set meet 0
+            foreach a [lindex $boxes $i] {
+                lassign $a la ax0 ay0 ax1 ay1
+                foreach b [lindex $boxes $j] {
+                    lassign $b lb bx0 by0 bx1 by1
+                    if {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                        set meet 1
+                        break
+                    }
+                }
+                if {$meet} {
+                    break
+                }
+            }
+            if {$meet} {
+                set root_i $i
+                while {[lindex $parent $root_i] != $root_i} {
+                    set root_i [lindex $parent $root_i]
+                }
+                set root_j $j
+                while {[lindex $parent $root_j] != $root_j} {
+                    set root_j [lindex $parent $root_j]
+                }
+                lset parent $root_j $root_i
+            }
+        }
+    }
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        set root $i
+        while {[lindex $parent $root] != $root} {
+            set root [lindex $parent $root]
+        }
+        dict lappend groups $root [lindex $shapes $i]
+    }
+    return [dict values $groups]
+}
+
+# Shortest route between two points of the lower trunk layer on the tracks
+# of both trunk layers inside a window, clear of the given boxes. Returns a
+# list of {seg LAYER X0 Y0 X1 Y1} and {via - X Y X Y}, or "" where there is
+# none. A run between two vias spans at least two tracks of the other layer.
+proc trunk_maze {lower upper via start goal window blocking own_cuts} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $window wx0 wy0 wx1 wy1
+    lassign $start sx sy
+    lassign $goal gx gy
+    set lower_horizontal [expr {[$lower getDirection] eq "HORIZONTAL"}]
+
+    # Track positions: across the lower layer's runs and the upper's
+    set lower_grid [$block findTrackGrid $lower]
+    set upper_grid [$block findTrackGrid $upper]
+    lassign [expr {$lower_horizontal ? [$lower_grid getGridPatternY 0] : [$lower_grid getGridPatternX 0]}] lorigin - lstep
+    lassign [expr {$lower_horizontal ? [$upper_grid getGridPatternX 0] : [$upper_grid getGridPatternY 0]}] uorigin - ustep
+    # In the lower layer's frame, u runs along the lower layer and v across
+    if {$lower_horizontal} {
+        set u0 $wx0; set u1 $wx1; set v0 $wy0; set v1 $wy1
+        set su $sx; set sv $sy; set gu $gx; set gv $gy
+    } else {
+        set u0 $wy0; set u1 $wy1; set v0 $wx0; set v1 $wx1
+        set su $sy; set sv $sx; set gu $gy; set gv $gx
+    }
+    set lower_tracks {}
+    for {set v [expr {$lorigin + int(ceil(($v0 - $lorigin) / double($lstep))) * $lstep}]} {$v <= $v1} {incr v $lstep} {
+        lappend lower_tracks $v
+    }
+    set upper_tracks {}
+    for {set u [expr {$uorigin + int(ceil(($u0 - $uorigin) / double($ustep))) * $ustep}]} {$u <= $u1} {incr u $ustep} {
+        lappend upper_tracks $u
+    }
+    set us [lsort -integer -unique [list {*}$upper_tracks $su $gu]]
+    set vs [lsort -integer -unique [list {*}$lower_tracks $sv $gv]]
+    set nu [llength $us]
+    set nv [llength $vs]
+
+    # Boxes of a run or a via in the layout frame
+    set lower_half [expr {[$lower getWidth] / 2}]
+    set upper_half [expr {[$upper getWidth] / 2}]
+    set cut_pitch [expr {round(0.070 * $dbu)}]
+
+    # Dijkstra over (u index, v index, layer, run) where run counts the
+    # tracks crossed since the last via, up to two
+    set start_state [list [lsearch -exact -integer $us $su] [lsearch -exact -integer $vs $sv] 0 2]
+    set goal_node [list [lsearch -exact -integer $us $gu] [lsearch -exact -integer $vs $gv]]
+    set dist [dict create $start_state 0]
+    set from [dict create]
+    set queue [list [list 0 $start_state]]
+    set head_index 0
+    set found ""
+    set via_cost [expr {$dbu / 2}]
+    while {$head_index < [llength $queue]} {
+        lassign [lindex $queue $head_index] cost state
+        incr head_index
+        if {$cost > [dict get $dist $state]} {
+            continue
+        }
+        lassign $state iu iv layer run
+        if {$layer == 0 && [list $iu $iv] eq $goal_node} {
+            set found $state
+            break
+        }
+        set moves {}
+        if {$layer == 0} {
+            # Along the lower layer, on a lower track or the ends' own
+            if {[lindex $vs $iv] in $lower_tracks || [lindex $vs $iv] in [list $sv $gv]} {
+                foreach next [list [expr {$iu - 1}] [expr {$iu + 1}]] {
+                    if {$next >= 0 && $next < $nu} {
+                        set crossed [expr {[lindex $us $next] in $upper_tracks ? 1 : 0}]
+                        lappend moves [list $next $iv 0 [expr {min($run + $crossed, 2)}] run]
+                    }
+                }
+            }
+        } else {
+            foreach next [list [expr {$iv - 1}] [expr {$iv + 1}]] {
+                if {$next >= 0 && $next < $nv && [lindex $vs $next] in $lower_tracks} {
+                    lappend moves [list $iu $next 1 [expr {min($run + 1, 2)}] run]
+                }
+            }
+        }
+        # A via where both tracks cross, once the run since the last spans
+        # two tracks
+        if {$run >= 2 && [lindex $us $iu] in $upper_tracks && [lindex $vs $iv] in $lower_tracks} {
+            lappend moves [list $iu $iv [expr {1 - $layer}] 0 via]
+        }
+        foreach move $moves {
+            lassign $move nu_ nv_ nlayer nrun kind
+            set u_a [lindex $us $iu]
+            set v_a [lindex $vs $iv]
+            set u_b [lindex $us $nu_]
+            set v_b [lindex $vs $nv_]
+            if {$kind eq "via"} {
+                set shapes [list [list via $via NULL {*}[maze_point $lower_horizontal $u_a $v_a]]]
+                set step [expr {$via_cost}]
+            } else {
+                set layer_obj [expr {$layer == 0 ? $lower : $upper}]
+                set shapes [list [list seg $layer_obj NULL {*}[maze_point $lower_horizontal $u_a $v_a] "" \
+                    {*}[maze_point $lower_horizontal $u_b $v_b] ""]]
+                set step [expr {abs($u_b - $u_a) + abs($v_b - $v_a)}]
+            }
+            set clear 1
+            foreach shape $shapes {
+                foreach box [shape_boxes $shape] {
+                    foreach other $blocking {
+                        if {[lindex $other 0] ne [lindex $box 0] || ([lindex $other 5] && [boxes_meet [list [lrange $box 1 4]] [list [lrange $other 1 4]]])} {
+                            continue
+                        }
+                        if {[too_close $box $other]} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {!$clear} {
+                        break
+                    }
+                }
+                if {$kind eq "via"} {
+                    lassign [maze_point $lower_horizontal $u_a $v_a] x y
+                    foreach cut $own_cuts {
+                        lassign $cut cx cy
+                        if {max(abs($cx - $x), abs($cy - $y)) < $cut_pitch} {
+                            set clear 0
+                        }
+                    }
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            set next_state [list $nu_ $nv_ $nlayer $nrun]
+            set next_cost [expr {$cost + $step}]
+            if {![dict exists $dist $next_state] || $next_cost < [dict get $dist $next_state]} {
+                dict set dist $next_state $next_cost
+                dict set from $next_state $state
+                set position [lsearch -bisect -integer -index 0 $queue $next_cost]
+                set queue [linsert $queue [expr {max($position + 1, $head_index)}] [list $next_cost $next_state]]
+            }
+        }
+    }
+    if {$found eq ""} {
+        return ""
+    }
+
+    # Back from the goal, merging steps on one layer into runs
+    set states [list $found]
+    while {[dict exists $from [lindex $states 0]]} {
+        set states [linsert $states 0 [dict get $from [lindex $states 0]]]
+    }
+    set sequence [lmap state $states {
+        lassign $state iu iv layer
+        list [maze_point $lower_horizontal [lindex $us $iu] [lindex $vs $iv]] $layer
+    }]
+    set path {}
+    set count [llength $sequence]
+    for {set i 0} {$i < $count} {set i [expr {$last + 1}]} {
+        lassign [lindex $sequence $i] first layer
+        set last $i
+        while {$last + 1 < $count && [lindex $sequence [expr {$last + 1}] 1] == $layer} {
+            incr last
+        }
+        set end [lindex $sequence $last 0]
+        if {$first ne $end} {
+            lappend path [list seg [expr {$layer == 0 ? $lower : $upper}] {*}$first {*}$end]
+        }
+        if {$last + 1 < $count} {
+            lappend path [list via - {*}$end {*}$end]
+        }
+    }
+    return $path
+}
+
+# A point of the maze's frame in the layout's
+proc maze_point {lower_horizontal u v} {
+    return [expr {$lower_horizontal ? [list $u $v] : [list $v $u]}]
 }

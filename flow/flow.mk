@@ -14,9 +14,8 @@ KLAYOUT  := scripts/timed.sh klayout
 OPENROAD := scripts/timed.sh openroad -exit -no_splash
 YOSYS    := scripts/timed.sh yosys
 
-# Most sessions of the second trunk route, which takes one group of nets a
-# session. Each session costs about as much as the first trunk route (9 min
-# for the channel, 14 for the top at 12 threads), whatever the group's size.
+# Most sessions of the second trunk route, each of which routes the nets
+# still off their own pins again (about 6 min at the top at 12 threads)
 TRUNK_SESSIONS ?= 4
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v rtl/*.vh)) flow/cells/rxeq_clock_gate.v
