@@ -1583,7 +1583,7 @@ proc move_detours_to_trunks {} {
     set nets 0
     set kept {}
     foreach net $trunks {
-        if {![dict exists $wires $net] || ![llength [trunk_pieces_off_pins $net]]} {
+        if {![dict exists $wires $net] || ![trunk_net_misses $net]} {
             continue
         }
         lassign [dict get $wires $net] complete shapes
@@ -1646,12 +1646,22 @@ proc move_detours_to_trunks {} {
                     set off 1
                 }
             }
-            if {!$off} {
+            set long {}
+            foreach shape $group {
+                lassign $shape kind layer
+                if {$kind eq "seg" && [$layer getRoutingLevel] == $lowest - 1 && [piece_length [shape_piece $shape]] > 1.0} {
+                    lappend long $shape
+                }
+            }
+            if {!$off && ![llength $long]} {
                 continue
             }
-            if {!$at_pin && [llength $ends] == 2} {
-                lappend detours [list $group {*}$ends]
+            if {$off && !$at_pin && [llength $ends] == 2} {
+                lappend detours [list $group {} {*}$ends]
                 continue
+            }
+            foreach shape $long {
+                lappend detours {*}[cut_long_jog $shape $group $lower $dbu]
             }
             foreach shape $group {
                 lassign $shape kind layer - x0 y0 - x1 y1
@@ -1689,17 +1699,21 @@ proc move_detours_to_trunks {} {
                     }
                 }
                 if {$removed ne ""} {
-                    lappend detours [list $removed [list $x0 $y0] [list $x1 $y1]]
+                    lappend detours [list $removed {} [list $x0 $y0] [list $x1 $y1]]
                 }
             }
         }
 
         set changed 0
         foreach detour $detours {
-            lassign $detour group start goal
+            lassign $detour group added start goal
+            if {[llength [lmap shape $group {expr {$shape in $shapes ? [continue] : $shape}}]]} {
+                continue
+            }
 
-            # Clear of every other shape, and of this net's own shapes
-            # where it does not join them
+            # Clear of every other net's shape. The net's own shapes do not
+            # count, since a run of the maze meets them only on its own
+            # tracks or at its ends.
             set margin $dbu
             set window [list [expr {min([lindex $start 0], [lindex $goal 0]) - $margin}] \
                 [expr {min([lindex $start 1], [lindex $goal 1]) - $margin}] \
@@ -1730,6 +1744,19 @@ proc move_detours_to_trunks {} {
                     lappend own_cuts [list $x $y]
                 }
             }
+            set clear 1
+            foreach shape $added {
+                foreach box [shape_boxes $shape] {
+                    foreach other $blocking {
+                        if {[lindex $other 0] eq [lindex $box 0] && ![lindex $other 5] && [too_close $box $other]} {
+                            set clear 0
+                        }
+                    }
+                }
+            }
+            if {!$clear} {
+                continue
+            }
             set path [trunk_maze $lower $upper $trunk_via $start $goal $window $blocking $own_cuts]
             if {$path eq ""} {
                 continue
@@ -1745,14 +1772,18 @@ proc move_detours_to_trunks {} {
             foreach step $path {
                 lassign $step kind layer x0 y0 x1 y1
                 if {$kind eq "via"} {
-                    lappend new [list via $trunk_via NULL $x0 $y0]
+                    # A via on one that the net already has is not doubled
+                    set via [list via $trunk_via NULL $x0 $y0]
+                    if {$via ni $shapes} {
+                        lappend new $via
+                    }
                 } else {
                     set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
                     lappend new [list seg $layer $layer_rule $x0 $y0 "" $x1 $y1 ""]
                 }
             }
             set shapes [lmap shape $shapes {expr {$shape in $group ? [continue] : $shape}}]
-            lappend shapes {*}$new
+            lappend shapes {*}$added {*}$new
             set boxes {}
             foreach shape $shapes {
                 foreach box [shape_boxes $shape] {
@@ -1770,11 +1801,90 @@ proc move_detours_to_trunks {} {
             encode_wire_shapes [odb::dbWire_create $net] $shapes ROUTED
             incr nets
         }
-        if {[llength [trunk_pieces_off_pins $net]]} {
+        if {[trunk_net_misses $net]} {
             lappend kept [$net getName]
         }
     }
-    utl::info FLW 74 "$moved detours below [$lower getName] of $nets trunk nets moved onto [$lower getName]-[$upper getName]; [llength $kept] nets still off their own pins: [join $kept]"
+    utl::info FLW 74 "$moved detours below [$lower getName] of $nets trunk nets moved onto [$lower getName]-[$upper getName]; [llength $kept] nets still off their own pins or with a piece over 1 um: [join $kept]"
+}
+
+# Whether a trunk net has a piece below its trunk layers away from its own
+# pins or longer than 1 um
+proc trunk_net_misses {net} {
+    if {[llength [trunk_pieces_off_pins $net]]} {
+        return 1
+    }
+    set pieces [dict get [trunk_lower_pieces $net] pieces]
+    return [expr {[tcl::mathfunc::max 0.0 {*}[lmap piece $pieces {piece_length $piece}]] > 1.0}]
+}
+
+# A jog longer than 1 um on the layer below the trunk layers, through one of
+# the net's own windows, with a via up at each end and a pin reached from
+# its middle: the part beyond the pin toward one end is taken out with that
+# end's via, and the maze joins that end to the other on the trunk layers.
+# Returns candidates {REMOVED ADDED START GOAL}, one from each end.
+proc cut_long_jog {shape group lower dbu} {
+    lassign $shape - layer rule x0 y0 ext0 x1 y1 ext1
+    set vertical [expr {$x0 == $x1}]
+    set low [expr {$vertical ? min($y0, $y1) : min($x0, $x1)}]
+    set high [expr {$vertical ? max($y0, $y1) : max($x0, $x1)}]
+    set across [expr {$vertical ? $x0 : $y0}]
+
+    # Where other shapes join the jog, along it, and what each end holds
+    set joins {}
+    set end_vias {}
+    set goes_on {}
+    foreach other $group {
+        if {$other eq $shape} {
+            continue
+        }
+        lassign $other kind what
+        set points {}
+        if {$kind eq "via"} {
+            lappend points [lrange $other 3 4]
+        } elseif {$kind eq "seg"} {
+            lassign $other - - - sx0 sy0 - sx1 sy1
+            lappend points [list $sx0 $sy0] [list $sx1 $sy1]
+        }
+        foreach point $points {
+            lassign $point px py
+            if {($vertical ? $px : $py) != $across} {
+                continue
+            }
+            set along [expr {$vertical ? $py : $px}]
+            if {$along > $low && $along < $high} {
+                lappend joins $along
+            } elseif {$along == $low || $along == $high} {
+                if {$kind eq "via" && [$what getTopLayer] eq $lower} {
+                    dict lappend end_vias $along $other
+                } else {
+                    dict set goes_on $along 1
+                }
+            }
+        }
+    }
+    if {![llength $joins]} {
+        return ""
+    }
+
+    set candidates {}
+    foreach far [list $low $high] near [list $high $low] {
+        if {[dict exists $goes_on $far] || ![dict exists $end_vias $far] || ![dict exists $end_vias $near]
+            || [llength [dict get $end_vias $far]] != 1} {
+            continue
+        }
+        set last [expr {$far == $low ? [tcl::mathfunc::min {*}$joins] : [tcl::mathfunc::max {*}$joins]}]
+        if {abs($last - $near) > $dbu} {
+            continue
+        }
+        set near_point [expr {$vertical ? [list $across $near] : [list $near $across]}]
+        set far_point [expr {$vertical ? [list $across $far] : [list $far $across]}]
+        set last_point [expr {$vertical ? [list $across $last] : [list $last $across]}]
+        set near_ext [expr {$near == ($vertical ? $y0 : $x0) ? $ext0 : $ext1}]
+        set added [list [list seg $layer $rule {*}$near_point $near_ext {*}$last_point ""]]
+        lappend candidates [list [list $shape {*}[dict get $end_vias $far]] $added $far_point $near_point]
+    }
+    return $candidates
 }
 
 # A shape as a piece for piece_covered: a segment, or the point of a via
@@ -1849,7 +1959,9 @@ proc connected_shapes {shapes above} {
 # Shortest route between two points of the lower trunk layer on the tracks
 # of both trunk layers inside a window, clear of the given boxes. Returns a
 # list of {seg LAYER X0 Y0 X1 Y1} and {via - X Y X Y}, or "" where there is
-# none. A run between two vias spans at least two tracks of the other layer.
+# none. A run between two vias spans at least two tracks of the other layer,
+# and a via keeps the cut spacing from the net's own, but where it stands on
+# one of them.
 proc trunk_maze {lower upper via start goal window blocking own_cuts} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -1952,7 +2064,7 @@ proc trunk_maze {lower upper via start goal window blocking own_cuts} {
             foreach shape $shapes {
                 foreach box [shape_boxes $shape] {
                     foreach other $blocking {
-                        if {[lindex $other 0] ne [lindex $box 0] || ([lindex $other 5] && [boxes_meet [list [lrange $box 1 4]] [list [lrange $other 1 4]]])} {
+                        if {[lindex $other 0] ne [lindex $box 0] || [lindex $other 5]} {
                             continue
                         }
                         if {[too_close $box $other]} {
@@ -1968,7 +2080,8 @@ proc trunk_maze {lower upper via start goal window blocking own_cuts} {
                     lassign [maze_point $lower_horizontal $u_a $v_a] x y
                     foreach cut $own_cuts {
                         lassign $cut cx cy
-                        if {max(abs($cx - $x), abs($cy - $y)) < $cut_pitch} {
+                        set distance [expr {max(abs($cx - $x), abs($cy - $y))}]
+                        if {$distance > 0 && $distance < $cut_pitch} {
                             set clear 0
                         }
                     }
