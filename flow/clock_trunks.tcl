@@ -1782,8 +1782,21 @@ proc move_detours_to_trunks {} {
                     lappend new [list seg $layer $layer_rule $x0 $y0 "" $x1 $y1 ""]
                 }
             }
+            # A via up that goes leaves its pad on the lower trunk layer as a
+            # patch, so that the wire ending there keeps its area
+            set pads {}
+            foreach shape $group {
+                lassign $shape kind what - x y
+                if {$kind eq "via" && [$what getTopLayer] eq $lower} {
+                    foreach box [$what getBoxes] {
+                        if {[$box getTechLayer] eq $lower} {
+                            lappend pads [list rect $lower NULL $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        }
+                    }
+                }
+            }
             set shapes [lmap shape $shapes {expr {$shape in $group ? [continue] : $shape}}]
-            lappend shapes {*}$added {*}$new
+            lappend shapes {*}$added {*}$pads {*}$new
             set boxes {}
             foreach shape $shapes {
                 foreach box [shape_boxes $shape] {
@@ -1798,7 +1811,7 @@ proc move_detours_to_trunks {} {
         }
         if {$changed} {
             odb::dbWire_destroy [$net getWire]
-            encode_wire_shapes [odb::dbWire_create $net] $shapes ROUTED
+            encode_wire_shapes [odb::dbWire_create $net] [split_at_joins $shapes] ROUTED
             incr nets
         }
         if {[trunk_net_misses $net]} {
@@ -1885,6 +1898,61 @@ proc cut_long_jog {shape group lower dbu} {
         lappend candidates [list [list $shape {*}[dict get $end_vias $far]] $added $far_point $near_point]
     }
     return $candidates
+}
+
+# Segments split where a via or the end of another segment on their layer
+# lands between their ends. Extraction joins a wire's paths only at their
+# end points, so a maze route that lands on the middle of one of the net's
+# own segments would otherwise be left open there.
+proc split_at_joins {shapes} {
+    set points {}
+    foreach shape $shapes {
+        lassign $shape kind what - x0 y0 - x1 y1
+        if {$kind eq "via"} {
+            dict lappend points [$what getBottomLayer] [list $x0 $y0]
+            dict lappend points [$what getTopLayer] [list $x0 $y0]
+        } elseif {$kind eq "seg"} {
+            dict lappend points $what [list $x0 $y0] [list [lindex $shape 7] [lindex $shape 8]]
+        }
+    }
+    set result {}
+    foreach shape $shapes {
+        lassign $shape kind layer rule x0 y0 ext0 x1 y1 ext1
+        if {$kind ne "seg" || ![dict exists $points $layer]} {
+            lappend result $shape
+            continue
+        }
+        set vertical [expr {$x0 == $x1}]
+        set cuts {}
+        foreach point [dict get $points $layer] {
+            lassign $point px py
+            if {$vertical && $px == $x0 && $py > min($y0, $y1) && $py < max($y0, $y1)} {
+                lappend cuts $py
+            } elseif {!$vertical && $py == $y0 && $px > min($x0, $x1) && $px < max($x0, $x1)} {
+                lappend cuts $px
+            }
+        }
+        if {![llength $cuts]} {
+            lappend result $shape
+            continue
+        }
+        set start [expr {$vertical ? $y0 : $x0}]
+        set end [expr {$vertical ? $y1 : $x1}]
+        set cuts [lsort -integer -unique $cuts]
+        if {$end < $start} {
+            set cuts [lreverse $cuts]
+        }
+        set from $start
+        set from_ext $ext0
+        foreach cut [list {*}$cuts $end] {
+            set to_ext [expr {$cut == $end ? $ext1 : ""}]
+            lassign [expr {$vertical ? [list $x0 $from $x0 $cut] : [list $from $y0 $cut $y0]}] ax ay bx by
+            lappend result [list seg $layer $rule $ax $ay $from_ext $bx $by $to_ext]
+            set from $cut
+            set from_ext ""
+        }
+    }
+    return $result
 }
 
 # A shape as a piece for piece_covered: a segment, or the point of a via
