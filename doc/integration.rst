@@ -19,9 +19,9 @@ top. The channel's layout is identical to that of release 1.3 (run
 trunk route routes a second time, and in what the ECO then changed. Flat
 figures time the routed netlists and parasitics of both runs in one session
 and are marked ``top_x`` (flat). The sign-off command passed at both
-levels. The clock trunk check, which now tests the specification's Clock
-plan rule as written, fails both levels, so the block is not signed off
-(see `Checks`_ and `Open items`_). Runs ``ch_w_r`` and ``top_x_r`` rebuild
+levels. The clock trunk check, which tests the specification's Clock plan
+rule as written, fails both levels, so the block is not signed off (see
+`Checks`_ and `Open items`_). Runs ``ch_w_r2`` and ``top_x_r2`` rebuild
 release 1.4's layouts with the same flow for that check.
 
 Outline and orientation
@@ -992,10 +992,10 @@ the table below passed as well, but the clock trunk check as it now stands.
      - ``ch_w``, ``top_x``
    * - clock trunks on their layers
      - both
-     - fail, 5 of 86 trunk nets in the channel and 26 of 136 at the top with
+     - fail, 6 of 86 trunk nets in the channel and 26 of 136 at the top with
        a piece below their trunk layers away from their own pins; no piece
        longer than 1 um
-     - ``ch_w_r``, ``top_x_r``
+     - ``ch_w_r2``, ``top_x_r2``
    * - SLVT share (35%)
      - both
      - channel 0.2% (57 of 25,630 cells), top 1.4% (399 of 27,875 cells)
@@ -1048,15 +1048,19 @@ Two items remain. Each figure is that of the named run.
      - The check judges delays and constraints only. The item stands in
        ``signoff/pending``.
    * - short trunk jogs
-     - 5 of 86 trunk nets in the channel and 26 of 136 at the top jog below
+     - 6 of 86 trunk nets in the channel and 26 of 136 at the top leave
        their trunk layers away from their own pins, in pieces under 1 um
        (longest 0.53 um in the channel, 0.72 um at the top). The clock
        trunk check fails them.
-     - ``ch_w_r``, ``top_x_r``
-     - Each jog lies in another net's pin window, where the trunk route's
-       keep-out is open. The jogs change nothing at the pins. The item
-       stands in ``signoff/pending``, and a new layout of both levels is
-       needed to close it.
+     - ``ch_w_r2``, ``top_x_r2``
+     - Each piece lies in another net's pin window, where the trunk
+       route's keep-out is open, and changes nothing at the pins. The flow
+       now moves such pieces onto the trunk layers. Its clean rebuild
+       (runs ``ch_y`` and ``top_y``, commit ``7e81a03``) passes the check
+       at both levels, but the sign-off command fails its top on one net
+       that the move left with a small M6 end and in two parts for
+       extraction. The mend of that step (commit ``00a29e0``) has not been
+       rebuilt. The items stand in ``signoff/pending``.
 
 Run ``top_x`` was made with 40 ps more setup uncertainty for the checks
 inside a channel and with HB1xp67 as the only HB cell allowed at the top

@@ -54,7 +54,7 @@ now stands fails at both levels.
      - 0 of 86
      - 0 of 136
    * - clock trunk nets away from their own pins (check as it now stands)
-     - 5 of 86
+     - 6 of 86
      - 26 of 136
    * - longest trunk piece below the trunk layers
      - 0.53 um
@@ -66,12 +66,14 @@ now stands fails at both levels.
 Known limitations
 -----------------
 
-* Trunk nets jog below their trunk layers in other nets' pin windows, in
-  pieces under 0.8 um: 5 of 86 in the channel and 26 of 136 at the top
-  (rebuilds ``ch_w_r`` and ``top_x_r``). The clock trunk check, which now
-  tests the Clock plan's rule as written, fails them, so the release is not
-  signed off under it. The item stands in ``signoff/pending``
-  (*Thirteenth pass*).
+* Trunk nets leave their trunk layers away from their own pins, in pieces
+  under 1 um: 6 of 86 in the channel and 26 of 136 at the top (rebuilds
+  ``ch_w_r2`` and ``top_x_r2``). The clock trunk check, which tests the
+  Clock plan's rule as written, fails them, so the release is not signed
+  off under it. The flow now moves such pieces onto the trunk layers; its
+  clean rebuild (``7e81a03``) passes the check at both levels but fails
+  the sign-off command on one top net, and no later release has been
+  made. The items stand in ``signoff/pending`` (*Fourteenth pass*).
 * The timing models pass at their twelve check points (worst 1.4 ps at both
   levels), but their output transitions are printed and not judged (up to
   2.9 ps off), an item in ``signoff/pending``.

@@ -954,6 +954,87 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
      - 3,442.3
 
+   * - ``ch_w_r2``
+     - channel
+     - ``00c9009`` rebuilt again at 12 threads in a fresh clone, at the lowest priority beside other runs: final DEF checksum ``c3f19b9e``, as ``ch_w`` and ``ch_w_r``; the clock trunk check with a port's reach of 0.5 um fails 6 of 86 nets, ``clk_smp``'s M4 jog at (38.652, 0.972) beside its port among them
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_x_r2``
+     - top
+     - same build on ``ch_w_r2`` through the trunk route and its second session, which list the same 27 nets and route the same two long pieces again as ``top_x``: the check fails 26 of 136 nets on that trunk wiring, which the full route holds
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_y_t1``
+     - channel
+     - first trunk route of ``065ea3c``'s flow with each M4 jog lifted straight to M6: 6 of 6 lifted, full route 0 violations, check passes; ``signoff run --only routing,drc,lvs,slack,clocks,electrical,parasitics`` passes all 7
+     - +22.6
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - ``top_y_t1`` to ``top_y_t7``
+     - top
+     - trunk route trials on one global route: straight lift 7, then 28 jogs; maze 38 detours of 23 nets, 12 left; two sessions of the listed nets together leave none off their pins, but one 1.09 um piece; full route of that 0 violations (3 threads); the long jog cut at its pin passes the check
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - ``ch_y0``, ``top_y0``
+     - both
+     - ``make signoff JOBS=12`` of ``f07abde`` in a fresh clone: channel as ``ch_y`` (same DEF); top sessions list ``clknet_1_0__leaf_clk_cfg`` for its 1.09 um piece until the fourth; stopped in the top's full route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ch_y``
+     - channel
+     - ``make signoff JOBS=12`` of ``7e81a03`` in a fresh clone: 6 detours moved onto M5-M6, none listed; full route 0 violations, every trunk wire kept; clock trunk check passes (0 of 86, longest piece 0.53 um); clock slew 49.3 ps; SIGNOFF PASS, 29 passed (lock compared)
+     - +22.6
+     - 0.0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 25,630
+     - 3,442.3
+   * - ``top_y``
+     - top
+     - same build on ``ch_y``: 40 detours of 24 nets moved, sessions of 9 and 1 nets, then none listed; full route 0 violations; clock trunk check passes (0 of 136, longest piece 0.90 um); every own check passes; SIGNOFF FAIL, 28 passed, routing (one Min_Area on M6) and parasitics (one net in two parts), both on ``clknet_0_u_cfg_link.u_request_storage.slot[9].gated_clk``
+     - +21.2
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 1
+     - 27,874
+     - 3,594.4
+   * - ``top_y_f1``
+     - top
+     - trunk route of ``00a29e0`` on ``top_y``'s global route, 12 threads: the same 40 detours of 24 nets moved and 9 nets listed; extracted, all 136 trunk nets whole (``top_y``'s ``final.spef``: ``slot[9]``'s net in 2 parts)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%
 utilization, 0.0% SLVT.
@@ -976,6 +1057,7 @@ Records:
    eleventh_pass
    twelfth_pass
    thirteenth_pass
+   fourteenth_pass
    clock_trunks
    model_check
    own_checks

@@ -17,29 +17,28 @@ channels as hard macros (`channel2` and `channel3` mirrored), the shape
 store (west) and the coefficient store (east) at the center, the top's own
 cells and the M7 to M9 power straps.
 
-**Release 1.4 is the current hand-off, and it is not signed off under the
-clock trunk check as it now stands.** It is one clean rebuild of commit
-`20d088c`, `make signoff JOBS=12` from a fresh clone with an empty build
-folder (runs `ch_w` and `top_x`, [Twelfth pass](runs/twelfth_pass.rst)).
-The sign-off command gave `SIGNOFF PASS` at both levels (29 checks for the
-channel, 30 for the top, the locked limits compared). The clock trunk check
-now tests the specification's rule as written, so that a trunk net may run
-below its trunk layers only at its own pins, and release 1.4 fails it: 5 of
-86 channel trunk nets and 26 of 136 top trunk nets jog on the layer below
-their trunk layers in other nets' pin windows (rebuilds `ch_w_r` and
-`top_x_r`).
-The trunk route now routes such nets again, a group of nets that lie apart
-at a time. The channel built with it (run `ch_x`) passes the check, but the
-top's nets need 17 such sessions of about 14 minutes and the flow stops
-after four, so no new release has been built
-([Thirteenth pass](runs/thirteenth_pass.rst)). The
-RTL is that of release 1.3. The timing models of `make handoff` carry the
-grade and are fitted over the receiver's range of transitions and loads
-([Hand-off timing models and the grade](runs/model_check.rst)). Their
-output transitions are printed and not judged. Both items stand in
-`signoff/pending`. The release, its hand-off views and its limitations are
-described in [rxeq release notes](doc/release_notes.rst), and the
-integration notes in [rxeq integration notes](doc/integration.rst).
+**The block is not signed off.** Release 1.4 is still the last hand-off.
+It is one clean rebuild of commit `20d088c` (runs `ch_w` and `top_x`,
+[Twelfth pass](runs/twelfth_pass.rst)), and the sign-off command gave
+`SIGNOFF PASS` at both levels there, but it fails the clock trunk check as
+the specification states it: 6 of 86 channel trunk nets and 26 of 136 top
+trunk nets run below their trunk layers away from their own pins (rebuilds
+`ch_w_r2` and `top_x_r2`). The last finished layout is the clean rebuild of
+commit `7e81a03` (runs `ch_y` and `top_y`,
+[Fourteenth pass](runs/fourteenth_pass.rst)), whose trunk route moves each
+such detour onto the trunk layers. It passes the clock trunk check at both
+levels (0 of 86 and 0 of 136) and every own check, and the channel gives
+`SIGNOFF PASS`, but the top gives `SIGNOFF FAIL` on one trunk net that the
+move left with a small M6 end (a minimum-area violation) and in two parts
+for extraction. Commit `00a29e0` mends that step and has not been rebuilt.
+The items stand in `signoff/pending`. The RTL is that of release 1.3. The
+timing models of `make handoff` carry the grade and are fitted over the
+receiver's range of transitions and loads
+([Hand-off timing models and the grade](runs/model_check.rst)); their
+output transitions are printed and not judged. Release 1.4, its hand-off
+views and its limitations are described in
+[rxeq release notes](doc/release_notes.rst), and the integration notes in
+[rxeq integration notes](doc/integration.rst).
 
 ## Targets and results
 
@@ -64,7 +63,7 @@ release 1.4, but those of the clock trunk check.
 | SLVT share | at most 35% at each level | channel 0.2%, top 1.4% | `ch_w`, `top_x` |
 | max transition, data | 90 ps | met at both levels, every corner (worst 88.8 ps channel, 87.1 ps top) | `ch_w`, `top_x` |
 | max transition, clock | 60 ps | every clock-tree pin under at SS, TT and FF in both modes: channel worst 49.3 ps, top worst 56.6 ps at SS | `ch_w`, `top_x` |
-| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk, below its layers only at its own pins, in pieces of at most 1 um | release 1.4 fails: channel 5 of 86 and top 26 of 136 trunk nets with a jog away from their own pins (longest piece 0.53 um in the channel, 0.72 um at the top); channel with the new trunk route 0 of 86 (longest piece 0.53 um) | `ch_w_r`, `top_x_r`, `ch_x` |
+| clock trunks on M5-M6 (channel), M6-M7 (top) | every trunk, below its layers only at its own pins, in pieces of at most 1 um | release 1.4 fails: channel 6 of 86 and top 26 of 136 trunk nets away from their own pins; the build of `7e81a03` passes at both levels (longest piece 0.53 um in the channel, 0.90 um at the top), and its top fails the sign-off command on one of those nets | `ch_w_r2`, `top_x_r2`, `ch_y`, `top_y` |
 | static IR drop | 1% channel, 2% top (3% per rail) | channel 0.61% (VDD), 0.55% (VSS); top 0.95% (VDD), 0.74% (VSS) | `ch_w`, `top_x` |
 | block power at TT | | 121.8 mW from the workload test (an estimate, since the SRAM views are typical only) | `top_x` |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass, DRC on the windows that the command draws, LVS traced to the cells' pins (ASAP7 has no LVS deck) | `ch_w`, `top_x` |
@@ -99,7 +98,7 @@ The runs are recorded in [Runs](runs/runs.rst).
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
-| `flow/retired/` | the second trunk session of release 1.4, which runs at commit `20d088c` and is no longer part of the flow |
+| `flow/retired/` | trunk-route steps that the flow no longer runs: the second trunk session of release 1.4 (`route_long_pieces_again.tcl`, runs at commit `20d088c`) and the grouped second session (`route_trunks_grouped.tcl`, runs at commit `065ea3c`) |
 
 ## Tools
 
