@@ -136,6 +136,9 @@ final DEF equals ``ch_y0``'s. At the top::
     [INFO FLW-0073] Routed again: 1 nets, 0 of them still off their own pins:
     [INFO FLW-0072] 0 trunk nets off their own pins below M6-M7 to route again:
 
+.. image:: top_y_route.png
+   :alt: rxeq_top of run top_y after routing
+
 The trunk route took 333 s and the sessions 331, 291 and 12 s. Both full
 routes ended with 0 violations and kept every trunk wire (FLW-0055).
 ``make signoff`` ended with::
