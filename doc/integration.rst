@@ -1059,8 +1059,10 @@ Two items remain. Each figure is that of the named run.
        (runs ``ch_y`` and ``top_y``, commit ``7e81a03``) passes the check
        at both levels, but the sign-off command fails its top on one net
        that the move left with a small M6 end and in two parts for
-       extraction. The mend of that step (commit ``00a29e0``) has not been
-       rebuilt. The items stand in ``signoff/pending``.
+       extraction. The mend of that step (commit ``00a29e0``) passes those
+       checks on a trial carried on from ``top_y``'s global route and has
+       not been rebuilt from a fresh clone. The items stand in
+       ``signoff/pending``.
 
 Run ``top_x`` was made with 40 ps more setup uncertainty for the checks
 inside a channel and with HB1xp67 as the only HB cell allowed at the top

@@ -176,7 +176,15 @@ removed via's pad on the lower trunk layer as a patch and splits every
 segment of an edited wire where a via or another segment lands on it. On
 ``top_y``'s global route its trunk route moves the same 40 detours, and
 all 136 trunk nets come out of extraction whole (``top_y_f1``, before the
-sessions).
+sessions). Carried on from there in a copy of ``top_y``'s build folder
+(``top_y_f2``: sessions of 9 and 1 nets, full route 0 violations, the ECO
+and the final stage, 12 threads, not a clean rebuild), the top passes the
+clock trunk check (0 of 136, longest piece 0.90 um), every trunk net is
+whole in ``final.spef``, and the sign-off command's routing and parasitics
+checks pass::
+
+    PASS  parasitics   3 of 3 items passed, 62 s
+    PASS  routing      6 of 6 items passed, 151 s
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +235,8 @@ Not done
 
 * The top of ``7e81a03`` is not signed off, so no release follows from
   this pass, and release 1.4 stays the last hand-off. ``00a29e0`` was not
-  rebuilt from a fresh clone, and the sign-off command has not run on a
-  top built with it.
+  rebuilt from a fresh clone. On ``top_y_f2`` only the routing and
+  parasitics checks of the sign-off command ran, and the own checks but
+  the clock trunk check did not.
 * ``make handoff`` ran on ``ch_y`` and ``top_y`` beside the own checks;
   its views are not released.

@@ -1034,6 +1034,16 @@ overflow and DRC columns stay empty until the stages that measure them run.
      -
      -
      -
+   * - ``top_y_f2``
+     - top
+     - ``top_y_f1`` carried on in a copy of ``top_y``'s build folder (not a clean rebuild), 12 threads: sessions of 9 and 1 nets, full route 0 violations, ECO and final stage; clock trunk check passes (0 of 136, longest piece 0.90 um); every trunk net whole in ``final.spef``; ``signoff run --only routing,parasitics`` passes both
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 The ``ci_place`` row comes from ``.ci/run`` on a clean clone (``make ci-flow``,
 253 s): the channel on its final RTL, 23,162 cells synthesized, 51.2%

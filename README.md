@@ -30,7 +30,10 @@ such detour onto the trunk layers. It passes the clock trunk check at both
 levels (0 of 86 and 0 of 136) and every own check, and the channel gives
 `SIGNOFF PASS`, but the top gives `SIGNOFF FAIL` on one trunk net that the
 move left with a small M6 end (a minimum-area violation) and in two parts
-for extraction. Commit `00a29e0` mends that step and has not been rebuilt.
+for extraction. Commit `00a29e0` mends that step; carried on from `top_y`'s global route
+(trial `top_y_f2`, not a clean rebuild) it passes the sign-off command's
+routing and parasitics checks, and it has not been rebuilt from a fresh
+clone.
 The items stand in `signoff/pending`. The RTL is that of release 1.3. The
 timing models of `make handoff` carry the grade and are fitted over the
 receiver's range of transitions and loads
