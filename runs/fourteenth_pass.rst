@@ -55,9 +55,9 @@ Fix
 ``move_detours_to_trunks`` takes each detour out and joins its two ends
 again by a small maze route on the tracks of both trunk layers, within
 1 um of the detour. The route keeps the layer's spacing across tracks
-(32 nm on M5 to M7, 72 nm from wide straps) and 40 nm along them from every
-other shape, and keeps successive vias between the trunk layers two tracks
-apart, since V5 and V6 cuts need 34 nm. A jog whose end goes on down to a
+(24 nm on M5, 32 nm on M6 and M7, 72 nm from wide straps) and 40 nm
+along them from every other net's shape, and keeps successive vias between
+the trunk layers two tracks apart, since V5 and V6 cuts need 34 nm. A jog whose end goes on down to a
 pin keeps its via there. The second session now routes every listed net
 again in one session, with only their windows open, and moves their
 detours after it.
